@@ -1,0 +1,599 @@
+marlin-cas interface
+====================
+
+marlin-cas takes compare-and-swap requests from the transport block on a
+512-bit AXI4-Stream, executes them against memory through a 256-bit AXI4
+manager port, and returns one completion for every request on a 64-bit
+AXI4-Stream. This document gives everything that is visible at the ports
+and registers. A testbench written from it alone must be able to check the
+block.
+
+Ports
+-----
+
+All signals are active high unless the name ends in ``_n`` or ``n``.
+Every output is driven from a flop, and every input goes to a flop, so the
+block adds no combinational path between ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.1 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, also ARESETn of the stream and memory partners
+   * - ``req_tvalid``, ``req_tready``, ``req_tlast``
+     - in, out, in
+     - 1
+     - ``clk``
+     - request stream handshake
+   * - ``req_tdata``
+     - in
+     - 512
+     - ``clk``
+     - request flit
+   * - ``rsp_tvalid``, ``rsp_tready``
+     - out, in
+     - 1
+     - ``clk``
+     - completion stream handshake, one beat a completion, no TLAST
+   * - ``rsp_tdata``
+     - out
+     - 64
+     - ``clk``
+     - completion word
+   * - ``mem_aw*``, ``mem_w*``, ``mem_b*``, ``mem_ar*``, ``mem_r*``
+     - 
+     - 
+     - ``clk``
+     - AXI4 manager, listed below
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     -
+     - APB clock (200 MHz) and reset
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - ``pclk``
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - APB response
+   * - ``tck``, ``trst_n``
+     - in
+     - 1
+     -
+     - TAP clock (50 MHz) and reset
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``
+     - in, in, out
+     - 1
+     - ``tck``
+     - IEEE 1149.1 TAP; ``tap_tdo`` changes on the falling edge
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - test mode select, scan shift enable; both 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - tester
+     - scan chain ends; ``scan_out`` is 0 while ``scan_mode`` is 0
+
+The memory port has these signals. AxLEN, AxSIZE, AxBURST, WLAST and RLAST
+are not present. The fabric must take them as AxLEN = 0, AxSIZE = 5
+(32 bytes), AxBURST = INCR and WLAST = RLAST = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - signals
+   * - write address
+     - ``mem_awvalid``, ``mem_awready``, ``mem_awid[3:0]``, ``mem_awaddr[63:0]``
+   * - write data
+     - ``mem_wvalid``, ``mem_wready``, ``mem_wdata[255:0]``, ``mem_wstrb[31:0]``
+   * - write response
+     - ``mem_bvalid``, ``mem_bready``, ``mem_bid[3:0]``, ``mem_bresp[1:0]``
+   * - read address
+     - ``mem_arvalid``, ``mem_arready``, ``mem_arid[3:0]``, ``mem_araddr[63:0]``
+   * - read data
+     - ``mem_rvalid``, ``mem_rready``, ``mem_rid[3:0]``, ``mem_rdata[255:0]``, ``mem_rresp[1:0]``
+
+Request stream
+--------------
+
+A request is one header flit followed by one target flit for every two
+targets, so a request of N targets has 1 + ceil(N/2) flits. ``req_tlast``
+marks the last flit. The transport block may insert idle cycles anywhere.
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - transaction ID, returned in the completion
+   * - 35:32
+     - target count N, 1 to 8
+   * - 511:36
+     - reserved, ignored
+
+.. list-table:: Target flit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:0
+     - address of target 2k
+   * - 127:64
+     - expected value of target 2k
+   * - 191:128
+     - new value of target 2k
+   * - 255:192
+     - address of target 2k+1
+   * - 319:256
+     - expected value of target 2k+1
+   * - 383:320
+     - new value of target 2k+1
+   * - 511:384
+     - reserved, ignored
+
+Flit k (k = 1, 2, ...) carries targets 2k-2 and 2k-1. When N is odd the
+second half of the last flit is ignored. The index of a target is its
+position in the request, 0 to N-1. Addresses are byte addresses of 64-bit
+words and must be 8-byte aligned.
+
+A request is malformed when any of these holds:
+
+- the count is 0 or greater than 8;
+- an address has bits 2:0 not zero (only the targets that the count
+  names are checked);
+- ``req_tlast`` is set on a flit before the last one, or is clear on the
+  last one.
+
+A malformed request takes no lock, reads and writes no memory, and gets a
+completion with status ``MALFORMED``. If ``req_tlast`` came early, that flit
+ends the request. If it is missing on the last flit, flits are dropped up to
+and including the next flit with ``req_tlast`` set, and the completion is
+queued when that flit is taken.
+
+The block holds ``req_tready`` low while no transaction context is free
+(64 contexts), while the lock banks are clearing after a reset or BIST,
+while a BIST start is pending at a packet boundary, and while ``rst_n`` is
+asserted.
+
+Completion stream
+-----------------
+
+Every request gets exactly one completion beat.
+
+.. list-table:: Completion word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - transaction ID of the request
+   * - 35:32
+     - target count as received (bits 35:32 of the header)
+   * - 39:36
+     - status
+   * - 42:40
+     - target index that the status refers to, 0 where it refers to none
+   * - 63:43
+     - 0
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - code
+     - name
+     - memory afterwards
+     - target index
+   * - 0
+     - ``COMMITTED``
+     - every target holds its new value
+     - 0
+   * - 1
+     - ``COMPARE_FAIL``
+     - unchanged
+     - lowest index whose current value differed from its expected value
+   * - 2
+     - ``LOCK_TIMEOUT``
+     - unchanged
+     - 0
+   * - 3
+     - ``DUPLICATE``
+     - unchanged
+     - higher index of the first pair of equal addresses, in request order
+   * - 4
+     - ``MALFORMED``
+     - unchanged
+     - 0
+   * - 5
+     - ``READ_ERROR``
+     - unchanged
+     - lowest index whose read response was not OKAY
+   * - 6
+     - ``WRITE_ERROR``
+     - restored: every target whose write was issued is written back with
+       its old value
+     - lowest index whose write response was not OKAY
+   * - 7
+     - ``RESTORE_ERROR``
+     - not defined for the targets whose restore failed
+     - lowest index whose restore write response was not OKAY
+
+Codes 8 to 15 are not used. A read error takes precedence over a compare
+failure. For ``DUPLICATE`` the index is the first later target whose address
+equals that of an earlier one, scanning targets in request order.
+
+Memory accesses
+---------------
+
+Each target is one 64-bit word in lane ``address[4:3]`` of a 32-byte beat.
+
+- Reads: ``mem_araddr`` is the target address with bits 4:0 cleared, and the
+  value is ``mem_rdata`` bits ``64*lane+63 : 64*lane``.
+- Writes: ``mem_awaddr`` is the target address with bits 4:0 cleared;
+  ``mem_wdata`` carries the value in all four lanes and ``mem_wstrb`` has
+  exactly the eight strobes of the target's lane set.
+- ``mem_arid`` and ``mem_awid`` are the engine number (0 to
+  ``NUM_ENGINES``-1). The fabric must return responses of one ID in the
+  order of their requests, as AXI4 requires. Responses of different IDs may
+  return in any order.
+- A write address may be sent before, with or after its data beat. Write
+  data beats are sent in the order of their addresses.
+- ``mem_rready`` and ``mem_bready`` may be held low by the block for a
+  bounded time; the block never waits for a read or write channel while it
+  holds a response.
+
+An engine reads every target of its transaction, up to eight reads
+outstanding. It issues no write before all reads have returned with OKAY and
+matched. It then writes all new values and waits for all write responses.
+The order of the reads, and of the writes, among the targets of one
+transaction is free.
+
+Transaction outcome
+-------------------
+
+The block executes each well-formed request atomically with respect to other
+requests: no other request of this block reads or writes any of its target
+stripes between its first read and its last write. A stripe is
+``address[63:6]``, a 64-byte line.
+
+Requests that are in the block at the same time may execute and complete in
+any order, whatever their order on the request stream. A request that
+depends on the result of an earlier one must be sent after the earlier
+completion has been received. A checker must accept any serial order of the
+requests that overlap in time.
+
+The outcome of one request is decided in this order:
+
+1. ``DUPLICATE`` when two of its targets have the same address. No lock is
+   taken.
+2. ``LOCK_TIMEOUT`` when it could not hold all its stripe locks within the
+   lock timeout. Nothing is read or written.
+3. ``READ_ERROR`` when any read response is not OKAY. Nothing is written.
+4. ``COMPARE_FAIL`` when any current value differs from its expected value.
+   Nothing is written.
+5. ``COMMITTED`` when all writes respond OKAY.
+6. ``WRITE_ERROR`` or ``RESTORE_ERROR`` otherwise, as in the status table.
+
+Two different targets in one stripe are allowed; the stripe is locked once.
+
+Locks
+-----
+
+Each stripe maps to one entry of one of eight lock banks. With
+``s = address[63:6]`` (58 bits) and ``t = s[39:0] ^ {22'b0, s[57:40]}``:
+
+- bank = ``t[2:0]``;
+- entry index = ``t[10:3]``;
+- tag = ``t[39:11]``.
+
+Different stripes can share an entry. The visible effects are:
+
+- Two stripes of one request on one entry (self-aliasing) cost nothing: the
+  entry is locked once and the request commits normally.
+- A stripe that shares an entry with a stripe held by another request
+  waits as if the stripe itself were held.
+- Two requests whose stripes alias crosswise on two entries (request A on
+  entries X then Y, request B on Y then X in its own ascending address order)
+  can each hold one entry and wait for the other. At least one of them ends
+  in ``LOCK_TIMEOUT``. The other may still acquire the released entry before
+  its own timeout and then completes on its own merits. When both start at
+  the same cycle and have the same timeout, both usually time out.
+
+The lock timeout (register ``LOCK_TIMEOUT``) counts core cycles from the
+first lock request of a transaction. When it expires the engine finishes any
+outstanding lock request, releases every entry that it holds, and completes
+the request with ``LOCK_TIMEOUT``. A denied lock request is retried until
+then.
+
+Locks are released before the completion is queued. A completion on the
+stream therefore means that the request holds no lock, and that all its
+memory writes have responded.
+
+Capacity and back-pressure
+--------------------------
+
+- 64 transaction contexts. A context is taken when a header flit is
+  accepted and freed when its completion is queued. With all 64 in use,
+  ``req_tready`` is low at the next header.
+- A completion queue of 32 entries, behind a one-beat output register.
+  While ``rsp_tready`` is low, completions fill the queue. When it is full,
+  engines that have finished wait, holding no lock, and ingress keeps
+  accepting requests until the contexts run out.
+- Back-pressure on any memory channel (``mem_awready``, ``mem_wready``,
+  ``mem_arready`` low) stalls the engines that need it. Nothing is dropped.
+- The dispatcher gives the oldest waiting context to the lowest numbered
+  idle and enabled engine.
+
+Throughput
+----------
+
+With a memory that answers every read and write 16 cycles after its
+handshake, an uncontended four-target request occupies an engine for about
+100 core cycles, and eight engines complete one such request at least every
+13 cycles.
+
+APB registers
+-------------
+
+APB3 at ``pclk``. ``apb_pready`` is 1 in every cycle, so every transfer
+takes two cycles. An access to an address that is not listed, or a write to
+a read-only register, sets ``apb_pslverr``, reads as 0 and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``VERSION``
+     - RO
+     - 0x4341_0100
+     - block version
+   * - 0x004
+     - ``ENGINE_EN``
+     - RW
+     - all engines
+     - bit e enables engine e; bits at and above ``NUM_ENGINES`` read 0
+   * - 0x008
+     - ``LOCK_TIMEOUT``
+     - RW
+     - 1024
+     - 15:0 lock timeout in core cycles
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 ready (lock banks cleared), 1 BIST running, 8 + ``NUM_ENGINES``-1 : 8
+       engine busy
+   * - 0x010
+     - ``SNAPSHOT``
+     - RW
+     - 0
+     - write 1 to bit 0 to copy the counters; bit 0 reads 1 until the copy
+       is done
+   * - 0x020
+     - ``CNT_COMMITTED``
+     - RO
+     - 0
+     - completions with status 0
+   * - 0x024
+     - ``CNT_COMPARE_FAIL``
+     - RO
+     - 0
+     - status 1
+   * - 0x028
+     - ``CNT_LOCK_TIMEOUT``
+     - RO
+     - 0
+     - status 2
+   * - 0x02C
+     - ``CNT_DUPLICATE``
+     - RO
+     - 0
+     - status 3
+   * - 0x030
+     - ``CNT_MALFORMED``
+     - RO
+     - 0
+     - status 4
+   * - 0x034
+     - ``CNT_MEM_ERROR``
+     - RO
+     - 0
+     - status 5, 6 and 7
+   * - 0x038
+     - ``CNT_LOCK_RETRY``
+     - RO
+     - 0
+     - denied lock requests
+
+The counters count in the core domain, 32 bits each, and wrap. They read as
+the values copied by the last completed ``SNAPSHOT`` request, so all of them
+are taken at one core cycle. A write to ``ENGINE_EN`` or ``LOCK_TIMEOUT``
+takes effect in the core within 16 core cycles after the APB transfer. A
+disabled engine finishes its current request. The status bits are
+synchronized to ``pclk`` and lag the core by up to four ``pclk`` cycles.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
+instruction register captures ``0b0001``. ``trst_n`` and five TCK cycles with
+``tap_tms`` high both put the TAP in Test-Logic-Reset, which selects
+``IDCODE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0x1
+     - ``IDCODE``
+     - 32 bits, 0x0CA5_0001 (manufacturer field 0 until chip integration
+       sets it)
+   * - 0x2
+     - ``BIST_SEL``
+     - 5 bits, macro number 0 to 16; reset 0
+   * - 0x3
+     - ``BIST_RUN``
+     - 1 bit; shifting in 1 and passing Update-DR requests a BIST start on
+       the selected macro; captures 0
+   * - 0x4
+     - ``BIST_STATUS``
+     - 16 bits, read only, listed below
+   * - 0xF and all others
+     - ``BYPASS``
+     - 1 bit
+
+.. list-table:: ``BIST_STATUS`` bits (bit 0 shifts out first)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - waiting: a start was requested and BIST has not begun
+   * - 1
+     - running
+   * - 2
+     - done: the last March C- run finished
+   * - 3
+     - fail: the last finished run found a mismatch
+   * - 11:4
+     - first failing address of the last run
+   * - 15:12
+     - 0
+
+.. list-table:: Macro numbers
+   :header-rows: 1
+
+   * - number
+     - macro
+   * - 0 to 7
+     - lock bank 0 to 7 (256 x 34)
+   * - 8 to 13
+     - context store: address even, address odd, expected even, expected
+       odd, new even, new odd (256 x 64)
+   * - 14
+     - header store (64 x 64)
+   * - 15
+     - snapshot store (128 x 64)
+   * - 16
+     - completion queue (32 x 46)
+
+Numbers 17 to 31 select no macro; a start on them completes at once with
+done set and fail clear.
+
+BIST entry and exit
+-------------------
+
+A BIST start is a request. From the cycle it reaches the core:
+
+1. Ingress keeps accepting flits up to and including the next flit with
+   ``req_tlast``, then holds ``req_tready`` low. If no packet is open and the
+   input register is empty it holds ``req_tready`` low at once.
+2. Every flit already accepted is processed, and every request in the block
+   completes normally.
+3. BIST begins when no context is in use, the completion queue and the
+   completion output register are empty, and ingress holds no flit. Until
+   then ``BIST_STATUS`` shows waiting.
+4. March C- runs on the selected macro. The memory port is idle.
+5. When it finishes, the core logic is initialized as after ``rst_n``
+   (the counters are cleared too, the APB registers are not), the lock
+   banks clear, and ``req_tready`` rises about 260 cycles later. The
+   contents of all macros are undefined afterwards, and no context is held.
+
+A run on one macro takes about 10 x depth core cycles. ``BIST_STATUS`` keeps
+done, fail and the address until the next start or ``rst_n``. ``trst_n``
+does not stop a run. A start requested while BIST is running is ignored.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously to its own
+clock. While a reset is asserted, no port of its domain accepts a transfer:
+``req_tready``, ``rsp_tvalid``, ``mem_awvalid``, ``mem_wvalid``,
+``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are 0 under ``rst_n``,
+``apb_pready`` is 0 under ``presetn``, and the TAP is in Test-Logic-Reset
+under ``trst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - every request, context, lock and completion, the counters, a BIST run
+       and its status
+     - APB registers, TAP state
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - APB registers to their reset values (the core takes them within 16
+       core cycles)
+     - everything in the core
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - TAP controller, instruction and data registers
+     - a BIST run in progress and its result
+
+``rst_n`` also resets the stream partners and the fabric side of the memory
+port, as ARESETn does in AXI4. No response can arrive afterwards for a
+request issued before the reset. A request whose writes were in progress can
+leave memory partly written.
+
+After ``rst_n`` is released, ``req_tready`` stays low until all eight lock
+banks have cleared their 256 entries, about 260 core cycles. The first flit
+can be accepted in the cycle after ``req_tready`` rises. The APB accepts a
+transfer in the first ``pclk`` cycle after ``presetn`` is released, and the
+TAP leaves Test-Logic-Reset on the first TCK rising edge with ``tap_tms``
+low after ``trst_n`` is released.
+
+A reset of one domain alone never leaves a crossing between domains in a
+state that loses or repeats a later transfer: a copy of the APB
+configuration or a counter snapshot that was in flight is repeated or
+abandoned, and the next one completes normally. A BIST start that was in
+flight when ``rst_n`` was asserted is abandoned.
+
+Test modes
+----------
+
+In ``scan_mode`` the reset synchronizers pass ``rst_n`` and ``presetn``
+straight through, clock gates are enabled by ``scan_en``, and ``scan_out``
+carries the 32 chain outputs. The chain definition is written by the flow.
