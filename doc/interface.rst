@@ -12,8 +12,12 @@ Ports
 -----
 
 All signals are active high unless the name ends in ``_n`` or ``n``.
-Every output is driven from a flop, and every input goes to a flop, so the
-block adds no combinational path between ports.
+Every functional output is driven from a flop, and every functional input
+goes to a flop, so the block adds no combinational path between ports. The
+exceptions are ``scan_out``, which is gated by ``scan_mode``, and the low
+five bits of ``mem_awaddr`` and ``mem_araddr``, which are tied to 0. The
+AXI4 signals AxLOCK, AxCACHE, AxPROT, AxQOS and AxREGION are not present
+and take their defaults (normal access, 0).
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +549,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously to its own
-clock. While a reset is asserted, no port of its domain accepts a transfer:
+clock. The logic sees it at the second rising edge of its clock after
+assertion, through a reset synchronizer followed by one timed flop, so that
+every flop of a domain enters and leaves reset at the same edge. From that
+edge until the release, no port of the domain accepts a transfer:
 ``req_tready``, ``rsp_tvalid``, ``mem_awvalid``, ``mem_wvalid``,
 ``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are 0 under ``rst_n``,
 ``apb_pready`` is 0 under ``presetn``, and the TAP is in Test-Logic-Reset

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. Rows R1 to R10 are from that
+review. Rows S1 to S5 are from a second review of the interface
+specification and the decisions taken since. Each fix is in the
+specification or the interface specification, and each row names the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Two stripes of one request fold onto the same bank and index with
+       different tags. The bank denies the second against the engine's own
+       lock, so the request times out every time (0.3% of four-target and
+       1.4% of eight-target requests).
+     - The engine skips a target whose bank and index it already holds, and
+       releases each entry once.
+     - lock-case run, message model
+   * - R2
+     - high
+     - The timeout expires while an acquire is in flight. The late grant is
+       never released, and the entry stays owned until reset.
+     - The timeout acts only with no acquire outstanding. The engine waits
+       for the response and releases a granted entry.
+     - lock-case run (release just before a waiter's timeout), message model
+   * - R3
+     - medium
+     - Two requests alias crosswise on two entries. Each holds one entry
+       and waits for the other, since address order is not entry order.
+     - Kept as an outcome with every lock released, and stated in the
+       interface specification (corrected by S5).
+     - lock-case run, message model
+   * - R4
+     - high
+     - ``rst_n`` alone with reads outstanding. Responses to requests from
+       before the reset arrive afterwards and are matched to a new
+       transaction.
+     - ``rst_n`` is also ARESETn of the stream partners and of the fabric
+       side of the memory port. A write phase cut by reset can leave memory
+       partly written, as the interface specification states.
+     - reset run, with the bench's memory and stream models reset by
+       ``rst_n``
+   * - R5
+     - high
+     - BIST starts with completions queued and ``rsp_tready`` low, and
+       discards them. Under steady traffic BIST never starts.
+     - A start is a request. Ingress stops at the next packet boundary, and
+       BIST begins once the block is empty. The TAP shows the wait.
+     - BIST run
+   * - R6
+     - medium
+     - A request in the first cycle after ``rst_n`` reaches a bank that is
+       still clearing its entries, and the clear can erase a granted lock.
+     - ``req_tready`` stays low until all eight banks have cleared, about
+       260 cycles, after reset and after BIST.
+     - reset run and BIST run, each with an access in the first cycle
+       that ``req_tready`` allows
+   * - R7
+     - medium
+     - A write fails after all four were issued. Restoring only the targets
+       with OKAY responses leaves the failing target in an unknown state.
+     - Every issued write is restored after all responses are in. A failing
+       restore is reported, and the locks are still released.
+     - memory-error run
+   * - R8
+     - high
+     - Six bumps a rail, 71 um apart, one feed point each. About 14 mA a
+       bump allows 1.2 ohm to the farthest rail, against about 3.3 ohm for a
+       comparable ASAP7 grid, and no M9 strap passes under all the bumps of
+       a column.
+     - M8 and M9 straps of both nets under every bump column and row, M7
+       straps over the macro rows, pads fed at points 2 um apart, and a
+       drop budget by layer.
+     - sign-off IR check at every layout from the first grid on
+   * - R9
+     - medium
+     - The farthest ``clk`` sinks are 270 um of wire from the root. An
+       all-LVT tree reads 350 to 390 ps against the 380 ps cap.
+     - Root, trunk and upper levels may be SLVT. The north row is flipped so
+       its clock pins face the logic.
+     - insertion-delay check in every mode at SS
+   * - R10
+     - medium
+     - Power averaged over the whole workload run includes reset, the lock
+       clear, the fill and the drain, so it reads about 10% low.
+     - The workload run prints the start and end of its steady state, and
+       power is averaged between them.
+     - sign-off power and IR checks
+   * - S1
+     - high
+     - A read that returns an error response is compared as if its data
+       were valid, and can lead to a write.
+     - Any read response other than OKAY fails the transaction with
+       ``READ_ERROR`` and nothing is written.
+     - memory-error run
+   * - S2
+     - high
+     - BIST is accepted under traffic while a header sits in the skid
+       register, and the re-initialization after BIST discards it.
+     - The boundary is at the port. BIST is accepted only with the skid
+       register empty.
+     - BIST run (header in the skid register)
+   * - S3
+     - medium
+     - The asynchronous assertion of a reset reaches the synchronous-reset
+       flops at different edges, so part of the logic leaves its state a
+       cycle before the rest.
+     - A timed flop after each reset synchronizer drives the synchronous
+       resets.
+     - sign-off timing of the reset nets, reset run
+   * - S4
+     - medium
+     - The order of requests on the same address that are in the block
+       together is not specified, so a checker cannot judge them.
+     - The interface specification makes the order free. The checker
+       accepts any serial order.
+     - random-traffic run
+   * - S5
+     - medium
+     - The crosswise case of R3 is stated as two timeouts, but the first
+       release can let the other request proceed.
+     - At least one request times out, and the other may proceed.
+     - lock-case run with staggered starts, message model

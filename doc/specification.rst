@@ -1,0 +1,753 @@
+marlin-cas specification
+========================
+
+marlin-cas is the vector compare-and-swap engine of the SmartNIC. A request
+names one to eight 64-bit targets, each with an address, an expected value
+and a new value. The block locks the stripe of every target, reads the
+current values from the memory fabric, and writes all the new values only if
+every current value equals its expected value.
+
+We build it as one flat level in ASAP7 at 1.1 GHz, with about 85,000 placed
+instances (estimate) and 17 SRAM macros. The engine count ``NUM_ENGINES`` sets
+both size and throughput. It is 8, and the design accepts 4 to 9.
+
+Formats, status codes, registers, the TAP and the reset rules are given in the
+interface specification and are not repeated here. Figures that rest on the
+assumed SRAM power or on the abstract SRAM models are marked as estimates.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - contents
+   * - ``ingress``
+     - 1
+     - input skid register at the west edge, flit parser, free list of 64
+       contexts, writes into the context and header stores, ready queue
+   * - ``ctx_store``
+     - 1
+     - six ``fakeram_256x64`` (address, expected and new value, each for the
+       even and the odd target of a pair), header store ``fakeregfile_64x64``
+   * - ``dispatcher``
+     - 1
+     - gives the oldest ready context to the lowest idle enabled engine
+   * - ``engine``
+     - ``NUM_ENGINES``
+     - sorted address array, lock sequencer, read, compare, write and restore
+       sequencer, lock timeout
+   * - ``lock_xbar``
+     - 1
+     - registered request and response paths, one round-robin arbiter per bank
+   * - ``lock_bank``
+     - 8
+     - ``fakeram7_256x34`` with entries {tag, owner, valid}, read, check and
+       write pipeline, clear after reset and after BIST
+   * - ``mem_port``
+     - 1
+     - read and write arbiters, port registers at the east edge, a FIFO of
+       the lane and target of every outstanding read, lane select
+   * - ``snapshot``
+     - 1
+     - ``fakeregfile_128x64`` holding the old values
+   * - ``completion``
+     - 1
+     - ``fakeregfile_32x46`` queue and the completion stream register
+   * - ``apb_regs``
+     - 1
+     - configuration and counters, with the crossings to the core
+   * - ``tap``
+     - 1
+     - IEEE 1149.1 controller and its data registers
+   * - ``mbist``
+     - 1
+     - one March C- sequencer at 1.1 GHz, one macro at a time
+
+Data flow
+---------
+
+Ingress takes a free context when it accepts a header flit. Each target flit
+writes one target pair into all six context macros in the same cycle, at the
+word {context[5:0], pair[1:0]}. The header store keeps the transaction ID and
+the count. After the last flit the context joins the ready queue, and the
+dispatcher hands it to an engine.
+
+The engine reads the address pairs of its context and inserts one address
+per cycle into its eight-entry sorted array, in request order. Because the
+insertion follows request order, the first equal address that it meets gives
+the target index that the interface specification requires for
+``DUPLICATE``. A duplicate completes at once and takes no lock.
+
+Each address is folded into a bank, an entry index and a tag as the interface
+specification gives in section Locks. The engine acquires the locks one at a
+time in ascending address order. It skips a target whose bank and index it
+already holds, since two of its own stripes can fold onto one entry, and it
+releases every entry once. A denied acquire is retried. The lock timeout
+counts from the first lock request and takes effect only when no acquire is
+outstanding. The engine then waits for that response and releases the entry
+if it was granted.
+
+With all locks held, the engine issues its reads, up to eight outstanding.
+The memory port keeps a FIFO of the lane and target of each outstanding read
+for every engine, selects the 64-bit lane at the port, and broadcasts 64 bits
+of data with the engine number and the response to the engines and the
+snapshot store. The fan-out across the core is then 64 bits and not 256. Each
+value is compared with its expected value and written to the snapshot store at
+{engine[3:0], target[2:0]}.
+
+A read response other than OKAY ends the transaction with ``READ_ERROR``,
+and a mismatch with ``COMPARE_FAIL``. Neither writes anything. If every read
+returned OKAY and matched, the engine writes the new values and waits for
+every write response. After a write error it restores, from the
+snapshots, every target whose write was issued, once all write responses are
+in. The engine then releases its locks, waits for every release to be
+acknowledged, and queues the completion. The context is freed when the
+completion is queued.
+
+Lock acquire latency
+--------------------
+
+The acquire is a fixed pipeline. The grant reaches the engine's register in
+cycle 5, against the limit of 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - step
+   * - 0
+     - engine
+     - request register
+   * - 1
+     - bank
+     - input register behind the crossbar and its arbiter
+   * - 2
+     - bank
+     - SRAM read
+   * - 3
+     - bank
+     - check of tag, owner and valid, write-back
+   * - 4
+     - bank
+     - grant register
+   * - 5
+     - engine
+     - grant register
+
+The lock macro has a single port, so a request that would read in the cycle
+in which the previous request writes waits one cycle. An uncontended acquire
+then sees its grant in cycle 6 at worst, still one cycle inside the limit. A
+bank serves one acquire or release every two cycles at most.
+
+The SRAM read has a cycle of its own. The macro's clock-to-output is 218 ps
+in its typical-only view, and 240 ps with the 10% derate that such a view
+receives, so the read leaves about 600 ps of the cycle unused (estimate). We
+keep the margin because the figure rests on the abstract model.
+
+One insertion per cycle
+-----------------------
+
+An insertion compares the new address with all eight held entries and shifts
+the array in the same cycle. The eight comparisons run in parallel, so the
+path is one 64-bit magnitude compare (about eight logic levels), the choice
+of each entry between holding, taking the new address and taking its
+neighbour (two levels), and the select fanning out to 64 bits.
+
+A register-to-register path has 909 ps less 27.3 ps of uncertainty, which is
+881.7 ps, and 840 ps after the 5% derate. About twelve levels at 30 to 40 ps
+each at SS give 360 to 480 ps (estimate), so the insertion fits one cycle
+with margin. Eight addresses are inserted in eight cycles, overlapped with the
+reads of the address pairs.
+
+Throughput
+----------
+
+Throughput is measured with a testbench memory that answers every read and
+write 16 cycles after its handshake. An uncontended four-target transaction
+then spends the following cycles in an engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - basis
+   * - fetch and insert
+     - 8
+     - two pair reads, four insertions, pipeline registers
+   * - four acquires
+     - 24
+     - one at a time, 6 cycles each (grant in cycle 5, next request in cycle 6)
+   * - four reads
+     - 20
+     - 16-cycle memory, three more issue cycles, port registers
+   * - four writes
+     - 20
+     - as the reads, and every write response awaited
+   * - four releases
+     - 8
+     - issued back to back, every acknowledgement awaited
+   * - completion
+     - 3
+     - queue write and context release
+   * - total
+     - 83
+     -
+
+Dispatch and the hand-over between steps add a few cycles, so we plan on 85
+to 100 cycles. Eight engines then complete one transaction every 100 / 8 =
+12.5 cycles, 13 when rounded up. The goal that the throughput run measures is
+``txn_interval_cycles * engines <= 104``. At 100 cycles the margin is 4%, and
+at 83 cycles it is 20%.
+
+The shared resources are far from full at that rate, so the engines set the
+throughput. In 13 cycles each of them can serve 13 transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - use by one four-target transaction
+   * - request stream
+     - 3 flits
+   * - read address and read data channels
+     - 4 beats each
+   * - write address, write data and write response channels
+     - 4 beats each
+   * - each context macro
+     - 2 writes and 2 reads
+   * - each lock bank
+     - 8 operations over 8 banks, 2 port cycles each, so 2 port cycles a bank
+   * - completion stream
+     - 1 beat
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - contexts
+     - 64
+     - each 256-word context macro gives a context one word for each of
+       its four target pairs, and 256 / 4 = 64. At one request every 13 cycles and about 100 cycles in an
+       engine, 8 contexts are in engines and 56 can wait, so ingress can run
+       about 700 cycles ahead of the engines.
+   * - header store
+     - 64 x 64
+     - one word a context (ID 32 bits, count 4 bits)
+   * - snapshot store
+     - 128 x 64
+     - 16 engine numbers x 8 targets, which covers 9 engines
+   * - completion queue
+     - 32 x 46
+     - ID 32, count 4, status 4, index 3 and 3 spare bits. 32 entries take
+       32 x 13 = 416 cycles of ``rsp_tready`` low at full rate before an
+       engine has to wait.
+   * - read FIFO
+     - 8 per engine
+     - at most eight reads outstanding for each engine
+   * - lock entries
+     - 8 x 256 = 2,048
+     - at most 8 x 8 = 64 are held, 3% of the entries. Two stripes of one
+       request share an entry with a chance of 6 / 2,048 = 0.3% for four
+       targets and 28 / 2,048 = 1.4% for eight.
+   * - lock clear
+     - about 260 cycles
+     - 256 entries, one a cycle through the single port, behind the reset
+       synchronizer
+   * - default lock timeout
+     - 1,024 cycles
+     - an uncontended eight-target transaction holds its locks about 110
+       cycles (estimate), so a waiter can outlast about nine such holders
+   * - AXI ID
+     - 4 bits
+     - the engine number, 0 to 8
+
+Clocks, resets and modes
+------------------------
+
+The three clocks are asynchronous to each other. Every crossing and every
+asynchronous input is bounded to one core period (909 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reset
+     - logic
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - ``rst_n``
+     - ingress, contexts, dispatcher, engines, lock banks, memory port,
+       snapshot, completions, counters, BIST sequencer
+   * - ``pclk``
+     - 5 ns (200 MHz)
+     - ``presetn``
+     - APB slave and configuration registers
+   * - ``tck``
+     - 20 ns (50 MHz)
+     - ``trst_n``
+     - TAP controller and its data registers
+
+Every reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. No ASAP7 scan flop has an asynchronous reset,
+so the logic of ``clk`` and ``pclk`` uses synchronous resets. These are driven
+from one ordinary flop after each synchronizer. The flop is timed to every
+reset pin like any other path, so all flops of a domain enter and leave reset
+at the same edge. The logic is in reset from the second rising edge after the
+reset is asserted. The TAP keeps asynchronous-reset flops and is off the scan
+chains. Minimum lengths and what each reset clears are given in the interface
+specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - path to the logic
+     - flops behind it
+   * - ``rst_n``
+     - synchronizer, timed flop
+     - synchronous reset
+   * - ``presetn``
+     - synchronizer, timed flop
+     - synchronous reset
+   * - ``trst_n``
+     - synchronizer
+     - asynchronous reset (TAP)
+
+In ``scan_mode`` the bypass is taken after the timed flop, so the reset pins
+drive the logic directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``clk`` 909 ps, ``pclk`` 5 ns, ``tck`` 20 ns
+     - ``scan_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``clk`` and ``pclk`` 10 ns from the tester, ``tck`` 20 ns
+     - ``scan_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - as ``shift``
+     - ``scan_mode`` 1, ``scan_en`` 0
+   * - ``bist``
+     - as ``func``
+     - ``scan_mode`` 0, ``scan_en`` 0, BIST accepted register 1
+
+In the scan modes ``clk`` and ``pclk`` come from the tester with one waveform
+and are timed together, so a chain may pass between them through a lockup
+latch. The ``bist`` case analysis is set on the accepted register in the
+``clk`` domain, which drives the macro wrappers' multiplexers.
+
+Port budgets
+------------
+
+The setup uncertainty is 3% of each period, 27.3 ps for ``clk``. Port budgets
+count from the mean clock arrival at the port registers, so the insertion
+delay does not consume them. What remains covers the register's clock to
+output or setup and the wire to the pin. Every stream and memory port signal
+has its register at the edge, so that path is short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - period (ps)
+     - outside (ps)
+     - uncertainty (ps)
+     - left in the block (ps)
+     - after 5% derate (ps)
+   * - request and completion streams
+     - 909
+     - 365
+     - 27.3
+     - 516.7
+     - 492
+   * - memory port
+     - 909
+     - 455
+     - 27.3
+     - 426.7
+     - 406
+   * - APB
+     - 5,000
+     - 2,250
+     - 150
+     - 2,600
+     - 2,476
+   * - ``tap_tms``, ``tap_tdi``
+     - 20,000
+     - 9,000
+     - 600
+     - 10,400
+     - 9,905
+   * - ``tap_tdo`` (falling edge, half period)
+     - 10,000
+     - 9,000
+     - 600
+     - 400
+     - 381
+   * - scan ports and, in the scan modes, every other port
+     - 10,000
+     - 4,500
+     - 300
+     - 5,200
+     - 4,952
+
+The minimum input and output delays are 0 with 8 ps of hold uncertainty, so
+every input path covers the flop's hold time on its own. Hold repair adds the
+buffers. ``tap_tdo`` changes on the falling edge of ``tck`` and leaves only
+381 ps, so its flop is placed at the pin.
+
+Floorplan
+---------
+
+The core is a 4:3 rectangle with west and east as the long edges, at a
+starting utilization of 63%. The macros take 7,831 um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um²)
+     - place
+   * - ``fakeram7_256x34``, lock banks
+     - 8
+     - 8.93 x 42.0
+     - 3,000
+     - south row
+   * - ``fakeram_256x64``, context store
+     - 6
+     - 16.72 x 42.0
+     - 4,213
+     - north row, flipped (FS)
+   * - ``fakeregfile_64x64``, header store
+     - 1
+     - 8.36 x 28.0
+     - 234
+     - north row, flipped (FS)
+   * - ``fakeregfile_128x64``, snapshot store
+     - 1
+     - 8.36 x 33.6
+     - 281
+     - east column
+   * - ``fakeregfile_32x46``, completion queue
+     - 1
+     - 6.08 x 16.8
+     - 102
+     - west column
+   * - total
+     - 17
+     -
+     - 7,831
+     -
+
+We start from about 10,540 um² of cells after scan swap and taps (estimate).
+With the macros that is 18,370 um², and 18,370 / 0.63 = 29,160 um² of core.
+A 4:3 core of that area is sqrt(29,160 x 3/4) = 148 um wide and
+sqrt(29,160 x 4/3) = 197 um tall. The final outline is fixed at RTL freeze
+from the first scan netlist, by the same arithmetic on its cell area.
+
+- The north row holds the header store and the six context macros, flush
+  with the core edge, above the dispatcher and the context read registers.
+  Their pins face channels of about 5 um. Together they take 6 x 16.72 +
+  8.36 + 6 x 5 = 139 um of the 148 um edge. They are flipped (FS), so the
+  clock, enable and address pins, at the top of each pin edge, face the logic.
+- The south row holds lock banks 0 to 3 in the south-west and 4 to 7 in the
+  south-east. Each group of four with its channels is 4 x 8.93 + 3 x 5 = 51 um
+  wide, which leaves about 46 um between them for the clock entry, the reset
+  synchronizers, APB, TAP and the BIST sequencer. The crossbar is placed in a
+  band just above the banks.
+- The west column holds the ingress registers beside the request pins, and
+  the completion queue and its stream register below them.
+- The east column holds the memory port registers, the read FIFOs and the
+  snapshot store.
+- Between the rows, 197 - 2 x 42 = 113 um remain for the engines, placed in
+  two rows of four, each a placement group found by its instance name.
+
+Macro channels carry no cells. Signals use M1 to M7 and cross the macros on
+M5 to M7, since the fakeram obstructions end at M4. M8 and M9 carry power
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - length (um)
+     - ports
+     - pins
+     - pitch (um)
+   * - west
+     - 197
+     - request stream (515), completion stream (66) below it
+     - 581
+     - 0.34
+   * - east
+     - 197
+     - memory port
+     - 702
+     - 0.28
+   * - south
+     - 148
+     - APB (83) in the west half, clock and reset (2) in the middle, TAP (5)
+       and scan (66) in the east half
+     - 156
+     - 0.95
+   * - north
+     - 148
+     - none
+     - 0
+     -
+
+The stream pins are in bit order. The east edge is the densest, and its 702
+pins take about one M4 track in six.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at a root buffer beside the pin in the middle of the
+south edge and runs a trunk on M6 and M7 to the centre of the core. The
+insertion delay must stay within 380 ps at SS in every mode. The farthest
+sinks, the north corners and the clock pins of the north row, are 74 + 197 =
+271 um of wire from the root. That wire costs about 100 ps with its
+repeaters before any level of the tree (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget (ps)
+     - cells
+   * - root buffer
+     - 30
+     - SLVT
+   * - trunk and wire to the farthest sinks (270 um)
+     - 130
+     - SLVT repeaters
+   * - two upper tree levels
+     - 80
+     - SLVT
+   * - two lower levels and leaves, fan-out about 16
+     - 100
+     - LVT
+   * - reserve for the SRAM clock pins and the spread between corners
+     - 40
+     -
+   * - total
+     - 380
+     -
+
+Four levels of fan-out 16 reach 65,000 sinks, well above the flop count. An
+all-LVT tree was estimated at 350 to 390 ps (see the design review, finding
+R9), which is why the root, trunk and upper levels may be SLVT. Flops and the
+lower levels are LVT, and SLVT stays within 32% of the cells. The SRAM clock
+pins are taken off the net for tree synthesis and put back on the register
+tree afterwards, so macros and flops are balanced.
+
+Power and IR drop
+-----------------
+
+The power figures rest on the assumed SRAM power and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - count
+     - each (mW)
+     - total (mW)
+   * - lock banks
+     - 8
+     - 2.5
+     - 20
+   * - context macros
+     - 6
+     - 2.5
+     - 15
+   * - header, snapshot and completion register files
+     - 3
+     - 1.0
+     - 3
+   * - macros
+     -
+     -
+     - 38
+   * - standard cells
+     -
+     -
+     - 22
+   * - total at TT
+     -
+     -
+     - 60
+
+The bumps are on a 50 um pitch, alternating VDD and VSS, at x = 25 + 50i and
+y = 25 + 50j um from the south-west corner of the die, with VDD where i + j is
+even. A die of about 150 x 200 um carries twelve bumps, six for each rail,
+and the nearest bumps of one rail are 71 um apart. At 0.7 V, 60 mW is 86 mA a
+rail, or about 14 mA for each VDD bump.
+
+The limit is 3% a rail at 1.25 times the power of the peak workload. Static
+drop is linear in current, so that is 3% / 1.25 = 2.4% at the workload's own
+power. The IR check runs at the typical corner, so the budget is 2.4% of
+0.7 V, which is 16.8 mV. The same share of the 0.63 V supply at SS would be
+15.1 mV, but that is not the corner checked. From a bump to the farthest rail
+16.8 mV / 14 mA allows about 1.2 ohm. marlin-cas is one level with the bumps
+directly above it, so the whole 2.4% is its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - share
+     - budget (mV)
+   * - M8 and M9 meshes, the pad feed, V7 and V8
+     - 0.9%
+     - 6.3
+   * - M5 to M7 straps, V5 and V6
+     - 0.7%
+     - 4.9
+   * - M1 and M2 rails, V1 to V4
+     - 0.8%
+     - 5.6
+   * - total
+     - 2.4%
+     - 16.8
+
+The M8 and M9 meshes carry each bump's whole current sideways, 50 um to the
+points midway between two VDD bumps and farther into the die's corners, so
+they get the largest share. A VDD and a VSS strap pass under every
+bump column and row, and each 20 um pad feeds its own net's M9 straps at
+points about 2 um apart. The grid itself is described in the power grid
+notes (Power grid).
+
+Power is averaged between the ``workload_start_ns`` and ``workload_end_ns``
+figures that the workload run prints, so the reset, the lock clear, the fill
+and the drain do not lower it.
+
+Scan and memory BIST
+--------------------
+
+Scan is inserted by our own scripts on the placed database. Every flop of the
+``clk`` and ``pclk`` domains becomes an SDFH scan flop, except the reset and
+crossing synchronizers. The TAP stays off the chains, since it controls the
+test modes.
+
+- There are 32 chains, stitched in placement order after the first global
+  placement. With a mean length of L flops, every chain holds between
+  0.98 L and 1.02 L flops.
+- A DLLx1 lockup latch is placed wherever a chain passes between ``clk`` and
+  ``pclk``. It adds no shift stage.
+- No chain ends on the first stage of a synchronizer.
+- Clock gates are the kit's ICG cells behind one wrapper, with the test
+  enable on ``scan_en``.
+- ``scan_out`` is gated by ``scan_mode``.
+
+ASAP7's scan flop has only an inverted output, so a chain may invert along
+its length. The chain definition written by the flow gives each chain's
+order, and the shift test predicts the output from it.
+
+Each SRAM sits in a wrapper with a BIST multiplexer and a comparator. The
+sequencer sends the address, the operation and a one-bit background to all
+wrappers through one register stage in each. Each wrapper compares locally
+and returns a registered fail flag. March C- takes about 10 x depth cycles,
+so 2,560 cycles (2.3 us) for a 256-word macro. Entry, exit and the TAP
+registers are given in the interface specification, sections Test access
+port and BIST entry and exit.
+
+Verification
+------------
+
+The lock protocol is model-checked in Murphi before the engine and lock bank
+RTL is written, at two engines, two stripes and one bank. One model covers
+the messages between engines, banks and memory, and one covers the lock bank
+pipeline cycle by cycle. The models, what they leave out, and the
+counterexamples that became tests are described in the model notes (Lock
+protocol models).
+
+The self-checking top-level testbench is written from the interface
+specification alone, by someone other than the RTL's author, against a
+reference model. Its runs are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - workload
+     - every engine on uncontended eight-target transactions, with
+       ``workload_start_ns`` and ``workload_end_ns`` printed around the
+       power window
+   * - throughput
+     - uncontended four-target transactions with the 16-cycle memory, with
+       ``txn_interval_cycles`` and ``engines`` printed
+   * - random-traffic run
+     - contended requests on few stripes, back-pressure on every channel and
+       on ``rsp_tready``, a checker that accepts any serial order of
+       overlapping requests
+   * - lock-case run
+     - self-aliasing stripes that must commit, two targets in one stripe, a
+       release in the last cycles before a waiter's timeout, crosswise
+       aliasing with staggered starts followed by a clean commit on the same
+       stripes
+   * - format run
+     - malformed requests of every kind, duplicates and their index
+   * - memory-error run
+     - a failing read, a failing write, a failing restore write
+   * - reset run
+     - each reset alone in mid-traffic and at its minimum length, all
+       together, from a random start state, in each cycle of a crossing,
+       and an access in the first cycle after each reset
+   * - BIST run
+     - BIST requested through the TAP in mid-traffic with ``rsp_tready``
+       low and a header in the skid register, every macro, a clean commit
+       afterwards
+   * - register run
+     - APB registers and counters, ``SNAPSHOT``, ``ENGINE_EN``,
+       ``LOCK_TIMEOUT``, error responses, ``IDCODE`` and ``BYPASS``
+
+Sign-off runs every bench run on the synthesized and the routed netlist, so
+the BIST run also proves BIST on the final netlist. Our own scripts add a
+shift simulation through every chain of the routed netlist, a four-state
+simulation in which no control output is unknown after reset, the
+insertion-delay check in every mode at SS, and the check in CI that holds
+the placed design to its floorplan and scan targets.
+
+Decisions
+---------
+
+These points were settled during the design, beyond the plan.
+
+- A read response other than OKAY fails the transaction with ``READ_ERROR``.
+  Nothing is written, the locks are released, and the error takes precedence
+  over a compare failure.
+- The BIST boundary is at the port. A BIST start is accepted only when the
+  input skid register is empty and no packet is open, so a header already
+  taken into the skid register is always processed.
+- Each reset synchronizer is followed by one timed flop that drives the
+  synchronous resets, so an asynchronous assertion reaches every flop at the
+  same edge.
+- Requests that overlap in time may execute and complete in any order. The
+  testbench's checker accepts any serial order of them (the interface
+  specification, section Transaction outcome).
+- When two requests alias crosswise on two lock entries, at least one of
+  them ends in ``LOCK_TIMEOUT``. The other may acquire the released entry and
+  then completes on its own merits. The lock-case run starts the two at
+  different cycles to reach both outcomes.
+- An engine waits for the acknowledgement of every release before it queues
+  the completion, so a completion on the stream means that the request holds
+  no lock.
