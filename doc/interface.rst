@@ -182,9 +182,10 @@ A request is malformed when any of these holds:
 
 A malformed request takes no lock, reads and writes no memory, and gets a
 completion with status ``MALFORMED``. If ``req_tlast`` came early, that flit
-ends the request. If it is missing on the last flit, flits are dropped up to
-and including the next flit with ``req_tlast`` set, and the completion is
-queued when that flit is taken.
+ends the request. If it is missing on the last flit, or the count is 0 or
+greater than 8, flits are dropped up to and including the next flit with
+``req_tlast`` set, and the completion follows. A header with ``req_tlast`` set
+ends its request at once.
 
 The block holds ``req_tready`` low while no transaction context is free
 (64 contexts), while the lock banks are clearing after a reset or BIST,
@@ -335,10 +336,11 @@ Different stripes can share an entry. The visible effects are:
   the same cycle and have the same timeout, both usually time out.
 
 The lock timeout (register ``LOCK_TIMEOUT``) counts core cycles from the
-first lock request of a transaction. When it expires the engine finishes any
-outstanding lock request, releases every entry that it holds, and completes
-the request with ``LOCK_TIMEOUT``. A denied lock request is retried until
-then.
+first lock request of a transaction and stops once every lock is held. When
+it expires the engine finishes any outstanding lock request, releases every
+entry that it holds, and completes the request with ``LOCK_TIMEOUT``, even
+when that last response granted the final lock. A denied lock request is
+retried until then.
 
 Locks are released before the completion is queued. A completion on the
 stream therefore means that the request holds no lock, and that all its
@@ -349,7 +351,8 @@ Capacity and back-pressure
 
 - 64 transaction contexts. A context is taken when a header flit is
   accepted and freed when its completion is queued. With all 64 in use,
-  ``req_tready`` is low at the next header.
+  ``req_tready`` falls, and at most two further flits (the two-entry input
+  register) are taken before it does.
 - A completion queue of 32 entries, behind a one-beat output register.
   While ``rsp_tready`` is low, completions fill the queue. When it is full,
   engines that have finished wait, holding no lock, and ingress keeps
@@ -370,8 +373,8 @@ handshake, an uncontended four-target request occupies an engine for about
 APB registers
 -------------
 
-APB3 at ``pclk``. ``apb_pready`` is 1 in every cycle, so every transfer
-takes two cycles. An access to an address that is not listed, or a write to
+APB3 at ``pclk``. Out of reset ``apb_pready`` is 1 in every cycle, so every
+transfer takes two cycles. An access to an address that is not listed, or a write to
 a read-only register, sets ``apb_pslverr``, reads as 0 and changes nothing.
 
 .. list-table::
@@ -528,8 +531,9 @@ BIST entry and exit
 A BIST start is a request. From the cycle it reaches the core:
 
 1. Ingress keeps accepting flits up to and including the next flit with
-   ``req_tlast``, then holds ``req_tready`` low. If no packet is open and the
-   input register is empty it holds ``req_tready`` low at once.
+   ``req_tlast``, then holds ``req_tready`` low. If no packet is open at the
+   port, it holds ``req_tready`` low at once, and any flits of closed packets
+   still in its input register are processed.
 2. Every flit already accepted is processed, and every request in the block
    completes normally.
 3. BIST begins when no context is in use, the completion queue and the
@@ -587,8 +591,9 @@ leave memory partly written.
 
 After ``rst_n`` is released, ``req_tready`` stays low until all eight lock
 banks have cleared their 256 entries, about 260 core cycles. The first flit
-can be accepted in the cycle after ``req_tready`` rises. The APB accepts a
-transfer in the first ``pclk`` cycle after ``presetn`` is released, and the
+can be accepted in the cycle after ``req_tready`` rises. ``apb_pready``
+rises at the third rising ``pclk`` edge after ``presetn`` is released, so a
+transfer started earlier is held with wait states until then. The
 TAP leaves Test-Logic-Reset on the first TCK rising edge with ``tap_tms``
 low after ``trst_n`` is released.
 
