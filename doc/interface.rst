@@ -552,8 +552,9 @@ does not stop a run. A start requested while BIST is running is ignored.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously to its own
-clock. The logic sees it at the second rising edge of its clock after
+``rst_n`` and ``presetn`` are asserted asynchronously and released
+synchronously to their own clock. ``trst_n`` acts asynchronously on both
+edges, and must be released while ``tap_tms`` is high or ``tck`` is stopped. The logic sees it at the second rising edge of its clock after
 assertion, through a reset synchronizer followed by one timed flop, so that
 every flop of a domain enters and leaves reset at the same edge. From that
 edge until the release, no port of the domain accepts a transfer:

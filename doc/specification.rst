@@ -298,8 +298,11 @@ asynchronous input is bounded to one core period (909 ps).
      - ``trst_n``
      - TAP controller and its data registers
 
-Every reset is asserted asynchronously and released through a two-flop
-synchronizer of its own domain. No ASAP7 scan flop has an asynchronous reset,
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+a two-flop synchronizer of their own domain. ``trst_n`` resets the TAP
+directly, asynchronously on both edges, as IEEE 1149.1 defines it. Its
+release is safe because the tester holds ``tap_tms`` high or stops ``tck``
+around it, and Test-Logic-Reset is kept while ``tap_tms`` is high. No ASAP7 scan flop has an asynchronous reset,
 so the logic of ``clk`` and ``pclk`` uses synchronous resets. These are driven
 from one ordinary flop after each synchronizer. The flop is timed to every
 reset pin like any other path, so all flops of a domain enter and leave reset
@@ -321,7 +324,7 @@ specification, section Resets.
      - synchronizer, timed flop
      - synchronous reset
    * - ``trst_n``
-     - synchronizer
+     - direct
      - asynchronous reset (TAP)
 
 In ``scan_mode`` the bypass is taken after the timed flop, so the reset pins

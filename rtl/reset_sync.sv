@@ -28,6 +28,21 @@ module reset_sync (
   end
 
   // SCAN BYPASS
-  assign rst_n_out = scan_mode ? rst_n_in : timed_q;
+  // Built from kit cells so that synthesis keeps a plain AND-OR select, which
+  // the case analysis on scan_mode cuts in the functional modes.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_L u_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (timed_q),
+    .Y  (rst_n_out)
+  );
 
 endmodule

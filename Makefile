@@ -1,0 +1,47 @@
+BUILD = build
+TOP = marlin_cas
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR = $(KIT_DIR)/lib/NLDM
+KIT_LEF_DIR = $(KIT_DIR)/lef
+MACROS = fakeram7_256x34 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46
+MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+
+# DESIGN
+# design.json holds the RTL files in compile order
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# STAGES
+SYNTH_DIR = $(BUILD)/$(TOP)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+LAYOUT_DIR = $(BUILD)/$(TOP)/layout
+LAYOUT_DEF = $(LAYOUT_DIR)/final.def
+LAYOUT_GDS = $(LAYOUT_DIR)/final.gds
+
+.DEFAULT_GOAL := synth
+
+# A stage depends on a file of checksums of its inputs, which is rewritten
+# only when their content changes, so a new date alone redoes nothing.
+FORCE:
+
+include tools/tools.mk
+include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
+-include flow/layout.mk
+-include model/murphi/model.mk
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+EARLY_DATABASE ?= $(SYNTH_NETLIST)
+
+signoff-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP).design
+
+signoff-early: $(EARLY_DATABASE)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE)
+
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DEF) $(LAYOUT_GDS)
+	signoff run $(SIGNOFF_CONFIG)
+
+.PHONY: FORCE signoff-design signoff-early signoff

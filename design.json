@@ -1,0 +1,89 @@
+{
+  "top": "marlin_cas",
+  "files": [
+    "rtl/marlin_pkg.sv",
+    "rtl/apb_regs.sv",
+    "rtl/clock_gate.sv",
+    "rtl/completion.sv",
+    "rtl/ctx_store.sv",
+    "rtl/dispatcher.sv",
+    "rtl/engine.sv",
+    "rtl/engine_sorter.sv",
+    "rtl/ingress.sv",
+    "rtl/lock_bank.sv",
+    "rtl/lock_xbar.sv",
+    "rtl/mbist.sv",
+    "rtl/mem_port.sv",
+    "rtl/reset_sync.sv",
+    "rtl/snapshot.sv",
+    "rtl/sram_1p.sv",
+    "rtl/sram_2p.sv",
+    "rtl/sync_bit.sv",
+    "rtl/tap.sv",
+    "rtl/marlin_cas.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "marlin_cas_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ref",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

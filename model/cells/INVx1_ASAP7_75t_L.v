@@ -1,0 +1,9 @@
+// Simulation model of the kit's inverter, for lint and the project's own runs.
+module INVx1_ASAP7_75t_L (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
+
+endmodule
