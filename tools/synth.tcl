@@ -1,0 +1,72 @@
+set out $::env(SYNTH_OUT)
+set top $::env(SYNTH_TOP)
+set_thread_count $::env(SYNTH_THREADS)
+
+# LIBRARIES
+# The cell libraries come first, since the first one sets the units (ps, fF).
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan flops go in after the floorplan.
+# The weak xp cells are left out as in the kit's own flow settings.
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+if {$::env(SYNTH_DONT_USE) ne ""} {
+  set_dont_use $::env(SYNTH_DONT_USE)
+}
+
+# DESIGN
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+
+# Registers keep their names, values and polarity, so that the RTL check of
+# sign-off and the equivalence check pair them with the source.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Clock gates stay, also those whose enable is constant
+set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
+
+synthesize -stages $out/stages
+
+# NETLIST AND REPORTS
+write_netlist $out/$top.v
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+
+set counts [dict create cells 0 flops 0 latches 0 macros 0 buffers 0 clock_gates 0 lvt 0 slvt 0 rvt 0]
+set area 0.0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  set area [expr {$area + [get_property $cell area]}]
+  dict incr counts cells
+  switch -glob $master {
+    fakeram* - fakeregfile* { dict incr counts macros }
+    DFF* - SDF* - ASYNC_DFF* { dict incr counts flops }
+    DHL* - DLL* { dict incr counts latches }
+    ICG* { dict incr counts clock_gates }
+    BUF* - INV* - HB* - CKINV* { dict incr counts buffers }
+  }
+  switch -glob $master {
+    *_ASAP7_75t_SL { dict incr counts slvt }
+    *_ASAP7_75t_L { dict incr counts lvt }
+    *_ASAP7_75t_R { dict incr counts rvt }
+  }
+}
+set summary [open $out/summary.txt w]
+dict for {name value} $counts {
+  puts $summary [format "%-12s %d" $name $value]
+}
+puts $summary [format "%-12s %.1f" area_um2 $area]
+puts $summary [format "%-12s %.1f" slvt_pct [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells] - [dict get $counts macros])}]]
+close $summary
