@@ -2,7 +2,7 @@
 module marlin_cas
   import marlin_pkg::*;
 #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 4
 ) (
   // CORE CLOCK AND RESET
   input  logic         clk,

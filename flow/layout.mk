@@ -1,0 +1,124 @@
+LAYOUT_NETLIST ?= build/marlin_cas/synth/marlin_cas.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_DIR ?= build/marlin_cas/layout
+LAYOUT_PICTURE ?= doc/layout.png
+export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIR
+
+# The top Makefile may have read it already with the other tool files
+ifndef run_pnr
+include tools/pnr.mk
+endif
+
+LAYOUT_SETTINGS := flow/settings.tcl flow/layout_data.py
+LAYOUT_HASH := $(LAYOUT_DIR)/hash
+FLOORPLAN_CHECK = python3 flow/check_floorplan.py
+
+# CONTENT HASHES
+# A stage depends on the hash of its inputs, which is rewritten only when
+# their contents change, so a new date alone redoes nothing.
+# $(call input_hash,HASH_FILE,INPUTS)
+define input_hash
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: layout layout-floorplan layout-pdn layout-scan-swap layout-global-place layout-stitch layout-place \
+  layout-picture layout-check layout-check-bad layout-bumps layout-force
+
+layout: layout-place
+layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+layout-pdn: $(LAYOUT_DIR)/2_pdn.odb
+layout-scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
+layout-global-place: $(LAYOUT_DIR)/4_global_place.odb
+layout-stitch: $(LAYOUT_DIR)/5_stitch.odb
+layout-place: $(LAYOUT_DIR)/6_placed.odb
+
+# FLOORPLAN
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SETTINGS) flow/floorplan.py flow/pins.py flow/floorplan.tcl
+$(LAYOUT_HASH)/floorplan: $(FLOORPLAN_INPUTS) layout-force
+	$(call input_hash,$@,$(FLOORPLAN_INPUTS))
+
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/floorplan.json &: $(LAYOUT_HASH)/floorplan
+	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) --json $(LAYOUT_DIR)/floorplan.json \
+	  --tcl $(LAYOUT_DIR)/floorplan_plan.tcl
+	python3 flow/pins.py --netlist $(LAYOUT_NETLIST) --floorplan $(LAYOUT_DIR)/floorplan.json \
+	  --tcl $(LAYOUT_DIR)/pins_plan.tcl
+	$(call run_pnr,flow/floorplan.tcl,$(LAYOUT_DIR)/floorplan.log)
+
+# POWER GRID
+PDN_INPUTS := $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SETTINGS) flow/pdn.tcl
+$(LAYOUT_HASH)/pdn: $(PDN_INPUTS) layout-force
+	$(call input_hash,$@,$(PDN_INPUTS))
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_HASH)/pdn
+	$(call run_pnr,flow/pdn.tcl,$(LAYOUT_DIR)/pdn.log)
+
+# SCAN SWAP
+SCAN_SWAP_INPUTS := $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SETTINGS) flow/scan_swap.tcl
+$(LAYOUT_HASH)/scan_swap: $(SCAN_SWAP_INPUTS) layout-force
+	$(call input_hash,$@,$(SCAN_SWAP_INPUTS))
+
+$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/scan_cells.tsv $(LAYOUT_DIR)/scan_swap.json &: $(LAYOUT_HASH)/scan_swap
+	$(call run_pnr,flow/scan_swap.tcl,$(LAYOUT_DIR)/scan_swap.log)
+
+# GLOBAL PLACEMENT
+GLOBAL_PLACE_INPUTS := $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/global_place.tcl
+$(LAYOUT_HASH)/global_place: $(GLOBAL_PLACE_INPUTS) layout-force
+	$(call input_hash,$@,$(GLOBAL_PLACE_INPUTS) $(wildcard constraints/*.sdc))
+
+$(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_DIR)/scan_places.tsv &: $(LAYOUT_HASH)/global_place
+	$(call run_pnr,flow/global_place.tcl,$(LAYOUT_DIR)/global_place.log)
+
+# SCAN STITCH
+STITCH_INPUTS := $(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_DIR)/scan_cells.tsv $(LAYOUT_DIR)/scan_places.tsv \
+  $(LAYOUT_DIR)/floorplan.json $(LAYOUT_SETTINGS) flow/scan_chains.py flow/scan_stitch.tcl
+$(LAYOUT_HASH)/stitch: $(STITCH_INPUTS) layout-force
+	$(call input_hash,$@,$(STITCH_INPUTS))
+
+$(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_DIR)/scan_chains.txt &: $(LAYOUT_HASH)/stitch
+	python3 flow/scan_chains.py --cells $(LAYOUT_DIR)/scan_cells.tsv --places $(LAYOUT_DIR)/scan_places.tsv \
+	  --floorplan $(LAYOUT_DIR)/floorplan.json --chains $(LAYOUT_DIR)/scan_chains.txt
+	$(call run_pnr,flow/scan_stitch.tcl,$(LAYOUT_DIR)/scan_stitch.log)
+
+# DETAILED PLACEMENT AND REPAIR
+PLACE_INPUTS := $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/place.tcl
+$(LAYOUT_HASH)/place: $(PLACE_INPUTS) layout-force
+	$(call input_hash,$@,$(PLACE_INPUTS) $(wildcard constraints/*.sdc))
+
+$(LAYOUT_DIR)/6_placed.odb $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_DIR)/marlin_cas_scan.v \
+  $(LAYOUT_DIR)/place.json &: $(LAYOUT_HASH)/place
+	$(call run_pnr,flow/place.tcl,$(LAYOUT_DIR)/place.log)
+
+# PICTURE
+PICTURE_INPUTS := $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_SETTINGS) flow/picture.tcl
+$(LAYOUT_HASH)/picture: $(PICTURE_INPUTS) layout-force
+	$(call input_hash,$@,$(PICTURE_INPUTS))
+
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(LAYOUT_HASH)/picture
+	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE=$@ openroad -no_splash -exit -threads $(PNR_THREADS) \
+	  -log $(LAYOUT_DIR)/picture.log flow/picture.tcl > /dev/null
+
+# BUMP FEED POINTS
+layout-bumps: $(LAYOUT_DIR)/marlin_cas_placed.def
+	python3 flow/bumps.py --def $<
+
+# FLOORPLAN AND SCAN CHECK
+layout-check: $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_swap.json
+	$(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/marlin_cas_placed.def --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --swap $(LAYOUT_DIR)/scan_swap.json
+
+# The bad case must fail, on each of the faults planted in it.
+BAD_CASE := tests/cases/floorplan_bad
+layout-check-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	@$(FLOORPLAN_CHECK) --def $(BAD_CASE)/layout.def --chains $(BAD_CASE)/scan_chains.txt \
+	  --swap $(BAD_CASE)/scan_swap.json > $(LAYOUT_DIR)/check_bad.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/check_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "layout-check-bad: expected exit 1, got $$status"; exit 1; fi; \
+	  for item in $$(cat $(BAD_CASE)/expected_failures); do \
+	    grep -q "^FAIL $$item" $(LAYOUT_DIR)/check_bad.log || { echo "layout-check-bad: $$item not reported"; exit 1; }; \
+	  done; echo "layout-check-bad: failed as expected"
+
+layout-force:

@@ -1,0 +1,70 @@
+source flow/settings.tcl
+set layout_dir $::env(LAYOUT_DIR)
+
+# DESIGN AND CONSTRAINTS
+read_db $layout_dir/5_stitch.odb
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_sdc $::env(LAYOUT_SDC)
+source $rc_script
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# REPAIR AND LEGALIZE
+# scan_en is held at 0 by case analysis in the functional SDC, so its net
+# is buffered only with -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+set block [ord::get_db_block]
+
+# Largest fanout in the scan_en tree, found through its buffers
+set nets [list [[$block findBTerm scan_en] getNet]]
+set scan_en_fanout 0
+set scan_en_buffers 0
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      incr scan_en_buffers
+      lappend nets [[$load getFirstOutput] getNet]
+    }
+  }
+  set scan_en_fanout [expr {max($scan_en_fanout, $loads)}]
+}
+
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {BLOCK CORE_WELLTAP}} {
+    incr cells
+  }
+}
+set figures [open $layout_dir/place.json w]
+puts $figures [format {{"wns_ps": %.1f, "tns_ps": %.1f, "cells": %d, "instances": %d, "utilization_pct": %.2f, "scan_en_buffers": %d, "scan_en_largest_fanout": %d}} \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] $cells [llength [$block getInsts]] \
+  [expr {100.0 * [rsz::utilization]}] $scan_en_buffers $scan_en_fanout]
+close $figures
+
+write_db $layout_dir/6_placed.odb
+write_def $layout_dir/marlin_cas_placed.def
+write_verilog $layout_dir/marlin_cas_scan.v

@@ -1,0 +1,84 @@
+import argparse
+import json
+import sys
+
+from layout_data import read_settings, settings_float, tcl_list
+
+HEADER = """\
+# Scan chains of marlin_cas, one element a line, each chain from its scan_in
+# port to its scan_out port. Columns: chain, kind, name, clock, and for a flop
+# its position, si_inverted and out_inverted.
+# SDFH has only QN, so each flop passes its SI on inverted. A flop's state
+# (the value that QN gives inverted) equals the value shifted in at scan_in,
+# inverted when si_inverted is 1, and reaches scan_out inverted when
+# out_inverted is 1. A lockup latch (transparent low, on the clock of the
+# flop before it) and the gate (AND with scan_mode) do not invert.
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cells", required=True)
+    parser.add_argument("--places", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--chains", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings()
+    core = json.load(open(args.floorplan))["core"]
+    domain = dict(line.rstrip("\n").split("\t") for line in open(args.cells))
+    places = {}
+    for line in open(args.places):
+        name, x, y = line.rstrip("\n").split("\t")
+        if name in domain:
+            places[name] = (float(x), float(y))
+    missing = sorted(set(domain) - set(places))
+    if missing:
+        sys.exit(f"error: {len(missing)} scan flops without a place, such as {missing[0]}")
+
+    # PLACEMENT ORDER
+    # A serpentine over horizontal strips from the north edge down, one
+    # domain after the other, so that each domain is crossed once.
+    strip = settings_float(settings, "scan_strip")
+
+    def serpentine(name):
+        x, y = places[name]
+        row = int((core[3] - y) // strip)
+        return (row, x if row % 2 == 0 else -x)
+
+    order = []
+    for clock in tcl_list(settings, "scan_domains"):
+        order.extend(sorted((n for n in domain if domain[n] == clock), key=serpentine))
+
+    # BALANCED CHAINS
+    count = int(settings["scan_chain_count"])
+    base, extra = divmod(len(order), count)
+    lengths = [base + (1 if k < extra else 0) for k in range(count)]
+    mean = len(order) / count
+    worst = max(abs(length - mean) / mean * 100 for length in lengths)
+    if worst > settings_float(settings, "scan_balance_pct"):
+        sys.exit(f"error: {len(order)} flops do not make {count} chains within the balance")
+
+    # CHAIN DEFINITION
+    lines = [HEADER]
+    start = 0
+    lockups = 0
+    for chain, length in enumerate(lengths):
+        members = order[start:start + length]
+        start += length
+        lines.append(f"{chain}\tin\tscan_in[{chain}]")
+        for position, name in enumerate(members):
+            if position > 0 and domain[members[position - 1]] != domain[name]:
+                lines.append(f"{chain}\tlockup\tscan_lockup_{chain}_{position}\t{domain[members[position - 1]]}")
+                lockups += 1
+            lines.append(f"{chain}\tflop\t{name}\t{domain[name]}\t{position}\t{position % 2}\t{(length - position) % 2}")
+        lines.append(f"{chain}\tgate\tscan_out_gate_{chain}")
+        lines.append(f"{chain}\tout\tscan_out[{chain}]")
+    with open(args.chains, "w") as output:
+        output.write("\n".join(lines) + "\n")
+    print(f"{len(order)} flops in {count} chains of {min(lengths)} to {max(lengths)} "
+          f"(at most {worst:.2f}% from the mean), {lockups} lockup latches")
+
+
+if __name__ == "__main__":
+    main()

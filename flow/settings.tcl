@@ -1,0 +1,104 @@
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavor {L SL R} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set macro_masters {fakeram7_256x34 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$macro.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$macro.lib
+}
+set slow_libs {}
+foreach flavor {LVT SLVT RVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor]
+  }
+}
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *DC_ASAP7*}
+
+# FLOORPLAN
+set core_utilization 63.0              ;# percent, cells after scan swap, taps and macros
+set core_aspect [expr {4.0 / 3.0}]    ;# height over width
+set core_margin 2.16                   ;# die edge to core, eight rows
+set macro_channel 5.0                  ;# least channel free of cells on the pin edge of every macro
+set macro_halo 1.08                    ;# rows cut above and below macros
+set west_column 30.0                   ;# ingress and completion logic
+set east_column 30.0                   ;# memory port logic
+set engine_band 10.0                   ;# crossbar above the lock banks, context reads below the north row
+
+# Macro roles: master, instance path pattern, place and orientation.
+# The macros' pins are on their left edge, so MY faces them east.
+set macro_roles {
+  {fakeregfile_64x64  *ctx_store*  north MX}
+  {fakeram_256x64     *ctx_store*  north MX}
+  {fakeram7_256x34    *bank*       south_west MY}
+  {fakeram7_256x34    *bank*       south_east R0}
+  {fakeregfile_32x46  *completion* west MY}
+  {fakeregfile_128x64 *snapshot*   east R0}
+}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25                    ;# signoff allows 30 um from a tap
+
+# PINS
+# Port patterns by edge, in order along it: north to south, west to east
+set pin_edges {
+  west         {req_tvalid req_tready req_tlast req_tdata rsp_tvalid rsp_tready rsp_tdata}
+  east         {mem_aw* mem_w* mem_b* mem_ar* mem_r*}
+  south_west   {pclk presetn apb_*}
+  south_middle {clk rst_n}
+  south_east   {tck trst_n tap_* scan_mode scan_en scan_in scan_out}
+}
+set pin_layers_west_east {M4 M6}
+set pin_layers_south {M5 M7}
+set pin_gap_south 3.0                  ;# from the die centre to the APB and test groups
+set pin_pitch_south 0.48
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 1.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 6.25}
+set m9_strap {width 1.6 spacing 1.0 pitch 6.25}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set m8_resistance 8.4e-3               ;# kohm per um, from the extraction rules
+set m9_resistance 8.9e-3
+set bump_pitch 50.0
+set bump_offset 25.0                   ;# first bump centre from the die corner
+set bump_size 20.0
+set source_spacing 2.0                 ;# feed points along a strap under a pad
+
+# SCAN
+set scan_chain_count 32
+set scan_balance_pct 2.0
+set scan_domains {clk pclk}
+set scan_exclude {
+  {(^|\.)u_\w*reset_sync\w*\.}
+  {(^|\.)u_\w*_reset\.}
+  {(^|\.)\w*rst_sync\w*\.}
+  {(^|\.)u_\w*_sync\.}
+  {(^|\.)u_tap\.}
+}
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_lockup DLLx1_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_strip 10.0                    ;# height of the strips that placement order follows
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.65
+set setup_margin 0.0
+set max_placed_utilization 75.0

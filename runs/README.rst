@@ -1,0 +1,58 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow
+corner (SS, 0.63 V, 100 C) with the functional constraints, 5% derates and
+3% uncertainty. Runs before the clock tree use ideal clocks and
+placement-based parasitics, so they carry no hold figure. Areas are the
+standard-cell area reported by the placer, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - engines
+     - stage reached
+     - placed instances
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - t1
+     - 8
+     - placement with repair
+     - 134,323
+     - +48.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 27,728
+     - `Trial synthesis and the engine count`_
+   * - t2
+     - 4
+     - placement with repair
+     - 77,949
+     - +48.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,748
+     - `Trial synthesis and the engine count`_
+   * - t3
+     - 5
+     - placement with repair
+     - 92,327
+     - +52.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 21,910
+     - `Trial synthesis and the engine count`_
+
+.. _Trial synthesis and the engine count: trial_synthesis.rst
