@@ -13,7 +13,7 @@ collide:
 
 ``make model`` generates each verifier with rumur, compiles it with
 ``cc -O2 -mcx16``, runs it on 4 threads and then runs the fault variants
-described below. It runs outside CI and takes about 2 minutes 40 seconds.
+described below. It runs outside CI and takes about 2 minutes.
 
 Message model
 -------------
@@ -116,6 +116,13 @@ The only stall is the one the plan states. When the request in cycle 3 writes
 its entry, the request in cycle 2 does not read in that cycle. It waits one
 cycle, and the input register holds with it. There is no bypass.
 
+The arbiter does not see the stall. The bank declines a new request only
+while its input, read and check stages are all full, so its ready comes from
+registers alone. A stall needs a request in the read stage and a write in the
+check stage, so a stall that finds the input register full always finds the
+bank declining. With the input register empty, the request taken in the
+stall cycle waits there behind the stalled read.
+
 After power-up the SRAM holds any contents, and the bank clears its entries
 (2 in the model, 256 in the design) one per cycle through the single port
 before it reports ready. A mid-traffic reset leaves the SRAM as traffic left
@@ -142,8 +149,9 @@ The checks are:
 - with both requesters offering, the arbiter picks the one that did not win
   last.
 
-Two covers must be hit: a stall behind a write, and a request held in the
-input register by that stall.
+Four covers must be hit: a stall behind a write, a request held in the input
+register by that stall, a request accepted into the empty input register in
+the stall cycle, and the input, read and check stages all full.
 
 Left out of the pipeline model:
 
@@ -172,16 +180,20 @@ Both models pass. The runs below used 4 threads.
      - 262 bits
      - 2,941,564
      - 7,342,059
-     - 30 s
+     - 31 s
    * - pipeline
-     - 115 bits
-     - 793,172
-     - 64,246,932
-     - 65 s
+     - 117 bits
+     - 260,692
+     - 21,116,052
+     - 19 s
 
 Of the message model's run, about 25 s is the liveness proof. The whole of
-``make model``, with generation, compiling and the eleven fault runs, took
-2 minutes 35 seconds.
+``make model``, with generation, compiling and the twelve fault runs, took
+1 minute 53 seconds.
+
+The pipeline model with the arbiter waiting on the stall, as first written,
+reached 793,172 states. The ready rule below declines more often, so fewer
+states are reachable.
 
 Decisions
 ---------
@@ -205,9 +217,24 @@ We had to settle these points, which the plan leaves open:
   interface specifies.
 - The stall is taken only when the request in cycle 3 really writes: a granted
   acquire of an invalid entry or a matched release. The write enable comes
-  from the check of the SRAM read data in the same cycle, so it also holds
-  the cycle-2 request, the input register and the arbiter. The RTL must close
-  timing on that path.
+  from the check of the SRAM read data in the same cycle, and it holds the
+  cycle-2 request and the input register.
+- The bank's ready does not depend on the stall. With the arbiter accepting
+  only when the input register could move, the path ran from the macro's
+  read data (218 ps) through the check, the stall and the ready into the
+  crossbar's arbiter, and it was too long to close at 909 ps. The bank now
+  declines a request only while the input, read and check stages are all
+  full. A rule taken from registers cannot tell whether the check will write,
+  so one that accepts in that state can lose a request (fault 3). Any
+  stricter rule declines requests that the input register could take.
+- A request accepted in a stall cycle is loaded into the input register,
+  which takes priority over the hold, and the read stage keeps its request.
+  Nothing is overwritten, since a full input register in a stall cycle means
+  the bank is declining.
+- The cost is a bubble. Requests arriving back to back are taken three in
+  every four cycles when none writes, and one every two cycles when each one
+  writes, as before. An uncontended acquire never meets a full bank, so its
+  latency is unchanged.
 - No bypass is needed. A read never shares a cycle with a write, so it always
   returns the last write.
 - The bank's ready is a register set in the cycle after the last clear write,
@@ -219,7 +246,8 @@ Counterexamples
 The protocol as specified gave no counterexample. To see each check fail, the
 ``FAULT`` constant of a model selects one broken rule, and ``make model``
 requires every fault run to end with its expected error. Each trace below is
-the shortest that the verifier found, and each becomes a directed bench case.
+reduced to the steps that matter, since on 4 threads the verifier can report
+a different trace from run to run. Each becomes a directed bench case.
 
 .. list-table:: Message model
    :header-rows: 1
@@ -284,12 +312,14 @@ the shortest that the verifier found, and each becomes a directed bench case.
      - requester 1 offers an acquire in the second cycle of the clear
      - a request in the first cycle after ``req_tready`` rises, after
        ``rst_n`` and after BIST, commits
-   * - 3, input register overwritten during the stall
+   * - 3, accept with the input, read and check stages full
      - no request lost
-     - back-to-back acquires from requester 1 with a third offered during
-       the stall
-     - three requests reach one bank in consecutive cycles and each gets its
-       response
+     - after the clear, requester 1 sends four requests in consecutive
+       cycles, the first a granted acquire. The fourth is taken while the
+       first writes and the second stalls, and overwrites the third
+     - four requests are offered to one bank in consecutive cycles, the first
+       a granted acquire. The fourth is taken one cycle late, and each gets
+       its response
    * - 4, fixed priority
      - arbiter is not round-robin
      - both requesters offer in one cycle after requester 0 won the last
@@ -301,3 +331,10 @@ the shortest that the verifier found, and each becomes a directed bench case.
        tag 0, which clears it
      - a release that matches the owner but not the tag leaves the entry
        held (a bank-level case, since an engine never sends it)
+   * - 6, input register loaded only when the read stage moves
+     - no request lost
+     - requester 1 sends a granted acquire and a second request in
+       consecutive cycles, then a third two cycles later, while the first
+       writes and the second stalls. The third is accepted and dropped
+     - a granted acquire, a second request to the same bank in the next
+       cycle and a third two cycles later each get their response

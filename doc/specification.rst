@@ -140,8 +140,13 @@ cycle 5, against the limit of 7 cycles.
 
 The lock macro has a single port, so a request that would read in the cycle
 in which the previous request writes waits one cycle. An uncontended acquire
-then sees its grant in cycle 6 at worst, still one cycle inside the limit. A
-bank serves one acquire or release every two cycles at most.
+then sees its grant in cycle 6 at worst, still one cycle inside the limit.
+A bank declines a new request only while its input, read and check stages
+are all full, so its ready comes from flops alone. Deriving it from the stall
+would put the lock macro's read data, the check and the crossbar's ready in
+one cycle, which does not fit 909 ps. Back-to-back requests that write are
+then served one every two cycles, and those that do not write three in every
+four.
 
 The SRAM read has a cycle of its own. The macro's clock-to-output is 218 ps
 in its typical-only view, and 240 ps with the 10% derate that such a view

@@ -1,5 +1,5 @@
 const
-  FAULT : 0;          -- 0 is the pipeline as specified, 1 to 5 each break one rule
+  FAULT : 0;          -- 0 is the pipeline as specified, 1 to 6 each break one rule
   REQUESTERS : 2;
   ENTRIES : 2;
   TAGS : 2;
@@ -194,6 +194,7 @@ var
   granted : boolean;
   stall : boolean;
   read_enable : boolean;
+  full : boolean;
   accept : boolean;
   winner : RequesterId;
   contender : array [RequesterId] of boolean;
@@ -270,8 +271,12 @@ begin
   for r : RequesterId do
     contender[r] := offered[r].valid;
   end;
-  accept := (ready | FAULT = 2)
-            & (!input_stage.valid | !stall | FAULT = 3)
+  -- A request is declined only while the input, read and check stages are all
+  -- full, since only then can the stall hold the input register. The decision
+  -- comes from registers alone, never from the check of the SRAM read data.
+  full := input_stage.valid & read_stage.request.valid & check_stage.request.valid;
+  accept := ready
+            & (!full | FAULT = 3)
             & (contender[0] | contender[1]);
   if contender[0] & contender[1] then
     if FAULT = 4 then
@@ -340,9 +345,11 @@ begin
     input_held := false;
   end;
 
-  if accept then
+  if accept & !(stall & FAULT = 6) then
     input_stage := offered[winner];
     input_held := false;
+  end;
+  if accept then
     last_winner := winner;
   end;
 
@@ -375,4 +382,10 @@ cover "stall behind a write"
   read_stage.request.valid & read_stage.stalled;
 
 cover "request held in the input register by a stall"
-  input_stage.valid & read_stage.request.valid & read_stage.stalled;
+  input_held;
+
+cover "request accepted while the read stage stalls"
+  input_stage.valid & !input_held & read_stage.request.valid & read_stage.stalled;
+
+cover "input, read and check stages full"
+  input_stage.valid & read_stage.request.valid & check_stage.request.valid;

@@ -18,10 +18,12 @@ PIPELINE_FAULTS := \
   2:accepted.before.the.clear \
   3:no.request.lost \
   4:not.round-robin \
-  5:equals.the.reference
+  5:equals.the.reference \
+  6:no.request.lost
 
 .PHONY: model model-messages model-pipeline model-faults
-.PRECIOUS: $(MODEL_BUILD)/lock_%.c $(MODEL_BUILD)/fault_%.c $(MODEL_BUILD)/fault_%.m
+.PRECIOUS: $(MODEL_BUILD)/lock_%.c $(MODEL_BUILD)/fault_%.c \
+  $(MODEL_BUILD)/fault_messages_%.m $(MODEL_BUILD)/fault_pipeline_%.m
 
 model: model-messages model-pipeline model-faults
 
@@ -42,10 +44,16 @@ model-messages model-pipeline: model-%: $(MODEL_BUILD)/lock_%
 
 # Each variant sets FAULT and drops the cover properties, so that it fails on the
 # property that the fault breaks and not on a cover that it no longer reaches.
-$(MODEL_BUILD)/fault_%.m: | $(MODEL_BUILD)
-	sed -e 's/^  FAULT : 0;/  FAULT : $(lastword $(subst _, ,$*));/' -e '/^cover /,$$d' \
-	  $(MODEL_SOURCE)/lock_$(firstword $(subst _, ,$*)).m > $@
-	grep -q "^  FAULT : [1-9];" $@
+define MODEL_FAULT_SOURCE
+sed -e 's/^  FAULT : 0;/  FAULT : $*;/' -e '/^cover /,$$d' $< > $@
+grep -q "^  FAULT : [1-9];" $@
+endef
+
+$(MODEL_BUILD)/fault_messages_%.m: $(MODEL_SOURCE)/lock_messages.m | $(MODEL_BUILD)
+	$(MODEL_FAULT_SOURCE)
+
+$(MODEL_BUILD)/fault_pipeline_%.m: $(MODEL_SOURCE)/lock_pipeline.m | $(MODEL_BUILD)
+	$(MODEL_FAULT_SOURCE)
 
 $(MODEL_BUILD)/fault_%.c: $(MODEL_BUILD)/fault_%.m
 	$(MODEL_RUMUR) --output $@ $<
