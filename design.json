@@ -59,14 +59,35 @@
   ],
   "bench": {
     "top": "marlin_cas_tb",
-    "files": [],
+    "files": [
+      "model/ref/marlin_ref_pkg.sv",
+      "tb/marlin_scoreboard_pkg.sv",
+      "tb/marlin_stimulus_pkg.sv",
+      "tb/marlin_req_driver.sv",
+      "tb/marlin_rsp_monitor.sv",
+      "tb/marlin_axi_memory.sv",
+      "tb/marlin_apb_master.sv",
+      "tb/marlin_tap_driver.sv",
+      "tb/marlin_cas_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=throughput +seed=2",
+      "+test=locks +seed=3",
+      "+test=errors +seed=4",
+      "+test=capacity +seed=5",
+      "+test=apb +seed=6",
+      "+test=bist +seed=7",
+      "+test=resets +seed=8",
+      "+test=crossings +seed=9",
+      "+test=random +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/ref",
+  "model": "model/ref/marlin_ref_pkg.sv",
   "macros": [
     "fakeram7_256x34",
     "fakeram_256x64",

@@ -452,8 +452,11 @@ The counters count in the core domain, 32 bits each, and wrap. They read as
 the values copied by the last completed ``SNAPSHOT`` request, so all of them
 are taken at one core cycle. A write to ``ENGINE_EN`` or ``LOCK_TIMEOUT``
 takes effect in the core within 16 core cycles after the APB transfer. A
-disabled engine finishes its current request. The status bits are
-synchronized to ``pclk`` and lag the core by up to four ``pclk`` cycles.
+disabled engine finishes its current request. The core copy of both
+registers is reloaded from the APB side within 16 core cycles after
+``rst_n`` is released, so their values survive a core reset. Unused bits
+read as 0 and ignore writes. The status bits are synchronized to ``pclk``
+and lag the core by up to four ``pclk`` cycles.
 
 Test access port
 ----------------
@@ -475,7 +478,7 @@ instruction register captures ``0b0001``. ``trst_n`` and five TCK cycles with
        sets it)
    * - 0x2
      - ``BIST_SEL``
-     - 5 bits, macro number 0 to 16; reset 0
+     - 5 bits, macro number 0 to 16; reset 0; captures its current value
    * - 0x3
      - ``BIST_RUN``
      - 1 bit; shifting in 1 and passing Update-DR requests a BIST start on
@@ -523,7 +526,9 @@ instruction register captures ``0b0001``. ``trst_n`` and five TCK cycles with
      - completion queue (32 x 46)
 
 Numbers 17 to 31 select no macro; a start on them completes at once with
-done set and fail clear.
+done set and fail clear, and without the initialization that follows a run
+(the counters and requests in the block are kept). Each target of a request
+gets its own read and its own write, also when two targets share a beat.
 
 BIST entry and exit
 -------------------
@@ -553,15 +558,22 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released
-synchronously to their own clock. ``trst_n`` acts asynchronously on both
-edges, and must be released while ``tap_tms`` is high or ``tck`` is stopped. The logic sees it at the second rising edge of its clock after
-assertion, through a reset synchronizer followed by one timed flop, so that
-every flop of a domain enters and leaves reset at the same edge. From that
-edge until the release, no port of the domain accepts a transfer:
-``req_tready``, ``rsp_tvalid``, ``mem_awvalid``, ``mem_wvalid``,
-``mem_arvalid``, ``mem_bready`` and ``mem_rready`` are 0 under ``rst_n``,
-``apb_pready`` is 0 under ``presetn``, and the TAP is in Test-Logic-Reset
-under ``trst_n``.
+synchronously to their own clock, through a reset synchronizer followed by
+one timed flop, so that every flop of a domain enters and leaves reset at the
+same edge. Counting the rising edges of the domain's clock from the change
+of the reset pin, edge 1 being the first:
+
+- after assertion, the logic loads its reset state at edge 2, so the outputs
+  below are 0 just after edge 2 and stay 0 until the release takes effect;
+- after release, the logic leaves reset at edge 4, the first edge at which
+  its state can change again.
+
+While in reset no port of the domain accepts a transfer: ``req_tready``,
+``rsp_tvalid``, ``mem_awvalid``, ``mem_wvalid``, ``mem_arvalid``,
+``mem_bready`` and ``mem_rready`` are 0 under ``rst_n``, and ``apb_pready``
+is 0 under ``presetn``. ``trst_n`` acts on the TAP asynchronously on both
+edges and puts it in Test-Logic-Reset at once. It must be released while
+``tap_tms`` is high or ``tck`` is stopped.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +605,7 @@ leave memory partly written.
 After ``rst_n`` is released, ``req_tready`` stays low until all eight lock
 banks have cleared their 256 entries, about 260 core cycles. The first flit
 can be accepted in the cycle after ``req_tready`` rises. ``apb_pready``
-rises at the third rising ``pclk`` edge after ``presetn`` is released, so a
+rises just after edge 4 of ``pclk`` after ``presetn`` is released, so a
 transfer started earlier is held with wait states until then. The
 TAP leaves Test-Logic-Reset on the first TCK rising edge with ``tap_tms``
 low after ``trst_n`` is released.

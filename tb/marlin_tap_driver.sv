@@ -1,0 +1,68 @@
+module marlin_tap_driver (
+  input  logic tck,
+  output logic tap_tms,
+  output logic tap_tdi,
+  input  logic tap_tdo
+);
+  import marlin_scoreboard_pkg::*;
+
+  localparam int IR_BITS = 4;
+
+  initial begin
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+  end
+
+  // One TCK cycle: inputs change on the falling edge, tdo is taken on the rising edge.
+  task automatic step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic move(input logic tms);
+    logic ignored;
+    step(tms, 1'b0, ignored);
+  endtask
+
+  // Test-Logic-Reset by TMS, then Run-Test/Idle.
+  task automatic reset_by_tms();
+    for (int cycle = 0; cycle < 5; cycle++)
+      move(1'b1);
+    move(1'b0);
+  endtask
+
+  // From Run-Test/Idle through a shift back to Run-Test/Idle.
+  task automatic shift(input bit instruction, input logic [31:0] data_in, input int bits,
+                       output logic [31:0] data_out);
+    logic tdo;
+    data_out = '0;
+    move(1'b1);
+    if (instruction)
+      move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int bit_index = 0; bit_index < bits; bit_index++) begin
+      step(bit_index == bits - 1, data_in[bit_index], tdo);
+      if ($isunknown(tdo))
+        scoreboard.fail("tap_tdo unknown while shifting");
+      data_out[bit_index] = tdo;
+    end
+    move(1'b1);
+    move(1'b0);
+  endtask
+
+  task automatic instruction(input logic [3:0] code);
+    logic [31:0] captured;
+    shift(1'b1, 32'(code), IR_BITS, captured);
+    if (captured[3:0] != 4'b0001)
+      scoreboard.fail($sformatf("instruction register captured %b, not 0001", captured[3:0]));
+  endtask
+
+  task automatic data(input logic [31:0] data_in, input int bits, output logic [31:0] data_out);
+    shift(1'b0, data_in, bits, data_out);
+  endtask
+
+endmodule
