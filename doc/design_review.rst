@@ -25,21 +25,21 @@ check that covers it.
        1.4% of eight-target requests).
      - The engine skips a target whose bank and index it already holds, and
        releases each entry once.
-     - lock-case run, message model
+     - bench run ``locks``, message model
    * - R2
      - high
      - The timeout expires while an acquire is in flight. The late grant is
        never released, and the entry stays owned until reset.
      - The timeout acts only with no acquire outstanding. The engine waits
        for the response and releases a granted entry.
-     - lock-case run (release just before a waiter's timeout), message model
+     - bench run ``locks`` (release just before a waiter's timeout), message model
    * - R3
      - medium
      - Two requests alias crosswise on two entries. Each holds one entry
        and waits for the other, since address order is not entry order.
      - Kept as an outcome with every lock released, and stated in the
        interface specification (corrected by S5).
-     - lock-case run, message model
+     - bench run ``locks``, message model
    * - R4
      - high
      - ``rst_n`` alone with reads outstanding. Responses to requests from
@@ -48,7 +48,7 @@ check that covers it.
      - ``rst_n`` is also ARESETn of the stream partners and of the fabric
        side of the memory port. A write phase cut by reset can leave memory
        partly written, as the interface specification states.
-     - reset run, with the bench's memory and stream models reset by
+     - bench runs ``resets`` and ``crossings``, with the bench's memory and stream models reset by
        ``rst_n``
    * - R5
      - high
@@ -56,14 +56,14 @@ check that covers it.
        discards them. Under steady traffic BIST never starts.
      - A start is a request. Ingress stops at the next packet boundary, and
        BIST begins once the block is empty. The TAP shows the wait.
-     - BIST run
+     - bench run ``bist``
    * - R6
      - medium
      - A request in the first cycle after ``rst_n`` reaches a bank that is
        still clearing its entries, and the clear can erase a granted lock.
      - ``req_tready`` stays low until all eight banks have cleared, about
        260 cycles, after reset and after BIST.
-     - reset run and BIST run, each with an access in the first cycle
+     - bench runs ``resets`` and ``bist``, each with an access in the first cycle
        that ``req_tready`` allows
    * - R7
      - medium
@@ -71,7 +71,7 @@ check that covers it.
        with OKAY responses leaves the failing target in an unknown state.
      - Every issued write is restored after all responses are in. A failing
        restore is reported, and the locks are still released.
-     - memory-error run
+     - bench run ``errors``
    * - R8
      - high
      - Six bumps a rail, 71 um apart, one feed point each. About 14 mA a
@@ -102,14 +102,14 @@ check that covers it.
        were valid, and can lead to a write.
      - Any read response other than OKAY fails the transaction with
        ``READ_ERROR`` and nothing is written.
-     - memory-error run
+     - bench run ``errors``
    * - S2
      - high
      - BIST is accepted under traffic while a header sits in the skid
        register, and the re-initialization after BIST discards it.
      - The boundary is at the port. BIST is accepted only with the skid
        register empty.
-     - BIST run (header in the skid register)
+     - bench run ``bist`` (header in the skid register)
    * - S3
      - medium
      - The asynchronous assertion of a reset reaches the synchronous-reset
@@ -117,17 +117,17 @@ check that covers it.
        cycle before the rest.
      - A timed flop after each reset synchronizer drives the synchronous
        resets.
-     - sign-off timing of the reset nets, reset run
+     - sign-off timing of the reset nets, bench run ``resets``
    * - S4
      - medium
      - The order of requests on the same address that are in the block
        together is not specified, so a checker cannot judge them.
      - The interface specification makes the order free. The checker
        accepts any serial order.
-     - random-traffic run
+     - bench runs ``locks`` and ``random``
    * - S5
      - medium
      - The crosswise case of R3 is stated as two timeouts, but the first
        release can let the other request proceed.
      - At least one request times out, and the other may proceed.
-     - lock-case run with staggered starts, message model
+     - bench run ``locks`` with staggered starts, message model

@@ -353,8 +353,11 @@ Capacity and back-pressure
   accepted and freed when its completion is queued. With all 64 in use,
   ``req_tready`` falls, and at most two further flits (the two-entry input
   register) are taken before it does.
-- A completion queue of 32 entries, behind a one-beat output register.
-  While ``rsp_tready`` is low, completions fill the queue. When it is full,
+- A completion queue of 32 entries, behind an output register and one
+  skid entry, so 34 completions can wait. While ``rsp_tready`` is low,
+  completions fill the queue. With ``rsp_tready`` held low from reset the
+  block therefore holds 98 requests without completion, plus at most two
+  flits in its input register. When it is full,
   engines that have finished wait, holding no lock, and ingress keeps
   accepting requests until the contexts run out.
 - Back-pressure on any memory channel (``mem_awready``, ``mem_wready``,

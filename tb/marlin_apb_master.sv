@@ -13,7 +13,8 @@ module marlin_apb_master (
   import marlin_scoreboard_pkg::*;
 
   localparam int WAIT_LIMIT = 8;
-  localparam int RISE_LIMIT = 4;
+  localparam int LOW_EDGE = 3;                  // first edge under presetn that sees pready 0
+  localparam int RISE_EDGE = 5;                 // first edge after the release that sees pready 1
 
   int  released_cycles = 0;                     // pclk edges since presetn rose
   bit  judged = 1'b0;                           // presetn has acted once
@@ -21,7 +22,7 @@ module marlin_apb_master (
   int  waits = 0;                               // wait states of the last transfer
   int  rise_cycles = -1;                        // pclk edges from the release of presetn to pready
   bit  judge_timing = 1'b0;
-  int  late_edges = 0;                          // pclk edges with pready late, reported once
+  int  late_edges = 0;                          // pclk edges with pready wrong, reported once
 
   initial begin
     apb_psel = 1'b0;
@@ -32,13 +33,15 @@ module marlin_apb_master (
   end
 
   // PREADY AND RESET
-  // Behind a two-flop release synchronizer and its own register, pready is 0 from the second edge
-  // under presetn and 1 from the fourth edge after it. Only runs about resets judge this.
+  // The logic loads its reset state at the second pclk edge under presetn and leaves it at the
+  // fourth edge after the release, so an edge samples pready 0 from the third edge under presetn
+  // through the fourth edge after it, and 1 from the fifth. Runs about resets judge both edges
+  // exactly; the others allow four more edges after the release.
   always @(posedge pclk) begin
     if (!presetn) begin
       low_cycles++;
       released_cycles = 0;
-      if (low_cycles >= 2) begin
+      if (low_cycles >= LOW_EDGE) begin
         judged = 1'b1;
         if (judge_timing && apb_pready !== 1'b0) begin
           if (late_edges == 0)
@@ -51,7 +54,12 @@ module marlin_apb_master (
       released_cycles++;
       if (judged && apb_pready === 1'b1 && rise_cycles < 0)
         rise_cycles = released_cycles;
-      if (judged && released_cycles >= (judge_timing ? RISE_LIMIT : RISE_LIMIT + 4) && apb_pready !== 1'b1) begin
+      if (judged && judge_timing && released_cycles < RISE_EDGE && apb_pready !== 1'b0) begin
+        if (late_edges == 0)
+          scoreboard.fail($sformatf("apb_pready already 1 at pclk edge %0d after presetn", released_cycles));
+        late_edges++;
+      end
+      if (judged && released_cycles >= (judge_timing ? RISE_EDGE : RISE_EDGE + 4) && apb_pready !== 1'b1) begin
         if (late_edges == 0)
           scoreboard.fail($sformatf("apb_pready not 1 at pclk edge %0d after presetn", released_cycles));
         late_edges++;

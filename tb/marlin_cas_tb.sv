@@ -27,6 +27,8 @@ module marlin_cas_tb;
   localparam int TRST_CYCLES = 2;
   localparam int CLEAR_MIN = 256;
   localparam int CLEAR_MAX = 400;
+  localparam real PCLK_NS = 5.0;
+  localparam real TCK_NS = 20.0;
 
   // CLOCKS AND RESETS
   real          period_ns = 0.909;
@@ -101,11 +103,16 @@ module marlin_cas_tb;
   bit               start_run = 1'b0;
   bit               run_finished = 1'b0;
   int               clear_cycles = 0;                 // rst_n release to req_tready, last reset
-  int               quiet_violations = 0;             // core edges under rst_n with a port still active
-  // A port is judged quiet from the second edge under rst_n, where a register with a synchronous reset
-  // behind the asynchronously asserted synchronizer has cleared. Only runs about resets judge that
-  // edge; the others allow two more.
-  int               quiet_edge = 4;
+  realtime          core_reset_at = 0.0;              // last assertion of rst_n
+  int               bist_sel = 0;                     // BIST_SEL as the bench knows it, -1 after a TMS reset
+  int               quiet_violations = 0;             // core edges around rst_n with a port still active
+  int               high_edges = 0;                   // core edges since rst_n rose
+  // The logic loads its reset state at the second clk edge under rst_n and leaves it at the fourth
+  // edge after the release, so an edge sees every port quiet from the third edge under rst_n through
+  // the fourth edge after it. Runs about resets judge exactly that window; the others start two
+  // edges later and end two edges earlier.
+  int               quiet_from = 5;
+  int               quiet_until = 2;
 
   marlin_cas dut (
     .clk         (clk),
@@ -241,33 +248,40 @@ module marlin_cas_tb;
   end
 
   initial begin
-    #(real'($urandom_range(4000)) / 1000.0);
-    forever #2.5 pclk = ~pclk;
+    #(real'($urandom_range(4600, 600)) / 1000.0);
+    forever #(PCLK_NS / 2.0) pclk = ~pclk;
   end
 
   initial begin
-    #(real'($urandom_range(19000)) / 1000.0);
-    forever #10 tck = ~tck;
+    #(real'($urandom_range(19000, 600)) / 1000.0);
+    forever #(TCK_NS / 2.0) tck = ~tck;
   end
 
   // PORT CHECKS AROUND RESET
+  function automatic void check_quiet(input string when, input int edge_number);
+    if ({req_tready, rsp_tvalid, mem_awvalid, mem_wvalid, mem_arvalid, mem_bready, mem_rready} !== 7'b0) begin
+      if (quiet_violations == 0)
+        sb.fail($sformatf("core port offers a transfer at edge %0d %s rst_n: req_tready %b rsp_tvalid %b aw %b w %b ar %b bready %b rready %b",
+                          edge_number, when, req_tready, rsp_tvalid, mem_awvalid, mem_wvalid, mem_arvalid, mem_bready,
+                          mem_rready));
+      quiet_violations++;
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
       low_edges++;
+      high_edges = 0;
       if (low_edges >= 2)
         sb.core_live = 1'b1;
-      if (low_edges >= quiet_edge) begin
-        if ({req_tready, rsp_tvalid, mem_awvalid, mem_wvalid, mem_arvalid, mem_bready, mem_rready} !== 7'b0) begin
-          if (quiet_violations == 0)
-            sb.fail($sformatf("core port offers a transfer at edge %0d under rst_n: req_tready %b rsp_tvalid %b aw %b w %b ar %b bready %b rready %b",
-                              low_edges, req_tready, rsp_tvalid, mem_awvalid, mem_wvalid, mem_arvalid, mem_bready,
-                              mem_rready));
-          quiet_violations++;
-        end
-      end
+      if (low_edges >= quiet_from)
+        check_quiet("under", low_edges);
     end else begin
       low_edges = 0;
+      high_edges++;
+      if (sb.core_live && high_edges <= quiet_until)
+        check_quiet("after releasing", high_edges);
       if (sb.core_live) begin
         if ($isunknown({req_tready, rsp_tvalid}))
           sb.fail("stream handshake output unknown");
@@ -455,6 +469,8 @@ module marlin_cas_tb;
     polls = 0;
     do begin
       apb_read(REG_SNAPSHOT, data);
+      if (data[31:1] != '0)
+        sb.fail($sformatf("SNAPSHOT reads %h", data));
       polls++;
     end while (data[0] && polls < 40);
     if (data[0])
@@ -502,17 +518,29 @@ module marlin_cas_tb;
       sb.fail($sformatf("%s: IDCODE reads %h", what, data));
   endtask
 
+  // The specification does not say whether a TMS reset clears BIST_SEL, so its capture is judged only
+  // after trst_n or a selection.
   task automatic bist_select(input int macro);
-    logic [31:0] ignored;
+    logic [31:0] captured;
     u_tap.instruction(IR_BIST_SEL);
-    tap_data(32'(macro), 5, ignored);
+    tap_data(32'(macro), 5, captured);
+    if (bist_sel >= 0 && captured[4:0] !== 5'(bist_sel))
+      sb.fail($sformatf("BIST_SEL captures %0d, selected %0d", captured[4:0], bist_sel));
+    bist_sel = macro;
     u_tap.instruction(IR_BIST_RUN);
   endtask
 
+  task automatic tap_reset_by_tms();
+    u_tap.reset_by_tms();
+    bist_sel = -1;
+  endtask
+
   task automatic bist_request(input int macro);
-    logic [31:0] ignored;
+    logic [31:0] captured;
     bist_select(macro);
-    tap_data(32'h1, 1, ignored);
+    tap_data(32'h1, 1, captured);
+    if (captured[0] !== 1'b0)
+      sb.fail("BIST_RUN captures 1");
     u_tap.instruction(IR_BIST_STATUS);
   endtask
 
@@ -541,13 +569,22 @@ module marlin_cas_tb;
   endtask
 
   // RESETS
+  // A reset is held for a whole number of its clock's periods, so that its release has the phase of its
+  // assertion and neither falls on a clock edge.
   task automatic assert_core_reset();
     rst_n = 1'b0;
+    core_reset_at = $realtime;
     sb.on_core_reset();
   endtask
 
-  // Releases rst_n after cycles edges and waits for req_tready; checks the lock clear time.
-  // req_tready rises once the lock banks have cleared after rst_n.
+  // Between two clk edges, at least a tenth of a period from either.
+  task automatic start_core_reset();
+    @(posedge clk);
+    #(real'($urandom_range(900, 100)) / 1000.0 * period_ns);
+    assert_core_reset();
+  endtask
+
+  // Waits for req_tready, which rises once the lock banks have cleared after rst_n; checks the clear time.
   task automatic wait_clear(input longint released);
     while (!req_tready && cycle - released < 2000)
       @(posedge clk);
@@ -561,8 +598,8 @@ module marlin_cas_tb;
   endtask
 
   task automatic release_core_reset(input int cycles);
-    repeat (cycles) @(posedge clk);
-    #(period_ns / 4.0);
+    if (core_reset_at + real'(cycles) * period_ns > $realtime)
+      #(core_reset_at + real'(cycles) * period_ns - $realtime);
     rst_n = 1'b1;
     wait_clear(cycle);
     for (int index = 0; index < sb.reset_addr.size(); index++)
@@ -571,26 +608,26 @@ module marlin_cas_tb;
     sb.reset_new.delete();
   endtask
 
-  task automatic core_reset(input int cycles);
-    #(real'($urandom_range(900)) / 1000.0 * period_ns);
-    assert_core_reset();
-    release_core_reset(cycles);
-  endtask
-
-  task automatic apb_reset(input int cycles);
-    #(real'($urandom_range(4900)) / 1000.0);
+  task automatic hold_presetn(input int cycles);
     presetn = 1'b0;
-    repeat (cycles) @(posedge pclk);
-    #1.0;
+    #(real'(cycles) * PCLK_NS);
     presetn = 1'b1;
   endtask
 
+  task automatic apb_reset(input int cycles);
+    @(posedge pclk);
+    #(real'($urandom_range(900, 100)) / 1000.0 * PCLK_NS);
+    hold_presetn(cycles);
+  endtask
+
+  // Released with tap_tms high, as the TAP requires.
   task automatic tap_reset(input int cycles);
     #(real'($urandom_range(19000)) / 1000.0);
     trst_n = 1'b0;
-    repeat (cycles) @(posedge tck);
-    #2.0;
+    u_tap.hold_reset();
+    #(real'(cycles) * TCK_NS);
     trst_n = 1'b1;
+    bist_sel = 0;
   endtask
 
   // The pclk edge that completes the APB access phase in progress.
@@ -1002,6 +1039,25 @@ module marlin_cas_tb;
     wait_idle(5000, "restore error");
     clear_faults();
 
+    // TARGETS SHARING A BEAT
+    // Each target has its own read and write, which the scoreboard counts against the outcome.
+    for (int pass = 0; pass < 4; pass++) begin
+      logic [57:0] stripe;
+      logic [63:0] addr [$];
+      stripe = free_base(58'h0);
+      for (int target = 0; target < 4 + 2 * (pass / 2); target++)
+        addr.push_back({stripe, 1'(target / 4), 2'(target), 3'b0});
+      addr.shuffle();
+      request = stim.on_addresses(addr);
+      if (pass == 1)
+        request.expected[3] ^= 64'h1;
+      if (pass == 2)
+        fault_write(request.addr[1], 1'b0);
+      send(request, -1, 1'b0);
+      wait_idle(5000, "targets sharing a beat");
+    end
+    clear_faults();
+
     send_mixed(150);
     wait_idle(20000, "errors mixed");
     check_counters("errors", retries);
@@ -1056,8 +1112,10 @@ module marlin_cas_tb;
         still = 0;
       accepted = u_req.accepted;
     end
-    if (sb.outstanding() != REF_CONTEXTS + REF_QUEUE_DEPTH || req_tready)
-      sb.fail($sformatf("with rsp_tready low the block holds %0d requests (req_tready %0b), expected %0d",
+    $display("NOTE with rsp_tready low the block holds %0d requests, %0d flits beyond its capacity",
+             sb.outstanding(), sb.max_beyond);
+    if (sb.outstanding() < REF_CONTEXTS + REF_QUEUE_DEPTH || req_tready)
+      sb.fail($sformatf("with rsp_tready low the block holds %0d requests (req_tready %0b), expected at least %0d",
                         sb.outstanding(), req_tready, REF_CONTEXTS + REF_QUEUE_DEPTH));
     if (u_mem.busy() != 0 || mem_arvalid || mem_awvalid)
       sb.fail("memory port still busy with every completion blocked");
@@ -1090,11 +1148,8 @@ module marlin_cas_tb;
   endtask
 
   task automatic run_apb();
-    logic [31:0]  data;
-    logic [31:0]  retries;
-    ref_request_t requests [$];
-    ref_outcome_t outcomes [$];
-    logic [11:0]  unlisted [$];
+    logic [31:0] retries;
+    logic [11:0] unlisted [$];
 
     // RESET VALUES
     apb_expect(REG_VERSION, VERSION, "reset");
@@ -1122,6 +1177,10 @@ module marlin_cas_tb;
     // READ AND WRITE
     set_timeout(32'h1234);
     set_timeout(32'hedcb);
+    apb_write(REG_LOCK_TIMEOUT, 32'hdead_0400);
+    apb_expect(REG_LOCK_TIMEOUT, 32'h0000_0400, "LOCK_TIMEOUT upper bits");
+    apb_write(REG_SNAPSHOT, 32'hffff_fffe);
+    apb_expect(REG_SNAPSHOT, 32'h0, "SNAPSHOT upper bits");
     set_timeout(1024);
     apb_write(REG_ENGINE_EN, 32'hffff_ffff);
     apb_expect(REG_ENGINE_EN, 32'(all_engines), "ENGINE_EN upper bits");
@@ -1157,32 +1216,10 @@ module marlin_cas_tb;
       sb.fail($sformatf("%0d lock retries without contention", retries));
 
     // LOCK TIMEOUT AND STATUS
-    for (int pass = 0; pass < 2; pass++) begin
-      ref_request_t request;
-      logic [63:0]  addr;
-      set_timeout(pass == 0 ? 40 : 2000);
-      requests.delete();
-      request = stim.make(1, KIND_MATCH);
-      addr = request.addr[0];
-      u_mem.read_delay[ref_beat(addr)] = 600;
-      requests.push_back(request);
-      request = stim.on_addresses('{addr});
-      request.expected[0] = requests[0].new_value[0];
-      requests.push_back(request);
-      send(requests[0], next_group, 1'b0);
-      send(requests[1], next_group, 1'b1);
-      next_group++;
-      clocks(200);
-      apb_read(REG_STATUS, data);
-      if (data[1:0] != 2'b01 || data[8] != 1'b1)
-        sb.fail($sformatf("STATUS %h while engine 0 holds a lock", data));
-      wait_idle(20000, "lock timeout register");
-      group_outcome(next_group - 1, requests, outcomes);
-      u_mem.read_delay.delete();
-      if (outcomes.size() == 2
-          && outcomes[1].status != ((pass == 0) ? REF_LOCK_TIMEOUT : REF_COMMITTED))
-        sb.fail($sformatf("LOCK_TIMEOUT %0d: waiter ended %s", pass == 0 ? 40 : 2000, outcomes[1].status.name()));
-    end
+    set_timeout(40);
+    timeout_case(1'b1, "LOCK_TIMEOUT 40");
+    set_timeout(2000);
+    timeout_case(1'b0, "LOCK_TIMEOUT 2000");
     set_timeout(1024);
     apb_expect(REG_STATUS, 32'h1, "idle after contention");
     check_counters("contention", retries);
@@ -1193,6 +1230,35 @@ module marlin_cas_tb;
     check_counters("mixed", retries);
   endtask
 
+  // A holds a stripe while its read is delayed by 600 cycles and B waits on it, so B times out
+  // exactly when the core's lock timeout is below that.
+  task automatic timeout_case(input bit expect_timeout, input string what);
+    ref_request_t requests [$];
+    ref_outcome_t outcomes [$];
+    ref_request_t request;
+    logic [63:0]  addr;
+    logic [31:0]  data;
+    request = stim.make(1, KIND_MATCH);
+    addr = request.addr[0];
+    u_mem.read_delay[ref_beat(addr)] = 600;
+    requests.push_back(request);
+    request = stim.on_addresses('{addr});
+    request.expected[0] = requests[0].new_value[0];
+    requests.push_back(request);
+    send(requests[0], next_group, 1'b0);
+    send(requests[1], next_group, 1'b1);
+    next_group++;
+    clocks(200);
+    apb_read(REG_STATUS, data);
+    if (data[1:0] != 2'b01 || data[8] != 1'b1)
+      sb.fail($sformatf("%s: STATUS %h while engine 0 holds a lock", what, data));
+    wait_idle(20000, what);
+    group_outcome(next_group - 1, requests, outcomes);
+    u_mem.read_delay.delete();
+    if (outcomes.size() == 2 && outcomes[1].status != (expect_timeout ? REF_LOCK_TIMEOUT : REF_COMMITTED))
+      sb.fail($sformatf("%s: waiter ended %s", what, outcomes[1].status.name()));
+  endtask
+
   task automatic run_bist();
     logic [15:0]  status;
     logic [31:0]  data;
@@ -1201,6 +1267,11 @@ module marlin_cas_tb;
     int           waited;
     longint       activity;
     longint       accepted;
+    int           none [3];
+
+    none[0] = 17;
+    none[1] = $urandom_range(30, 18);
+    none[2] = 31;
 
     // TAP
     check_idcode("after trst_n");
@@ -1214,25 +1285,57 @@ module marlin_cas_tb;
     tap_data(32'h0000_00c3, 8, data);
     if (data[7:0] !== 8'h86)
       sb.fail($sformatf("unused instruction does not select BYPASS: %h", data[7:0]));
-    u_tap.reset_by_tms();
+    tap_reset_by_tms();
     check_idcode("after TMS reset");
 
-    // MARCH C- ON EACH MACRO, THEN A NUMBER THAT SELECTS NONE
-    for (int macro = 0; macro <= 17; macro++) begin
-      int number;
-      number = (macro < 17) ? macro : 31;
+    // PAUSE STATES AND EMPTY SCANS
+    // An empty instruction scan loads the captured 0001, IDCODE; an empty data scan writes back the
+    // captured value, so BIST_SEL keeps its value and BIST_RUN starts nothing.
+    u_tap.instruction(IR_IDCODE, 2);
+    u_tap.data(32'h0, 32, data, 13);
+    if (data !== IDCODE)
+      sb.fail($sformatf("IDCODE read with a pause reads %h", data));
+    u_tap.instruction(IR_BYPASS, 1);
+    u_tap.empty_scan(1'b1);
+    check_idcode("empty instruction scan");
+    bist_select(5);
+    u_tap.instruction(IR_BIST_SEL);
+    u_tap.empty_scan(1'b0);
+    u_tap.instruction(IR_BIST_RUN);
+    u_tap.empty_scan(1'b0);
+    u_tap.instruction(IR_BIST_STATUS);
+    bist_status(status);
+    if (status[1:0] != 2'b00)
+      sb.fail($sformatf("empty scan of BIST_RUN started BIST: status %h", status));
+
+    // MARCH C- ON EACH MACRO
+    for (int macro = 0; macro < 17; macro++) begin
       send_many(4, 1, 8, 20);
       wait_idle(5000, "before BIST");
       activity = u_mem.reads + u_mem.writes;
-      bist_request(number);
-      bist_wait(number, 200, status, running);
-      if (number < 17 && !running)
-        sb.fail($sformatf("BIST on macro %0d never showed running", number));
+      bist_request(macro);
+      bist_wait(macro, 200, status, running);
+      if (!running)
+        sb.fail($sformatf("BIST on macro %0d never showed running", macro));
       if (u_mem.reads + u_mem.writes != activity)
         sb.fail("memory port active during BIST");
       sb.clear_counts();
-      if (number < 17)
-        check_counters("after BIST", retries);
+      check_counters("after BIST", retries);
+    end
+
+    // NUMBERS THAT SELECT NO MACRO, IN MID-TRAFFIC
+    // Done at once, and the requests and counters are kept.
+    foreach (none[index]) begin
+      start_traffic(40);
+      clocks(100);
+      bist_request(none[index]);
+      bist_status(status);
+      if (status[3:0] !== 4'b0100)
+        sb.fail($sformatf("BIST on number %0d: status %h, not done at once", none[index], status));
+      while (!traffic_done)
+        @(posedge clk);
+      wait_idle(20000, "BIST on no macro");
+      check_counters($sformatf("after BIST on number %0d", none[index]), retries);
     end
 
     // R5: BIST REQUESTED IN MID-TRAFFIC WITH COMPLETIONS BLOCKED
@@ -1296,8 +1399,7 @@ module marlin_cas_tb;
       start_traffic(60);
       clocks($urandom_range(400, 60));
       stop_background();
-      #(real'($urandom_range(900)) / 1000.0 * period_ns);
-      assert_core_reset();
+      start_core_reset();
       fork
         first_cycle_access("rst_n");
         release_core_reset(RST_CYCLES);
@@ -1306,6 +1408,13 @@ module marlin_cas_tb;
       apb_expect(REG_LOCK_TIMEOUT, 32'd777, "APB kept through rst_n");
       check_counters("after rst_n", retries);
     end
+
+    // LOCK_TIMEOUT RELOADED INTO THE CORE AFTER RST_N
+    set_timeout(40);
+    start_core_reset();
+    release_core_reset(RST_CYCLES);
+    timeout_case(1'b1, "LOCK_TIMEOUT 40 after rst_n");
+    set_timeout(777);
 
     // PRESETN ALONE IN MID-TRAFFIC
     for (int pass = 0; pass < 2; pass++) begin
@@ -1339,7 +1448,7 @@ module marlin_cas_tb;
     start_traffic(40);
     clocks($urandom_range(300, 80));
     stop_background();
-    assert_core_reset();
+    start_core_reset();
     fork
       apb_reset(PRESET_CYCLES);
       tap_reset(TRST_CYCLES);
@@ -1376,6 +1485,12 @@ module marlin_cas_tb;
       join
       release_core_reset(RST_CYCLES);
       apb_expect(REG_ENGINE_EN, 32'(1 << single), "ENGINE_EN kept through rst_n");
+      sb.engine_seen = 0;
+      send_many(2, 1, 4, 0);
+      wait_idle(5000, "engine enable reloaded after rst_n");
+      if (sb.engine_seen != (1 << single))
+        sb.fail($sformatf("crossing %0d: engines %h worked after rst_n with ENGINE_EN %h", offset, sb.engine_seen,
+                          1 << single));
       single = (offset + 1) % engines;
       set_engines(32'(1 << single));
       sb.engine_seen = 0;
@@ -1391,10 +1506,7 @@ module marlin_cas_tb;
           access_edge();
           clocks(offset);
           #(period_ns / 8.0);
-          presetn = 1'b0;
-          repeat (PRESET_CYCLES) @(posedge pclk);
-          #1.0;
-          presetn = 1'b1;
+          hold_presetn(PRESET_CYCLES);
         end
       join
       apb_expect(REG_ENGINE_EN, 32'(all_engines), "ENGINE_EN after presetn");
@@ -1425,10 +1537,7 @@ module marlin_cas_tb;
           access_edge();
           clocks(offset);
           #(period_ns / 8.0);
-          presetn = 1'b0;
-          repeat (PRESET_CYCLES) @(posedge pclk);
-          #1.0;
-          presetn = 1'b1;
+          hold_presetn(PRESET_CYCLES);
         end
       join
       send_many(2, 1, 4, 0);
@@ -1560,8 +1669,10 @@ module marlin_cas_tb;
       seed = 1;
     void'($urandom(seed));
     u_apb.judge_timing = test_name == "resets" || test_name == "crossings";
-    if (u_apb.judge_timing)
-      quiet_edge = 2;
+    if (u_apb.judge_timing) begin
+      quiet_from = 3;
+      quiet_until = 4;
+    end
     scan_in = $urandom();
 
     // FIRST RESET, FROM THE RANDOM START
@@ -1575,26 +1686,23 @@ module marlin_cas_tb;
     trst_cycles = (test_name == "resets") ? TRST_CYCLES : 3;
     fork
       begin
-        repeat (rst_cycles) @(posedge clk);
-        #(period_ns / 4.0);
+        #(real'(rst_cycles) * period_ns);
         rst_n = 1'b1;
         first_release = cycle;
       end
       begin
-        repeat (preset_cycles) @(posedge pclk);
-        #1.0;
+        #(real'(preset_cycles) * PCLK_NS);
         presetn = 1'b1;
       end
       begin
-        repeat (trst_cycles) @(posedge tck);
-        #2.0;
+        #(real'(trst_cycles) * TCK_NS);
         trst_n = 1'b1;
       end
     join
     if (test_name == "resets")
       u_tap.move(1'b0);
     else
-      u_tap.reset_by_tms();
+      tap_reset_by_tms();
     wait_clear(first_release);
     apb_read(REG_ENGINE_EN, data);
     engines = $countones(data);

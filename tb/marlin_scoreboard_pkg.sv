@@ -62,6 +62,10 @@ package marlin_scoreboard_pkg;
     int              completions;
     int              max_outstanding;
     bit              over_capacity;                 // reported once a run
+    logic [31:0]     held_ids [$];                  // requests without completion, in the order of their headers
+    int              held_flits [$];
+    realtime         held_done [$];                 // time of the completion, -1 while none
+    int              max_beyond;                    // most flits of requests beyond the block's capacity
     ref_request_t    group_requests [$];
     ref_outcome_t    group_outcomes [$];
     int              group_numbers [$];
@@ -170,17 +174,54 @@ package marlin_scoreboard_pkg;
       return plans.size();
     endfunction
 
+    // CAPACITY
+    // The oldest 98 requests without completion fill the contexts and the completion queue, so the
+    // flits of all newer ones must fit in the input register. A completion taken in this time step
+    // has not yet freed anything.
+    function void check_capacity();
+      int beyond;
+      int index;
+      index = 0;
+      while (index < held_ids.size()) begin
+        if (held_done[index] >= 0.0 && held_done[index] < $realtime) begin
+          held_ids.delete(index);
+          held_flits.delete(index);
+          held_done.delete(index);
+        end else begin
+          index++;
+        end
+      end
+      beyond = 0;
+      for (int later = REF_CONTEXTS + REF_QUEUE_DEPTH; later < held_ids.size(); later++)
+        beyond += held_flits[later];
+      if (beyond > max_beyond)
+        max_beyond = beyond;
+      if (beyond > REF_INPUT_FLITS && !over_capacity) begin
+        over_capacity = 1'b1;
+        fail($sformatf("%0d flits taken beyond %0d requests without completion", beyond,
+                       REF_CONTEXTS + REF_QUEUE_DEPTH));
+      end
+    endfunction
+
+    function void held_complete(input logic [31:0] id);
+      foreach (held_ids[index])
+        if (held_ids[index] == id && held_done[index] < 0.0)
+          held_done[index] = $realtime;
+    endfunction
+
     // STREAM
     function void on_flit(input logic [511:0] data, input logic last);
       txn_t txn;
       bit   header;
       header = !parser.open && !parser.dropping;
       if (header) begin
-        if (outstanding() + 1 > REF_CONTEXTS + REF_QUEUE_DEPTH && !over_capacity) begin
-          over_capacity = 1'b1;
-          fail($sformatf("header accepted with %0d requests already without completion", outstanding()));
-        end
+        held_ids.push_back(data[31:0]);
+        held_flits.push_back(1);
+        held_done.push_back(-1.0);
+      end else if (held_flits.size() > 0) begin
+        held_flits[held_flits.size() - 1]++;
       end
+      check_capacity();
       if (!ref_parse_flit(parser, data, last)) begin
         if (outstanding() > max_outstanding)
           max_outstanding = outstanding();
@@ -253,6 +294,7 @@ package marlin_scoreboard_pkg;
       seen.status = ref_status_e'(word[39:36]);
       seen.index = word[42:40];
       completions++;
+      held_complete(id);
       if (!txns.exists(id)) begin
         if (finished.exists(id))
           fail($sformatf("second completion for request %h: %h", id, word));
@@ -571,6 +613,9 @@ package marlin_scoreboard_pkg;
       end
       clear_counts();
       max_outstanding = 0;
+      held_ids.delete();
+      held_flits.delete();
+      held_done.delete();
       engine_seen = 0;
     endfunction
 

@@ -13,7 +13,8 @@ package marlin_ref_pkg;
   } ref_status_e;
 
   localparam int REF_CONTEXTS = 64;
-  localparam int REF_QUEUE_DEPTH = 33;          // 32 queue entries and the output register
+  localparam int REF_QUEUE_DEPTH = 34;          // 32 queue entries, the skid and output registers
+  localparam int REF_INPUT_FLITS = 2;           // flits taken after the contexts run out
 
   // REQUEST AS TAKEN FROM THE STREAM
   typedef struct packed {
