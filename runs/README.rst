@@ -54,5 +54,39 @@ standard-cell area reported by the placer, macros excluded.
      - not run
      - 21,910
      - `Trial synthesis and the engine count`_
+   * - p1
+     - 4
+     - placement with repair (commit 176a83f)
+     - 78,376
+     - +39.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,751
+     - `Trial synthesis and the engine count`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
+
+Function runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+     - figures
+   * - b2
+     - sign-off lock, design and bench (commit after 95d1b65)
+     - pass, 10 of 10 bench runs
+     - txn_interval_cycles 23.27, engines 4 (93.1 against 104);
+       workload steady state 410.4 to 2798.4 ns
+   * - m1
+     - sign-off coverage and mutants
+     - coverage pass; mutants 20 of 30 over all modules (bar 26),
+       17 of 20 in control logic (bar 14)
+     - survivors listed in `Mutants of the first bench`_
+
+.. _Mutants of the first bench: mutants.rst

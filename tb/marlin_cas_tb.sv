@@ -774,6 +774,146 @@ module marlin_cas_tb;
     send(request, -1, 1'b0);
   endtask
 
+  function automatic bit listed(input logic [10:0] entries [$], input logic [10:0] entry);
+    foreach (entries[index])
+      if (entries[index] == entry)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // R1 at two sorted positions: the stripes at low and high share a lock entry with different tags, and
+  // every other stripe has an entry of its own. Bits 33:30 of a stripe give its sorted position and
+  // change only the tag.
+  task automatic alias_position_case(input int count, input int low, input int high);
+    logic [57:0] top;
+    logic [57:0] stripe;
+    logic [57:0] stripes [$];
+    logic [10:0] entries [$];
+    logic [63:0] addr [$];
+    ref_lock_t   low_lock;
+    ref_lock_t   high_lock;
+    top = free_base(58'h0);
+    for (int slot = 0; slot < count; slot++) begin
+      if (slot == high) begin
+        stripe = stripes[low];
+        stripe[33:30] = 4'(slot);
+      end else begin
+        do
+          stripe = {top[57:34], 4'(slot), 30'($urandom())};
+        while (listed(entries, ref_entry({stripe, 6'b0})) || !sb.entry_free(ref_entry({stripe, 6'b0}))
+               || !sb.stripe_free(stripe));
+      end
+      stripes.push_back(stripe);
+      entries.push_back(ref_entry({stripe, 6'b0}));
+      addr.push_back(word_in(stripe));
+    end
+    low_lock = ref_fold({stripes[low], 6'b0});
+    high_lock = ref_fold({stripes[high], 6'b0});
+    if (entries[low] != entries[high] || low_lock.tag == high_lock.tag)
+      sb.fail("bench fold: aliasing pair");
+    addr.shuffle();
+    send(stim.on_addresses(addr), -1, 1'b0);
+  endtask
+
+  // Two eight-target requests on two engines, each in its own random order. The second has its own
+  // lower half and shares the upper stripes of the first, so both reach the shared stripes after locking
+  // others first. Bits 33:30 of a stripe set the order.
+  task automatic order_case(input int first, input int second, input int shared, output ref_outcome_t outcomes [$]);
+    ref_request_t requests [$];
+    logic [57:0]  top;
+    logic [57:0]  stripe;
+    logic [10:0]  entries [$];
+    logic [63:0]  upper [$];
+    logic [63:0]  lower [$];
+    set_engines(32'((1 << first) | (1 << second)));
+    top = free_base(58'h0);
+    for (int slot = 0; slot < 16 - shared; slot++) begin
+      do
+        stripe = {top[57:34], 4'(slot), 30'($urandom())};
+      while (listed(entries, ref_entry({stripe, 6'b0})) || !sb.entry_free(ref_entry({stripe, 6'b0}))
+             || !sb.stripe_free(stripe));
+      entries.push_back(ref_entry({stripe, 6'b0}));
+      if (slot < 8 - shared)
+        lower.push_back(word_in(stripe));
+      else
+        upper.push_back(word_in(stripe));
+    end
+    upper.shuffle();
+    requests.push_back(stim.on_addresses(upper));
+    upper.sort();
+    for (int index = 8 - shared; index < 8; index++)
+      lower.push_back(upper[index]);
+    lower.shuffle();
+    requests.push_back(stim.on_addresses(lower));
+    contention_case(requests, 1'b0, 0, outcomes);
+  endtask
+
+  // An eight-target request on one engine holds its stripes while its reads are delayed. A single-target
+  // request on each of its targets then runs on the other engines with a short lock timeout and an
+  // expected value that fails, so it either times out or compares and fails once the holder is done;
+  // reaching memory earlier breaks atomicity, which the memory port checks see.
+  task automatic held_stripes_case(input int engine);
+    ref_request_t holder [$];
+    ref_request_t member [$];
+    ref_request_t singles [$];
+    ref_outcome_t outcomes [$];
+    int           group;
+    set_engines(32'(1 << engine));
+    holder.push_back(stim.make(8, KIND_MATCH));
+    for (int target = 0; target < 8; target++)
+      u_mem.read_delay[ref_beat(holder[0].addr[target])] = 500;
+    group = next_group;
+    next_group += 9;
+    send(holder[0], group, 1'b0);
+    clocks(150);
+    apb_write(REG_ENGINE_EN, 32'(all_engines) & ~32'(1 << engine));
+    set_timeout(30);
+    for (int target = 0; target < 8; target++) begin
+      singles.push_back(stim.on_addresses('{holder[0].addr[target]}));
+      singles[target].expected[0] = ~singles[target].expected[0];
+      send(singles[target], group + 1 + target, 1'b1);
+    end
+    wait_idle(20000, "held stripes");
+    u_mem.read_delay.delete();
+    group_outcome(group, holder, outcomes);
+    if (outcomes.size() == 1 && outcomes[0].status != REF_COMMITTED)
+      sb.fail($sformatf("held stripes on engine %0d: the holder ended %s", engine, outcomes[0].status.name()));
+    foreach (singles[target]) begin
+      member.delete();
+      member.push_back(singles[target]);
+      group_outcome(group + 1 + target, member, outcomes);
+    end
+    set_timeout(1024);
+  endtask
+
+  // Four requests that each move one word on by compare-and-swap, sent back to back on four engines.
+  task automatic chain_case();
+    ref_request_t requests [$];
+    ref_request_t request;
+    ref_outcome_t outcomes [$];
+    logic [63:0]  x;
+    logic [63:0]  value;
+    int           place;
+    int           group;
+    group = next_group++;
+    for (int member = 0; member < 4; member++) begin
+      request = stim.make(7, KIND_MATCH);
+      place = $urandom_range(6);
+      if (member == 0) begin
+        x = request.addr[place];
+        value = request.expected[place];
+      end
+      request.addr[place] = x;
+      request.expected[place] = value;
+      value = stim.random64();
+      request.new_value[place] = value;
+      requests.push_back(request);
+      send(request, group, 1'b0);
+    end
+    wait_idle(20000, "compare-and-swap chain");
+    group_outcome(group, requests, outcomes);
+  endtask
+
   // Two or three requests on shared addresses, sent back to back; any serial order is accepted.
   task automatic contention_case(input ref_request_t requests [$], input bit allow_timeout, input int gap,
                                  output ref_outcome_t outcomes [$]);
@@ -798,6 +938,7 @@ module marlin_cas_tb;
     int           timeouts;
     int           commits;
     int           boundary;
+    int           low;
 
     // R1 SELF ALIASING
     check_counters("locks start", retries_before);
@@ -807,6 +948,22 @@ module marlin_cas_tb;
     wait_idle(5000, "self alias 4");
     self_alias_case(8);
     wait_idle(5000, "self alias 8");
+
+    // R1 AT EVERY PAIR OF SORTED POSITIONS, ON EACH ENGINE
+    for (int engine = 0; engine < engines; engine++) begin
+      set_engines(32'(1 << engine));
+      for (int first = 0; first < 7; first++)
+        for (int second = first + 1; second < 8; second++) begin
+          alias_position_case(8, first, second);
+          wait_idle(5000, "aliasing pair in eight targets");
+        end
+      for (int count = 3; count < 8; count++) begin
+        low = $urandom_range(count - 2);
+        alias_position_case(count, low, $urandom_range(count - 1, low + 1));
+        wait_idle(5000, "aliasing pair");
+      end
+    end
+    set_engines(32'(all_engines));
     check_counters("self alias", retries_after);
     if (retries_after != retries_before)
       sb.fail($sformatf("self-aliasing requests caused %0d lock retries", retries_after - retries_before));
@@ -864,6 +1021,23 @@ module marlin_cas_tb;
         requests.push_front(request);
       contention_case(requests, 1'b0, 0, outcomes);
     end
+
+    // LOCK ORDER ON EVERY PAIR OF ENGINES
+    // Both requests lock in ascending address order, so neither times out.
+    if (engines > 1)
+      for (int pass = 0; pass < 4 * engines; pass++)
+        order_case(pass % engines, (pass + 1 + (pass / engines) % (engines - 1)) % engines, 2 + pass / engines % 2,
+                   outcomes);
+
+    // STRIPES HELD THROUGH THE READS, ON EACH ENGINE
+    if (engines > 1)
+      for (int engine = 0; engine < engines; engine++)
+        held_stripes_case(engine);
+    set_engines(32'(all_engines));
+
+    // ONE WORD ON FOUR ENGINES
+    chain_case();
+    chain_case();
 
     // R2: RELEASE NEAR THE WAITER'S TIMEOUT
     set_timeout(96);
@@ -1027,6 +1201,21 @@ module marlin_cas_tb;
     wait_idle(5000, "write error");
     clear_faults();
 
+    // WRITE ERROR ON THE LAST OF EIGHT TARGETS, ON EACH ENGINE
+    for (int engine = 0; engine < engines; engine++) begin
+      set_engines(32'(1 << engine));
+      request = stim.make(8, KIND_MATCH);
+      fault_write(request.addr[7], 1'b0);
+      send(request, -1, 1'b0);
+      request = stim.make(8, KIND_MATCH);
+      fault_write(request.addr[7], 1'b0);
+      fault_write(request.addr[6], 1'b1);
+      send(request, -1, 1'b0);
+      wait_idle(5000, "write error on target 7");
+      clear_faults();
+    end
+    set_engines(32'(all_engines));
+
     // RESTORE ERROR
     request = stim.make(4, KIND_MATCH);
     fault_write(request.addr[1], 1'b0);
@@ -1148,8 +1337,9 @@ module marlin_cas_tb;
   endtask
 
   task automatic run_apb();
-    logic [31:0] retries;
-    logic [11:0] unlisted [$];
+    logic [31:0]  retries;
+    logic [11:0]  unlisted [$];
+    ref_request_t request;
 
     // RESET VALUES
     apb_expect(REG_VERSION, VERSION, "reset");
@@ -1210,6 +1400,21 @@ module marlin_cas_tb;
     wait_idle(20000, "engine 0 disabled");
     if (sb.engine_seen[0])
       sb.fail("disabled engine 0 took new work");
+
+    // ENGINE BUSY BITS
+    // The status bits lag the core by a few pclk cycles, so each read waits well past a change.
+    for (int engine = 0; engine < engines; engine++) begin
+      set_engines(32'(1 << engine));
+      request = stim.make(1, KIND_MATCH);
+      u_mem.read_delay[ref_beat(request.addr[0])] = 400;
+      send(request, -1, 1'b0);
+      clocks(150);
+      apb_expect(REG_STATUS, 32'h1 | 32'(1 << (8 + engine)), $sformatf("engine %0d holding a request", engine));
+      wait_idle(5000, "engine busy");
+      u_mem.read_delay.delete();
+      clocks(40);
+      apb_expect(REG_STATUS, 32'h1, "engines idle again");
+    end
     set_engines(32'(all_engines));
     check_counters("uncontended", retries);
     if (retries != 0)
@@ -1220,6 +1425,8 @@ module marlin_cas_tb;
     timeout_case(1'b1, "LOCK_TIMEOUT 40");
     set_timeout(2000);
     timeout_case(1'b0, "LOCK_TIMEOUT 2000");
+    set_timeout(16'h2008);
+    timeout_case(1'b0, "LOCK_TIMEOUT 2008h");
     set_timeout(1024);
     apb_expect(REG_STATUS, 32'h1, "idle after contention");
     check_counters("contention", retries);
@@ -1268,6 +1475,7 @@ module marlin_cas_tb;
     longint       activity;
     longint       accepted;
     int           none [3];
+    int           polls;
 
     none[0] = 17;
     none[1] = $urandom_range(30, 18);
@@ -1322,6 +1530,27 @@ module marlin_cas_tb;
       sb.clear_counts();
       check_counters("after BIST", retries);
     end
+
+    // STATUS DURING A RUN AND ACROSS PRESETN
+    // presetn leaves the core alone, so the run goes on and STATUS shows it again after the reset.
+    bist_request(9);
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls++;
+    end while (!data[1] && polls < 200);
+    if (!data[1] || data[31:8] != '0)
+      sb.fail($sformatf("STATUS %h during BIST on macro 9", data));
+    apb_reset(PRESET_CYCLES);
+    repeat (6)
+      @(posedge pclk);
+    apb_read(REG_STATUS, data);
+    if (!data[1])
+      sb.fail($sformatf("STATUS %h after presetn during BIST", data));
+    bist_wait(9, 200, status, running);
+    clocks(CLEAR_MAX + 40);
+    apb_expect(REG_STATUS, 32'h1, "after BIST on macro 9");
+    sb.clear_counts();
 
     // NUMBERS THAT SELECT NO MACRO, IN MID-TRAFFIC
     // Done at once, and the requests and counters are kept.
