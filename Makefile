@@ -35,8 +35,10 @@ include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 EARLY_DATABASE ?= $(SYNTH_NETLIST)
 
+SIGNOFF_THREADS = 8
+
 signoff-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(TOP).design
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP).design
 
 signoff-early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE)

@@ -88,5 +88,10 @@ Function runs
      - coverage pass; mutants 20 of 30 over all modules (bar 26),
        17 of 20 in control logic (bar 14)
      - survivors listed in `Mutants of the first bench`_
+   * - m2
+     - sign-off coverage and mutants, after the new checks
+     - coverage pass (lines 99.59%, branches 99.67%); mutants 25 of 30 over
+       all modules (bar 26), 19 of 20 in control logic (bar 14)
+     - the five survivors are listed in ``signoff/pending``
 
 .. _Mutants of the first bench: mutants.rst
