@@ -49,16 +49,18 @@ signoff: $(SYNTH_NETLIST) $(LAYOUT_DEF) $(LAYOUT_GDS)
 .PHONY: FORCE signoff-design signoff-early signoff
 
 # CONTINUOUS INTEGRATION
-# The placed design is the last layout stage that CI builds; its scan netlist
-# is proved against the RTL and its DEF gets the early sign-off run.
+# The flow runs through detailed routing, with the floorplan and scan check
+# on the placed design and early sign-off on its DEF; the routed netlist is
+# then proved against the RTL.
 PLACED_DEF = $(LAYOUT_DIR)/marlin_cas_placed.def
-PLACED_NETLIST = $(LAYOUT_DIR)/marlin_cas_scan.v
+ROUTED_NETLIST = $(LAYOUT_DIR)/final.v
 
 ci: signoff-design
 	$(MAKE) synth
 	$(MAKE) layout-place layout-check layout-check-bad
-	python3 -c 'import json,sys; f=json.load(open("$(LAYOUT_DIR)/place.json")); print("placed WNS", f["wns_ps"], "ps"); sys.exit(f["wns_ps"] < 0)'
 	$(MAKE) signoff-early EARLY_DATABASE=$(PLACED_DEF)
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) layout-final layout-clock-report layout-clock-report-bad
+	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(ROUTED_NETLIST)
 
 .PHONY: ci

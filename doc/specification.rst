@@ -470,8 +470,10 @@ A 4:3 core of that area is sqrt(29,160 x 3/4) = 148 um wide and
 sqrt(29,160 x 4/3) = 197 um tall. The final outline is fixed at RTL freeze
 from the first scan netlist, by the same arithmetic on its cell area.
 
-- The north row holds the header store and the six context macros, flush
-  with the core edge, above the dispatcher and the context read registers.
+- The north row holds the header store and the six context macros along
+  the core edge, above the dispatcher and the context read registers. Each
+  sits up to one M4 track (48 nm) below the edge, so that its flipped pins
+  land on the M4 tracks.
   Their pins face channels of about 5 um. Together they take 6 x 16.72 +
   8.36 + 6 x 5 = 139 um of the 148 um edge. They are flipped (FS), so the
   clock, enable and address pins, at the top of each pin edge, face the logic.

@@ -88,7 +88,7 @@ def check(args, report):
                 role_of[name] = place
     report.check("macros", len(macros) == 17 and len(role_of) == len(macros),
                  f"{len(macros)} macros, {len(role_of)} of them matched to a place")
-    tolerance = 0.01
+    tolerance = 0.048                 # one M4 track: flipped macros sit below the edge to put their pins on tracks
     middle = (core[0] + core[2]) / 2
     for name in macros:
         if name not in role_of or name not in boxes:

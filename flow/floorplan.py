@@ -8,11 +8,20 @@ from layout_data import kit_lefs, matches, natural_key, read_lef, read_netlist, 
 
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
+M4_PITCH = 0.048
+# The macros' M4 pins lie 12 nm above a 48 nm grid from their lower edge, as
+# the M4 tracks do from the die's. Flipped (MX), a macro keeps its pins on the
+# tracks only with its top edge 24 nm above that grid.
+FLIPPED_TOP_OFFSET = 0.024
 ENGINE = re.compile(r"^(.*?(?:^|\.)u_engine[^.]*)\.")
 
 
 def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
+
+
+def snap_down(value, step, offset):
+    return math.floor((value - offset) / step + 1e-9) * step + offset
 
 
 def excluded(name, patterns):
@@ -123,7 +132,8 @@ def main():
     cursor = core[2] - sum(north_channel + masters[m]["width"] for _, m, _ in north)
     for name, master_name, orient in north:
         size = masters[master_name]
-        box = add(name, master_name, orient, cursor + north_channel, core[3] - size["height"], north_channel)
+        top = snap_down(core[3], M4_PITCH, FLIPPED_TOP_OFFSET) if orient == "MX" else core[3]
+        box = add(name, master_name, orient, cursor + north_channel, top - size["height"], north_channel)
         cursor = box[2]
 
     cursor = core[0]
@@ -142,11 +152,15 @@ def main():
         south_height = max(south_height, box[3] - core[1])
     south_east_start = cursor
 
+    # A macro stacked on the south row keeps a halo above it: its lowest pins
+    # overhang the macro below, and the router cannot reach them at the edge.
+    # Its lower edge stays on the M4 grid, which keeps its pins on tracks.
+    stacked = snap_up(core[1] + south_height + settings_float(settings, "macro_halo"), M4_PITCH)
     for name, master_name, orient in assigned.get("west", []):
-        add(name, master_name, orient, core[0], core[1] + south_height)
+        add(name, master_name, orient, core[0], stacked)
     for name, master_name, orient in assigned.get("east", []):
         size = masters[master_name]
-        add(name, master_name, orient, core[2] - size["width"], core[1] + south_height)
+        add(name, master_name, orient, core[2] - size["width"], stacked)
 
     overlaps = [(a["name"], b["name"]) for i, a in enumerate(places) for b in places[i + 1:]
                 if a["box"][0] < b["box"][2] and b["box"][0] < a["box"][2]
@@ -155,7 +169,7 @@ def main():
         sys.exit(f"error: the macro rows do not fit a core of {width:.2f} um: {overlaps}")
 
     # ENGINE REGIONS
-    north_height = max((p["box"][3] - p["box"][1] for p in places if p["box"][3] >= core[3] - 0.01), default=0.0)
+    north_height = max((core[3] - p["box"][1] for p in places if p["box"][3] >= core[3] - M4_PITCH), default=0.0)
     band = settings_float(settings, "engine_band")
     centre = (core[0] + settings_float(settings, "west_column"), core[1] + south_height + band,
               core[2] - settings_float(settings, "east_column"), core[3] - north_height - band)

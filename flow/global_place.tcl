@@ -54,6 +54,13 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# RELAXING THE BOX EDGES
+# Cells packed against the outer edges of the boxes leave seams that detailed
+# routing cannot fill, so the placement relaxes once without the boxes.
+global_placement -incremental -timing_driven -density $place_density
+report_wns
+report_tns
+
 # SCAN CELL PLACES
 set places [open $layout_dir/scan_places.tsv w]
 foreach inst [$block getInsts] {

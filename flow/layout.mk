@@ -24,7 +24,8 @@ define input_hash
 endef
 
 .PHONY: layout layout-floorplan layout-pdn layout-scan-swap layout-global-place layout-stitch layout-place \
-  layout-picture layout-check layout-check-bad layout-bumps layout-force
+  layout-picture layout-check layout-check-bad layout-bumps layout-force \
+  layout-cts layout-global-route layout-route layout-final layout-gds layout-clock-report layout-clock-report-bad
 
 layout: layout-place
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -33,6 +34,12 @@ layout-scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
 layout-global-place: $(LAYOUT_DIR)/4_global_place.odb
 layout-stitch: $(LAYOUT_DIR)/5_stitch.odb
 layout-place: $(LAYOUT_DIR)/6_placed.odb
+layout-cts: $(LAYOUT_DIR)/7_cts.odb
+layout-global-route: $(LAYOUT_DIR)/8_grt.odb
+layout-route: $(LAYOUT_DIR)/9_route.odb
+layout-final: $(LAYOUT_DIR)/final.odb
+layout-gds: $(LAYOUT_DIR)/final.gds
+layout-clock-report: $(LAYOUT_DIR)/clock.json
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SETTINGS) flow/floorplan.py flow/pins.py flow/floorplan.tcl
@@ -89,6 +96,63 @@ $(LAYOUT_HASH)/place: $(PLACE_INPUTS) layout-force
 $(LAYOUT_DIR)/6_placed.odb $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_DIR)/marlin_cas_scan.v \
   $(LAYOUT_DIR)/place.json &: $(LAYOUT_HASH)/place
 	$(call run_pnr,flow/place.tcl,$(LAYOUT_DIR)/place.log)
+
+# CLOCK TREE AND REPAIR
+CTS_INPUTS := $(LAYOUT_DIR)/6_placed.odb $(LAYOUT_SETTINGS) flow/cts.tcl flow/clock_report.tcl
+$(LAYOUT_HASH)/cts: $(CTS_INPUTS) layout-force
+	$(call input_hash,$@,$(CTS_INPUTS) $(wildcard constraints/*.sdc))
+
+$(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/cts.json $(LAYOUT_DIR)/cts_clock.json &: $(LAYOUT_HASH)/cts
+	$(call run_pnr,flow/cts.tcl,$(LAYOUT_DIR)/cts.log)
+	CLOCK_REPORT_DB=$(LAYOUT_DIR)/7_cts.odb CLOCK_REPORT_PARASITICS=placement CLOCK_REPORT_JSON=$(LAYOUT_DIR)/cts_clock.json \
+	  $(call run_pnr,flow/clock_report.tcl,$(LAYOUT_DIR)/cts_clock.log)
+
+# ROUTING
+# Detailed routing starts only if global routing leaves no overflow and
+# setup nearly met; the script stops between the two otherwise.
+ROUTE_INPUTS := $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_SETTINGS) flow/route.tcl
+$(LAYOUT_HASH)/route: $(ROUTE_INPUTS) layout-force
+	$(call input_hash,$@,$(ROUTE_INPUTS) $(wildcard constraints/*.sdc))
+
+$(LAYOUT_DIR)/8_grt.odb $(LAYOUT_DIR)/9_route.odb $(LAYOUT_DIR)/grt.json $(LAYOUT_DIR)/route.json &: $(LAYOUT_HASH)/route
+	$(call run_pnr,flow/route.tcl,$(LAYOUT_DIR)/route.log)
+
+# FILL, VIEWS AND PARASITICS
+FINAL_INPUTS := $(LAYOUT_DIR)/9_route.odb $(LAYOUT_SETTINGS) flow/final.tcl
+$(LAYOUT_HASH)/final: $(FINAL_INPUTS) layout-force
+	$(call input_hash,$@,$(FINAL_INPUTS) $(wildcard constraints/*.sdc))
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
+  $(LAYOUT_DIR)/final.json &: $(LAYOUT_HASH)/final
+	$(call run_pnr,flow/final.tcl,$(LAYOUT_DIR)/final.log)
+
+# GDS
+GDS_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_SETTINGS) flow/gds.py
+$(LAYOUT_HASH)/gds: $(GDS_INPUTS) layout-force
+	$(call input_hash,$@,$(GDS_INPUTS))
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_HASH)/gds
+	python3 flow/gds.py --def $(LAYOUT_DIR)/final.def --top $(TOP) --out $@
+
+# CLOCK INSERTION DELAY
+# The routed clk tree at SS on extracted parasitics, in every mode; the bad
+# case sets a limit of 100 ps, which the tree must fail.
+CLOCK_REPORT_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SETTINGS) flow/clock_report.tcl
+$(LAYOUT_HASH)/clock_report: $(CLOCK_REPORT_INPUTS) layout-force
+	$(call input_hash,$@,$(CLOCK_REPORT_INPUTS) $(wildcard constraints/*.sdc))
+
+$(LAYOUT_DIR)/clock.json: $(LAYOUT_HASH)/clock_report
+	CLOCK_REPORT_DB=$(LAYOUT_DIR)/final.odb CLOCK_REPORT_PARASITICS=$(LAYOUT_DIR)/final.spef CLOCK_REPORT_JSON=$@ \
+	  $(call run_pnr,flow/clock_report.tcl,$(LAYOUT_DIR)/clock_report.log)
+
+layout-clock-report-bad: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+	@CLOCK_REPORT_DB=$(LAYOUT_DIR)/final.odb CLOCK_REPORT_PARASITICS=$(LAYOUT_DIR)/final.spef \
+	  CLOCK_REPORT_JSON=$(LAYOUT_DIR)/clock_bad.json CLOCK_REPORT_LIMIT=100 \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/clock_report_bad.log flow/clock_report.tcl \
+	  > /dev/null; status=$$?; grep -h "insertion delay" $(LAYOUT_DIR)/clock_report_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "layout-clock-report-bad: a limit of 100 ps passed"; exit 1; fi; \
+	  grep -q '"pass": false' $(LAYOUT_DIR)/clock_bad.json || { echo "layout-clock-report-bad: no failure recorded"; exit 1; }; \
+	  echo "layout-clock-report-bad: failed as expected"
 
 # PICTURE
 PICTURE_INPUTS := $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_SETTINGS) flow/picture.tcl

@@ -102,3 +102,46 @@ set clock_layers M4-M7
 set place_density 0.65
 set setup_margin 0.0
 set max_placed_utilization 75.0
+
+# CORNERS AND MODES
+# Each mode is timed at SS and FF; the macros have one view, used in both.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set sdc_modes {func shift capture bist}
+
+# CLOCK TREE
+set clock_ports {clk pclk tck}
+set clock_wire_layer M5                ;# estimate of clock wires; the platform's is 2.7 times as resistive
+set trunk_layers M6-M7                 ;# clock nets above the leaves
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30                  ;# ps
+set clock_max_slew 50                  ;# ps at register pins, at SS
+set macro_clock_pins {clk wclk rclk}
+set insertion_limit 380                ;# ps at SS, every mode
+set slvt_limit_pct 32.0
+
+# TIMING REPAIR
+set hold_margin 10                     ;# ps, every mode and corner
+
+# ROUTING
+set route_setup_margin 10.0            ;# ps, repair on global routes; rerouting after it takes some back
+set route_setup_floor -18.0            ;# ps at SS on global routes, 2% of the clk period
+
+# FINISHING
+# The filler placer takes the fillers of each cell's own flavor.
+set fill_cells {}
+foreach flavor {L SL R} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+set physical_cells [concat $tap_master $fill_cells]
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# GDS
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach flavor {L SL R} {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
+set gds_allow_empty {fake.*}           ;# the kit has no layout of its SRAM models
+set pin_datatype 251
+set drawing_datatype 0
