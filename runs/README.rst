@@ -65,8 +65,20 @@ standard-cell area reported by the placer, macros excluded.
      - not run
      - 19,751
      - `Trial synthesis and the engine count`_
+   * - r1
+     - 4
+     - detailed routing, fill, GDS (commit 689c632)
+     - 82,246 before fill
+     - +30.7
+     - 0
+     - +6.7 at FF
+     - 0
+     - 0
+     - 20,131
+     - `First route`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
+.. _First route: first_route.rst
 
 Function runs
 -------------
@@ -95,3 +107,11 @@ Function runs
      - the five survivors are listed in ``signoff/pending``
 
 .. _Mutants of the first bench: mutants.rst
+
+CI
+--
+
+A clean clone of commit 689c632, run as CI runs it (``bash .ci/run`` with no
+``HOME``), passed in 14 min 23 s and reproduced the figures of r1 exactly:
+setup +30.7 ps at SS, hold +6.7 ps at FF, no overflow, no router violation,
+247.7 ps of ``clk`` insertion delay, and an equivalent routed netlist.
