@@ -58,3 +58,9 @@ $(eval $(call eqcheck_rules,netlist,$(EQCHECK_NETLIST),yes))
 eqcheck: eqcheck-netlist
 
 .PHONY: eqcheck
+
+# Names that the rest of the project uses
+equivalence: eqcheck
+equivalence-synth: eqcheck-synth
+
+.PHONY: equivalence equivalence-synth
