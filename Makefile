@@ -53,7 +53,6 @@ signoff: $(SYNTH_NETLIST) $(LAYOUT_DEF) $(LAYOUT_GDS)
 # on the placed design and early sign-off on its DEF; the routed netlist is
 # then proved against the RTL.
 PLACED_DEF = $(LAYOUT_DIR)/marlin_cas_placed.def
-ROUTED_NETLIST = $(LAYOUT_DIR)/final.v
 
 ci: signoff-design
 	$(MAKE) synth
@@ -61,6 +60,6 @@ ci: signoff-design
 	$(MAKE) signoff-early EARLY_DATABASE=$(PLACED_DEF)
 	$(MAKE) layout-final layout-clock-report layout-clock-report-bad
 	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) equivalence
 
 .PHONY: ci
