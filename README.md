@@ -33,7 +33,7 @@ figures below come from commit 689c632 and name the runs recorded in `runs/`.
 | pin edges, macro rows, keep-outs | as the plan | 94 of 94 floorplan and scan items | r1 | met |
 | scan | 32 placement-ordered chains within 2% of the mean | 519 to 520 flops a chain, 1 lockup latch | r1 | met; shift simulation not written |
 | Vt mix | SLVT <= 32% of cells | 2.66% | r1 | met |
-| static IR drop at the workload's power | <= 2.4% per rail | hand estimate only (doc/power_grid.rst) | | open |
+| static IR drop at the workload's power | <= 2.4% per rail | hand estimate only (power grid note) | | open |
 | equivalence of the routed scan netlist with the RTL | proved | EQUIVALENT | r1 | met |
 | testbench under sign-off | all runs pass | 10 of 10 | b2 | met |
 | coverage | 90% of lines and branches | 99.59% lines, 99.67% branches | m2 | met |
