@@ -115,3 +115,21 @@ A clean clone of commit 689c632, run as CI runs it (``bash .ci/run`` with no
 ``HOME``), passed in 14 min 23 s and reproduced the figures of r1 exactly:
 setup +30.7 ps at SS, hold +6.7 ps at FF, no overflow, no router violation,
 247.7 ps of ``clk`` insertion delay, and an equivalent routed netlist.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - verdict
+     - record
+   * - s1
+     - r1
+     - stopped before its verdict; slack, routing, lvs, power and equiv
+       passed; structure, crossings, electrical and ir failed
+     - `First whole sign-off run`_
+
+.. _First whole sign-off run: whole_signoff_1.rst

@@ -12,18 +12,21 @@ ports and an IEEE 1149.1 TAP. It is one flat block in ASAP7 at 1.1 GHz with
 
 <img src="doc/layout.png" width="320" alt="placed marlin_cas: context macros along the north edge, lock banks along the south, four engines in the centre">
 
-The block is **not signed off**. The design routes with no router violation
-and meets setup and hold on extracted parasitics in all four modes, but no
-whole `signoff` run has been made yet, and the IR drop, DRC, LVS, power and
-the scan and BIST simulations on the routed netlist are still open. The
+The block is **not signed off**. The design routes with no router violation,
+and a first whole `signoff` run (s1, stopped before its verdict) passed
+slack in every mode and corner, routing, LVS, power and equivalence, but
+failed static IR drop, slew on ten repair buffers, port buffers, one
+capture-mode crossing at a chain end, and the list of unused port bits. DRC,
+gate-level simulation and the scan and BIST simulations on the routed
+netlist are still open. The
 figures below come from commit 689c632 and name the runs recorded in `runs/`.
 
 ## Targets
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 909 ps, WNS >= 0 | +30.7 ps, extracted, all modes | r1 | met in the flow; sign-off timing not run |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | +6.7 ps, extracted, all modes | r1 | met in the flow; sign-off timing not run |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 909 ps, WNS >= 0 | +30.7 ps, extracted, all modes | r1, s1 | met; sign-off slack passed (90 items) |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | +6.7 ps, extracted, all modes | r1, s1 | met; sign-off slack passed |
 | `clk` insertion delay at SS, every mode | <= 380 ps | 247.7 ps, skew 28.3 ps | r1 | met (own report) |
 | router violations, overflow | 0 | 0, 0 | r1 | met |
 | throughput, cycles between completions x engines | <= 104 | 23.27 x 4 = 93.1 | b2 | met |
@@ -33,7 +36,7 @@ figures below come from commit 689c632 and name the runs recorded in `runs/`.
 | pin edges, macro rows, keep-outs | as the plan | 94 of 94 floorplan and scan items | r1 | met |
 | scan | 32 placement-ordered chains within 2% of the mean | 519 to 520 flops a chain, 1 lockup latch | r1 | met; shift simulation not written |
 | Vt mix | SLVT <= 32% of cells | 2.66% | r1 | met |
-| static IR drop at the workload's power | <= 2.4% per rail | hand estimate only (power grid note) | | open |
+| static IR drop at the workload's power | <= 2.4% per rail | VDD 3.07%, VSS 4.11% | s1 | open |
 | equivalence of the routed scan netlist with the RTL | proved | EQUIVALENT | r1 | met |
 | testbench under sign-off | all runs pass | 10 of 10 | b2 | met |
 | coverage | 90% of lines and branches | 99.59% lines, 99.67% branches | m2 | met |
