@@ -44,6 +44,7 @@ foreach scene [sta::scenes] {
 }
 report_checks -path_delay max -scenes func_ss -format full_clock_expanded -fields {capacitance slew fanout} -digits 1
 report_checks -path_delay min -scenes func_ff -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # FIGURES

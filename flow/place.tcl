@@ -13,6 +13,33 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PORT BUFFERS
+# Every port that switches meets a buffer. Ports under case analysis are
+# left out by buffer_ports, so any input still without one gets it here.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$port getName]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name ${name}_port \
+      -net_name ${name}_port
+    puts "port buffer added on $name"
+  }
+}
+
 # REPAIR AND LEGALIZE
 # scan_en is held at 0 by case analysis in the functional SDC, so its net
 # is buffered only with -case_ports.
@@ -30,7 +57,6 @@ report_checks -path_delay max -format full_clock_expanded -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
-set block [ord::get_db_block]
 
 # Largest fanout in the scan_en tree, found through its buffers
 set nets [list [[$block findBTerm scan_en] getNet]]

@@ -63,6 +63,17 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# SLEW AFTER TIMING REPAIR
+# Timing repair leaves buffers of its own on long nets over the slew limit,
+# and detailed routes come out slower than global ones, so design repair
+# runs again with a margin.
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "after design repair: setup WNS %.1f ps at SS" [setup_wns]]
+
 # OVERFLOW
 # Overflowing gcell edges, counted by 10 um square of the die.
 set overflow 0

@@ -37,8 +37,8 @@ def main():
         sys.exit(f"error: {len(missing)} scan flops without a place, such as {missing[0]}")
 
     # PLACEMENT ORDER
-    # A serpentine over horizontal strips from the north edge down, one
-    # domain after the other, so that each domain is crossed once.
+    # A serpentine over horizontal strips from the north edge down, each
+    # clock domain in a serpentine of its own.
     strip = settings_float(settings, "scan_strip")
 
     def serpentine(name):
@@ -46,15 +46,28 @@ def main():
         row = int((core[3] - y) // strip)
         return (row, x if row % 2 == 0 else -x)
 
-    order = []
-    for clock in tcl_list(settings, "scan_domains"):
-        order.extend(sorted((n for n in domain if domain[n] == clock), key=serpentine))
+    clocks = tcl_list(settings, "scan_domains")
+    order = sorted((n for n in domain if domain[n] == clocks[0]), key=serpentine)
+    others = []
+    for clock in clocks[1:]:
+        others.extend(sorted((n for n in domain if domain[n] == clock), key=serpentine))
 
     # BALANCED CHAINS
     count = int(settings["scan_chain_count"])
-    base, extra = divmod(len(order), count)
+    total = len(order) + len(others)
+    base, extra = divmod(total, count)
     lengths = [base + (1 if k < extra else 0) for k in range(count)]
-    mean = len(order) / count
+
+    # OTHER DOMAINS
+    # The flops of the other clocks sit in the middle of the last chain, so
+    # that every chain begins and ends on the first clock, which times the
+    # scan ports. Their scan output then crosses no domain in capture.
+    if others:
+        if len(others) > lengths[-1] - 2:
+            sys.exit(f"error: {len(others)} flops of other clocks do not fit inside one chain of {lengths[-1]}")
+        insert_at = total - lengths[-1] + (lengths[-1] - len(others)) // 2
+        order[insert_at:insert_at] = others
+    mean = total / count
     worst = max(abs(length - mean) / mean * 100 for length in lengths)
     if worst > settings_float(settings, "scan_balance_pct"):
         sys.exit(f"error: {len(order)} flops do not make {count} chains within the balance")

@@ -100,6 +100,7 @@ set scan_strip 10.0                    ;# height of the strips that placement or
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.65
+set port_buffer BUFx2_ASAP7_75t_L     ;# on every port that switches
 set setup_margin 0.0
 set max_placed_utilization 75.0
 
@@ -126,6 +127,7 @@ set hold_margin 10                     ;# ps, every mode and corner
 # ROUTING
 set route_setup_margin 10.0            ;# ps, repair on global routes; rerouting after it takes some back
 set route_setup_floor -18.0            ;# ps at SS on global routes, 2% of the clk period
+set route_slew_margin 15               ;# percent of the slew and capacitance limits
 
 # FINISHING
 # The filler placer takes the fillers of each cell's own flavor.
