@@ -31,22 +31,36 @@ include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 -include flow/layout.mk
 -include model/murphi/model.mk
 
+# MACRO POWER VIEWS
+# The requirements fix each macro's power, and sign-off adds it to each
+# instance from [power.macro_mw]. The kit's views carry placeholder power
+# of their own (1.3 pJ an edge on every clock pin), which would be counted
+# on top, so sign-off reads copies with the same timing and no power.
+MACRO_POWER_DIR = $(BUILD)/$(TOP)/macro_views
+MACRO_POWER_LIBS = $(foreach macro,$(MACROS),$(MACRO_POWER_DIR)/$(macro).lib)
+
+$(MACRO_POWER_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib flow/macro_power.py
+	@mkdir -p $(dir $@)
+	python3 flow/macro_power.py --lib $< --out $@
+
+macro-views: $(MACRO_POWER_LIBS)
+
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 EARLY_DATABASE ?= $(SYNTH_NETLIST)
 
 SIGNOFF_THREADS = 8
 
-signoff-design:
+signoff-design: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP).design
 
-signoff-early: $(EARLY_DATABASE)
+signoff-early: $(EARLY_DATABASE) macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE)
 
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DEF) $(LAYOUT_GDS)
+signoff: $(SYNTH_NETLIST) $(LAYOUT_DEF) $(LAYOUT_GDS) macro-views
 	signoff run $(SIGNOFF_CONFIG)
 
-.PHONY: FORCE signoff-design signoff-early signoff
+.PHONY: FORCE macro-views signoff-design signoff-early signoff
 
 # CONTINUOUS INTEGRATION
 # The flow runs through detailed routing, with the floorplan and scan check

@@ -26,35 +26,37 @@ sdc = ["constraints/bist.sdc"]
 
 # MACROS
 # The kit's models of the register files have other ports than their views,
-# so every macro takes our own model.
+# so every macro takes our own model. The views are the kit's timing without
+# its placeholder power (make macro-views), since [power.macro_mw] gives
+# each macro the power that the requirements fix.
 [[macro]]
 name = "fakeram7_256x34"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib"
+lib = "build/marlin_cas/macro_views/fakeram7_256x34.lib"
 model = ["model/macros/fakeram7_256x34.v"]
 
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+lib = "build/marlin_cas/macro_views/fakeram_256x64.lib"
 model = ["model/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+lib = "build/marlin_cas/macro_views/fakeregfile_64x64.lib"
 model = ["model/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+lib = "build/marlin_cas/macro_views/fakeregfile_128x64.lib"
 model = ["model/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
-lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib"
+lib = "build/marlin_cas/macro_views/fakeregfile_32x46.lib"
 model = ["model/macros/fakeregfile_32x46.v"]
 
 # RESETS
