@@ -25,7 +25,8 @@ endef
 
 .PHONY: layout layout-floorplan layout-pdn layout-scan-swap layout-global-place layout-stitch layout-place \
   layout-picture layout-check layout-check-bad layout-bumps layout-force \
-  layout-cts layout-global-route layout-route layout-final layout-gds layout-clock-report layout-clock-report-bad
+  layout-cts layout-global-route layout-route layout-final layout-gds layout-clock-report layout-clock-report-bad \
+  layout-targets layout-targets-bad
 
 layout: layout-place
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -153,6 +154,21 @@ layout-clock-report-bad: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
 	  if [ $$status -eq 0 ]; then echo "layout-clock-report-bad: a limit of 100 ps passed"; exit 1; fi; \
 	  grep -q '"pass": false' $(LAYOUT_DIR)/clock_bad.json || { echo "layout-clock-report-bad: no failure recorded"; exit 1; }; \
 	  echo "layout-clock-report-bad: failed as expected"
+
+# ROUTED TARGETS
+# SLVT share, utilization and clk insertion delay and skew in every mode. The
+# bad case swaps every cell of a copy of the DEF to SLVT and must fail on it.
+layout-targets: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/clock.json
+	python3 flow/check_targets.py --def $(LAYOUT_DIR)/final.def --clock $(LAYOUT_DIR)/clock.json
+
+layout-targets-bad: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/clock.json
+	@sed -E 's/(_ASAP7_75t)_(L|R) /\1_SL /' $(LAYOUT_DIR)/final.def > $(LAYOUT_DIR)/targets_bad.def
+	@python3 flow/check_targets.py --def $(LAYOUT_DIR)/targets_bad.def --clock $(LAYOUT_DIR)/clock.json \
+	  > $(LAYOUT_DIR)/targets_bad.log 2>&1; status=$$?; rm -f $(LAYOUT_DIR)/targets_bad.def; \
+	  grep -h '^FAIL' $(LAYOUT_DIR)/targets_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "layout-targets-bad: expected exit 1, got $$status"; exit 1; fi; \
+	  grep -q '^FAIL slvt' $(LAYOUT_DIR)/targets_bad.log || { echo "layout-targets-bad: SLVT share not reported"; exit 1; }; \
+	  echo "layout-targets-bad: failed as expected"
 
 # PICTURE
 PICTURE_INPUTS := $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_SETTINGS) flow/picture.tcl
