@@ -29,6 +29,7 @@ FORCE:
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 -include flow/layout.mk
+-include flow/views.mk
 -include model/murphi/model.mk
 
 # MACRO POWER VIEWS
@@ -57,10 +58,22 @@ signoff-design: macro-views
 signoff-early: $(EARLY_DATABASE) macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE)
 
-signoff: $(SYNTH_NETLIST) $(LAYOUT_DEF) $(LAYOUT_GDS) macro-views
-	signoff run $(SIGNOFF_CONFIG)
+# The whole level from a clean checkout: synthesis, layout to GDS, the
+# hand-off views, sign-off, and the project's own checks of what sign-off
+# does not measure. Every part runs even if sign-off fails.
+OWN_CHECKS = layout-check layout-check-bad layout-targets layout-targets-bad layout-clock-report-bad \
+  scan-shift scan-shift-bad bist-sim bist-sim-bad xcheck xcheck-bad views-check views-check-bad
 
-.PHONY: FORCE macro-views signoff-design signoff-early signoff
+signoff: macro-views
+	$(MAKE) synth
+	$(MAKE) layout-gds layout-clock-report views
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP); status=$$?; \
+	  $(MAKE) -k own-checks || status=1; \
+	  exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+.PHONY: FORCE macro-views signoff-design signoff-early signoff own-checks
 
 # CONTINUOUS INTEGRATION
 # The flow runs through detailed routing, with the floorplan and scan check
