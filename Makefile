@@ -78,15 +78,19 @@ own-checks: $(OWN_CHECKS)
 # CONTINUOUS INTEGRATION
 # The flow runs through detailed routing, with the floorplan and scan check
 # on the placed design and early sign-off on its DEF; the routed netlist is
-# then proved against the RTL.
+# then proved against the RTL, and the project's own checks run on it.
 PLACED_DEF = $(LAYOUT_DIR)/marlin_cas_placed.def
 
 ci: signoff-design
+	$(MAKE) xcheck xcheck-bad
 	$(MAKE) synth
 	$(MAKE) layout-place layout-check layout-check-bad
 	$(MAKE) signoff-early EARLY_DATABASE=$(PLACED_DEF)
 	$(MAKE) layout-final layout-clock-report layout-clock-report-bad
 	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending
+	$(MAKE) layout-targets layout-targets-bad
 	$(MAKE) equivalence
+	$(MAKE) scan-shift scan-shift-bad bist-sim bist-sim-bad
+	$(MAKE) layout-gds views views-check views-check-bad
 
 .PHONY: ci
