@@ -7,8 +7,14 @@ foreach lib [concat $slow_libs $fast_libs $macro_libs] {
   read_liberty $lib
 }
 read_db $layout_dir/6_placed.odb
+# The constraints hold scan_en by case analysis in every mode, and the timer
+# then gives its tree ideal slews, which repair never sees. The flow frees it,
+# with no path timed from it, so that repair reaches the tree as sign-off sees it.
 foreach mode $sdc_modes {
   read_sdc -mode $mode $sdc_dir/$mode.sdc
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 foreach mode $sdc_modes {
   define_scene ${mode}_ss -mode $mode -liberty [concat $slow_libs $macro_libs]
@@ -146,8 +152,14 @@ foreach port $clock_ports {
 # CONSTRAINTS BEHIND THE TREE
 # The SDC takes its port budgets from the mean clock arrival once the tree is built.
 set ::clock_tree_built 1
+# The constraints hold scan_en by case analysis in every mode, and the timer
+# then gives its tree ideal slews, which repair never sees. The flow frees it,
+# with no path timed from it, so that repair reaches the tree as sign-off sees it.
 foreach mode $sdc_modes {
   read_sdc -mode $mode $sdc_dir/$mode.sdc
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # TIMING REPAIR

@@ -33,8 +33,14 @@ read_spef $layout_dir/final.spef
 
 # TIMING ON EXTRACTED PARASITICS
 set ::clock_tree_built 1
+# The constraints hold scan_en by case analysis in every mode, and the timer
+# then gives its tree ideal slews, which repair never sees. The flow frees it,
+# with no path timed from it, so that repair reaches the tree as sign-off sees it.
 foreach mode $sdc_modes {
   read_sdc -mode $mode $sdc_dir/$mode.sdc
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 foreach scene [sta::scenes] {
   set name [$scene name]

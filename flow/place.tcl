@@ -7,6 +7,11 @@ foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
 read_sdc $::env(LAYOUT_SDC)
+# The constraints hold scan_en by case analysis in every mode, and the timer
+# then gives its tree ideal slews, which repair never sees. The flow frees it,
+# with no path timed from it, so that repair reaches the tree as sign-off sees it.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 source $rc_script
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
@@ -14,13 +19,14 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PORT BUFFERS
-# Every port that switches meets a buffer. Ports under case analysis are
-# left out by buffer_ports, so any input still without one gets it here.
+# Every port that switches meets a buffer. buffer_ports leaves out ports under
+# case analysis and the scan outputs, which scan_mode gates, so any port still
+# without one gets it here. Tied outputs never switch.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   set name [$port getName]
@@ -29,22 +35,24 @@ foreach port [$block getBTerms] {
   }
   set unbuffered 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$port getIoType] eq "INPUT" && ![regexp {^BUF} [$master getName]]} {
+      set unbuffered 1
+    }
+    if {[$port getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|TIE)} [$master getName]]} {
       set unbuffered 1
     }
   }
   if {$unbuffered} {
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name ${name}_port \
-      -net_name ${name}_port
+    set stem [string map {[ _ ] {}} $name]_port
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name $stem -net_name $stem
     puts "port buffer added on $name"
   }
 }
 
 # REPAIR AND LEGALIZE
-# scan_en is held at 0 by case analysis in the functional SDC, so its net
-# is buffered only with -case_ports.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -16,8 +16,14 @@ source $rc_script
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set ::clock_tree_built 1
+# The constraints hold scan_en by case analysis in every mode, and the timer
+# then gives its tree ideal slews, which repair never sees. The flow frees it,
+# with no path timed from it, so that repair reaches the tree as sign-off sees it.
 foreach mode $sdc_modes {
   read_sdc -mode $mode $sdc_dir/$mode.sdc
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $trunk_layers
