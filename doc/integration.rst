@@ -204,7 +204,8 @@ after ``rst_n``.
 Hand-off views
 --------------
 
-``make handoff`` builds these views from the routed database.
+``make views`` builds these views from the routed database into
+``build/marlin_cas/layout/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -213,13 +214,13 @@ Hand-off views
      - content
      - copies
    * - GDS
-     - the layout with the macros merged
+     - the layout; the SRAM macros are black boxes with their LEF pins
      - one
    * - LEF
-     - outline, signal and power pins, obstructions
+     - outline, signal and power pins, obstructions over the whole die
      - one
    * - Liberty
-     - port timing of the block
+     - port timing of the block in functional mode
      - slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C), fast (FF,
        0.77 V, 0 C)
    * - netlist
@@ -227,13 +228,20 @@ Hand-off views
      - one
    * - SPEF
      - parasitics of the routed block
-     - one, since ASAP7 has one set of extraction rules
+     - one for each corner, equal in R and C, since ASAP7 has one set of
+       extraction rules
    * - SDC
-     - the block's constraints
+     - the block's constraints, written out with propagated clocks, so that
+       each port delay names its reference register
      - ``func``, ``shift``, ``capture``, ``bist``
 
-The SRAM macros have typical views only, so the paths through them in the
-slow and fast Liberty views rest on typical figures and are estimates.
+Each Liberty view is written in a session of its own corner, from the
+constraints without their driving cells. The arcs carry no OCV derate: the
+chip's timing applies its own 5%. The timing model leaves out exceptions
+with ``-to`` or ``-through``, so the ``set_max_delay`` bounds of the clock
+crossings are not in it. There are no Liberty views of the test modes. The
+SRAM macros have typical views only, so the paths through them in the slow
+and fast Liberty views rest on typical figures and are estimates.
 
 IDCODE
 ------

@@ -116,9 +116,19 @@ in parallel have about 28 ohm/um and are fed every 5.4 um, which drops under
 The dense M5 straps over it cross every stripe at least four times, so several
 hundred via stacks share that current.
 
-Not yet checked
+Sign-off result
 ---------------
 
-These are hand estimates. The sign-off IR check has not been run on this
-grid. It will be run with the feed points from flow/bumps.py once the design
-is routed.
+Sign-off solves the grid with the feed points that flow/bumps.py writes, at
+the workload's power at TT. Run s2 on layout r4's predecessor r3 read 1.64%
+(11.5 mV) at the worst instance against the 2.4% target, with 70.2 mW in
+all, 38.1 mW of it in the macros. The budget above holds with room to spare.
+
+The macros draw the power that the requirements assume, which sign-off adds
+to each instance. The kit's macro views carry placeholder power of their own
+(1.3 pJ an edge on every clock pin, about 3 mW for a 256-word macro and
+6 mW for a register file), so sign-off reads copies of them with the same
+timing and no power. With the placeholder left in, the macros came to
+100 mW and the drop to 3.07% on VDD and 4.11% on VSS (run s1), worst at the
+two register files in the west corners. These figures rest on the assumed
+SRAM power and are estimates.
