@@ -1531,6 +1531,14 @@ module marlin_cas_tb;
       check_counters("after BIST", retries);
     end
 
+    // TRAFFIC RIGHT AFTER BIST ON THE COMPLETION QUEUE
+    bist_request(16);
+    bist_wait(16, 200, status, running);
+    sb.clear_counts();
+    send_many(6, 1, 8, 20);
+    wait_idle(5000, "traffic after BIST on the completion queue");
+    check_counters("traffic after BIST on the completion queue", retries);
+
     // STATUS DURING A RUN AND ACROSS PRESETN
     // presetn leaves the core alone, so the run goes on and STATUS shows it again after the reset.
     bist_request(9);
