@@ -76,9 +76,43 @@ standard-cell area reported by the placer, macros excluded.
      - 0
      - 20,131
      - `First route`_
+   * - r2
+     - 4
+     - detailed routing, fill, GDS (commit ea41d50)
+     - 80,959 cells
+     - +24.6
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - not recorded
+     - `Second whole sign-off run`_
+   * - r3
+     - 4
+     - detailed routing, fill, GDS (ea41d50 with the scan-output buffers of eb0a733)
+     - 81,197 cells
+     - +23.0
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - not recorded
+     - `Second whole sign-off run`_
+   * - r4
+     - 4
+     - detailed routing, fill, GDS (commit eb0a733)
+     - 78,994 placed, 85,489 before fill
+     - +24.0
+     - 0
+     - +8.9 at FF
+     - 0
+     - 0
+     - 20,358
+     - `Second whole sign-off run`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
 .. _First route: first_route.rst
+.. _Second whole sign-off run: second_signoff.rst
 
 Function runs
 -------------
