@@ -165,5 +165,15 @@ Sign-off runs
      - stopped before its verdict; slack, routing, lvs, power and equiv
        passed; structure, crossings, electrical and ir failed
      - `First whole sign-off run`_
+   * - s2
+     - r3
+     - SIGNOFF FAIL: 26 passed; electrical failed (17 pins of the scan_en
+       tree over the slew limit); mutants open
+     - `Second whole sign-off run`_
+   * - s3
+     - r4
+     - SIGNOFF OPEN: 27 passed; mutants open (25 of 30, bar 26), listed in
+       ``signoff/pending``; figures recorded in ``signoff.csv``
+     - `Second whole sign-off run`_
 
 .. _First whole sign-off run: whole_signoff_1.rst

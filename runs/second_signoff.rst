@@ -77,9 +77,8 @@ Sign-off read +32.0 ps of setup and +8.9 ps of hold on r3 and r4.
 Run s2
 ------
 
-s2 ran every check on r3 (the configuration of commit 4b07425, eight threads,
-43 minutes). Its
-verdict was SIGNOFF FAIL, on electrical alone, with the mutant check open as
+s2 ran every check on r3 (the configuration of commit 4b07425, eight
+threads, 43 minutes). Its verdict was SIGNOFF FAIL, on electrical alone, with the mutant check open as
 listed in ``signoff/pending``::
 
     FAIL  electrical   21 of 25 items passed, 732 s
@@ -109,8 +108,8 @@ estimates.
 Run s3
 ------
 
-s3 ran every check on r4 (commit d… below, eight threads, 43 minutes) and
-recorded its figures in ``runs/signoff.csv``. Its verdict was SIGNOFF OPEN:
+s3 ran every check on r4 (the flow of commit eb0a733 with the bench of the
+commit after it, eight threads, 43 minutes) and recorded its figures in ``runs/signoff.csv``. Its verdict was SIGNOFF OPEN:
 27 checks passed, and the mutant check is the one miss, listed in
 ``signoff/pending``::
 
