@@ -92,8 +92,10 @@ proc leaf_nets {block port} {
 
 # MACROS ON THE REGISTER TREE
 # A macro clock pin loads as much as half a leaf of flops. Each macro gets a
-# copy of the leaf buffer nearest to its clock pin, beside it and driven by the
-# same net, so it is clocked with the flops around it.
+# buffer beside the leaf buffer nearest to its clock pin, driven by the same
+# net, so it is clocked with the flops around it. A copy of the leaf buffer
+# gave up to 170 ps of slew at the register files' two clock pins and clocked
+# them 60 ps late (run r4), so the buffer is the strongest of the tree's.
 set macro_pins [dict create]
 foreach {iterm port} $macro_clock_iterms {
   dict lappend macro_pins [[$iterm getInst] getName] $iterm $port
@@ -121,10 +123,10 @@ dict for {macro pins} $macro_pins {
     $iterm connect $parent
     lappend loads [sta::db_to_sta_pin $iterm]
   }
-  insert_buffer -load_pins $loads -buffer_cell [[$leaf_buffer getMaster] getName] \
+  insert_buffer -load_pins $loads -buffer_cell $macro_clock_buffer \
     -location [list [expr {$leaf_x / double($units)}] [expr {$leaf_y / double($units)}]] \
     -buffer_name macro_clkbuf -net_name macro_clknet
-  lappend macro_buffers [format "%s: %s from %s, beside %s (%.1f um)" $macro [[$leaf_buffer getMaster] getName] \
+  lappend macro_buffers [format "%s: %s from %s, beside %s (%.1f um)" $macro $macro_clock_buffer \
     [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($units)}]]
 }
 puts [join $macro_buffers \n]

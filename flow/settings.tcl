@@ -118,6 +118,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30                  ;# ps
 set clock_max_slew 50                  ;# ps at register pins, at SS
 set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L   ;# beside a leaf, for each macro's clock pins
 set insertion_limit 380                ;# ps at SS, every mode
 set slvt_limit_pct 32.0
 
