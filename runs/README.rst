@@ -109,6 +109,17 @@ standard-cell area reported by the placer, macros excluded.
      - 0
      - 20,358
      - `Second whole sign-off run`_
+   * - r5
+     - 4
+     - detailed routing, fill, GDS (commit 0946b69)
+     - 78,994 placed, 81,434 cells routed
+     - +35.2
+     - 0
+     - +8.6 at FF
+     - 0
+     - 0
+     - 20,224
+     - `Second whole sign-off run`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
 .. _First route: first_route.rst
@@ -172,6 +183,11 @@ Sign-off runs
      - `Second whole sign-off run`_
    * - s3
      - r4
+     - SIGNOFF OPEN: 27 passed; mutants open (25 of 30, bar 26), listed in
+       ``signoff/pending``
+     - `Second whole sign-off run`_
+   * - s4
+     - r5
      - SIGNOFF OPEN: 27 passed; mutants open (25 of 30, bar 26), listed in
        ``signoff/pending``; figures recorded in ``signoff.csv``
      - `Second whole sign-off run`_

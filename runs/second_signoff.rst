@@ -161,10 +161,60 @@ floorplan and scan (94 items), SLVT 1.76% and the ``clk`` insertion delay of
 chains, BIST on all 17 macros with a planted fault found in lock bank 6
 alone, the four-state control check, and the hand-off views.
 
-The project's clock report puts the latest ``clk`` sink at 290.3 ps, a
-clock pin of the header store, against a flop mean of 227.7 ps, so it reads
-69.9 ps of skew with the macros counted. Each macro hangs on a copy of the
-leaf buffer nearest its clock pin, and in r4 those copies arrive 16 to 62 ps
-after the flop mean (r1: within 21 ps). Timing and sign-off's clock checks
-pass, but the macro pins are not balanced with the flops as closely as in
-r1, and the cause is not yet found.
+The project's clock report put the latest ``clk`` sink of r4 at 290.3 ps, a
+clock pin of the header store, against a flop mean of 227.7 ps, so it read
+69.9 ps of skew with the macros counted. Each macro hung on a copy of the
+nearest leaf buffer, a BUFx4, which drove the register files' two clock pins
+with 170 ps of slew at SS.
+
+Run s4
+------
+
+Layout r5 hangs each macro's clock pins on a BUFx12f beside the nearest leaf
+buffer instead. The macros now arrive at 209.8 to 234.1 ps against a flop
+mean of 227.1 ps, and the insertion delay fell from 290.3 to 238.1 ps with
+28.3 ps of skew in every mode. s4 ran every check on r5 (commit 0946b69,
+eight threads, 45 minutes) and recorded its figures in ``runs/signoff.csv``.
+Its verdict is SIGNOFF OPEN again, with the mutant check the one miss::
+
+    PASS  slack        90 of 90 items passed
+    PASS  electrical   25 of 25 items passed
+    OPEN  mutants      1 of 2 items passed, 1352 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF OPEN marlin_cas (not signed off): 27 passed; open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s3 (r4)
+     - s4 (r5)
+   * - setup slack (ps)
+     - +33.7
+     - +43.1
+   * - hold slack (ps)
+     - +8.6
+     - +8.2
+   * - ``clk`` insertion, own report (ps)
+     - 290.3, skew 69.9
+     - 238.1, skew 28.3
+   * - ``clk`` latency and skew, sign-off (ps)
+     - 210, 19.8
+     - 209, 20.9
+   * - IR drop
+     - 1.64%
+     - 1.64%
+   * - power at TT (mW)
+     - 70.1
+     - 70.1
+   * - placed cells
+     - 82,910
+     - 81,434
+   * - SLVT share
+     - 1.76%
+     - 3.01%
+
+The project's own checks all pass on r5, each with its bad case failing:
+floorplan and scan (94 items), the routed targets (SLVT, utilization,
+insertion in every mode), the scan shift through all 32 chains, BIST on all
+17 macros, the four-state control check and the hand-off views (24 items).

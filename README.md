@@ -12,8 +12,8 @@ ports and an IEEE 1149.1 TAP. It is one flat block in ASAP7 at 1.1 GHz with
 
 <img src="doc/layout.png" width="320" alt="placed marlin_cas: context macros along the north edge, lock banks along the south, four engines in the centre">
 
-The block is **not signed off**. The last whole `signoff run` (s3, on
-layout r4) ended SIGNOFF OPEN: 27 checks passed in every mode and corner,
+The block is **not signed off**. The last whole `signoff run` (s4, on
+layout r5) ended SIGNOFF OPEN: 27 checks passed in every mode and corner,
 among them slack, electrical, clocks, IR drop, DRC, LVS, routing,
 equivalence and gate-level simulation, and the one miss is the mutant score
 (25 of 30 against 26), which stands in `signoff/pending` with its reasons.
@@ -36,34 +36,34 @@ as a goal:
 | macros (17) | 7,831 um2 |
 | starting utilization | 62.8% |
 
-The figures come from the scan-swap stage of run r4 (`scan_swap.json`).
+The figures come from the scan-swap stage of run r5 (`scan_swap.json`).
 Sign-off counts its core area from the placement rows alone (26,224 um2).
 
 ## Targets
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 909 ps, WNS >= 0 | +33.7 ps (sign-off), +24.0 ps (flow), all modes | r4, s3 | met |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | +8.6 ps (sign-off), +8.9 ps (flow), all modes | r4, s3 | met |
-| `clk` insertion delay at SS, every mode | <= 380 ps | 290.3 ps at the latest sink (a macro), flops 220 to 228 ps mean; skew 69.9 ps with macros; sign-off: latency 210 ps, skew 19.8 ps | r4, s3 | met |
-| slew, capacitance, port buffers | sign-off electrical | 25 of 25 items | s3 | met |
-| static IR drop at the workload's power | <= 2.4% per rail | 1.64% (11.5 mV), an estimate on the specified macro power | s3 | met |
-| router violations, overflow, DRC | 0 | 0, 0, 0 in the 68 windows sampled | r4, s3 | met |
-| throughput, cycles between completions x engines | <= 104 | 23.27 x 4 = 93.1 | s3 | met |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 909 ps, WNS >= 0 | +43.1 ps (sign-off), +35.2 ps (flow), all modes | r5, s4 | met |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | +8.2 ps (sign-off), +8.6 ps (flow), all modes | r5, s4 | met |
+| `clk` insertion delay at SS, every mode | <= 380 ps | 238.1 ps, skew 28.3 ps with the 20 macro clock pins counted (own report); sign-off: mean latency 209 ps, skew 20.9 ps | r5, s4 | met |
+| slew, capacitance, port buffers | sign-off electrical | 25 of 25 items | s4 | met |
+| static IR drop at the workload's power | <= 2.4% per rail | 1.64% (11.5 mV), an estimate on the specified macro power | s4 | met |
+| router violations, overflow, DRC | 0 | 0, 0, 0 in the 68 windows sampled | r5, s4 | met |
+| throughput, cycles between completions x engines | <= 104 | 23.27 x 4 = 93.1 | s4 | met |
 | uncontended lock acquire, request to grant | <= 7 cycles | 5 cycles, 6 behind a write | | by construction, not measured |
-| placed instances | about 85,000 | 78,994 placed, 85,489 before fill | r4 | `NUM_ENGINES` = 4 from trial runs t1 to t3 |
-| outline | 4:3, west and east long edges, 63% starting utilization | as above | r4 | met; frozen |
-| pin edges, macro rows, keep-outs, chains | as the plan | 94 of 94 floorplan and scan items | r4 | met (`make layout-check`) |
-| scan | 32 placement-ordered chains within 2% of the mean | 519 to 520 flops a chain, 2 lockup latches; every chain shifts on the routed netlist | r4 | met (`make scan-shift`) |
-| memory BIST | March C- on all 17 macros through the TAP | 17 of 17 pass on the routed netlist; a planted fault fails its macro alone | r4 | met (`make bist-sim`) |
+| placed instances | about 85,000 | 78,994 placed, 81,434 cells routed (fill and taps aside) | r5 | `NUM_ENGINES` = 4 from trial runs t1 to t3 |
+| outline | 4:3, west and east long edges, 63% starting utilization | as above | r5 | met; frozen |
+| pin edges, macro rows, keep-outs, chains | as the plan | 94 of 94 floorplan and scan items | r5 | met (`make layout-check`) |
+| scan | 32 placement-ordered chains within 2% of the mean | 519 to 520 flops a chain, 2 lockup latches; every chain shifts on the routed netlist | r5 | met (`make scan-shift`) |
+| memory BIST | March C- on all 17 macros through the TAP | 17 of 17 pass on the routed netlist; a planted fault fails its macro alone | r5 | met (`make bist-sim`) |
 | control outputs after reset | never unknown | 0 unknown edges on 11 outputs | xcheck | met (`make xcheck`) |
-| Vt mix | SLVT <= 32% of cells | 1.76% | r4 | met (`make layout-targets`) |
-| equivalence of the routed scan netlist with the RTL | proved | EQUIVALENT | r4, s3 | met |
-| testbench under sign-off | all runs pass | 10 of 10 | s3 | met |
-| coverage | 90% of lines and branches | 99.83% lines, 99.83% branches | s3 | met |
-| mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 19 of 20 | s3 | open, listed in `signoff/pending` |
+| Vt mix | SLVT <= 32% of cells | 3.01% | r5 | met (`make layout-targets`) |
+| equivalence of the routed scan netlist with the RTL | proved | EQUIVALENT | r5, s4 | met |
+| testbench under sign-off | all runs pass | 10 of 10 | s4 | met |
+| coverage | 90% of lines and branches | 99.59% lines, 99.67% branches | s4 | met |
+| mutants | 26 of 30, and 14 of 20 in control | 25 of 30, 19 of 20 | s4 | open, listed in `signoff/pending` |
 
-Power is 70.1 mW at TT on the workload (s3), 38.1 mW of it in the macros at
+Power is 70.1 mW at TT on the workload (s4), 38.1 mW of it in the macros at
 the power that the requirements assume for them; these figures, IR drop
 and every path through a macro rest on the kit's abstract SRAM views and
 are estimates. Flat timing across a hierarchy does not apply: the block is
