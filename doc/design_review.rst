@@ -81,7 +81,7 @@ check that covers it.
      - M8 and M9 straps of both nets under every bump column and row, M7
        straps over the macro rows, pads fed at points 2 um apart, and a
        drop budget by layer.
-     - sign-off IR check at every layout from the first grid on; s3 read
+     - sign-off IR check at every layout from the first grid on; s4 read
        1.64% against 2.4%
    * - R9
      - medium
@@ -90,7 +90,7 @@ check that covers it.
      - Root, trunk and upper levels may be SLVT. The north row is flipped so
        its clock pins face the logic.
      - insertion-delay check in every mode at SS (``make layout-targets``);
-       r4 read 290.3 ps
+       r5 read 238.1 ps
    * - R10
      - medium
      - Power averaged over the whole workload run includes reset, the lock
