@@ -161,6 +161,11 @@ A clean clone of commit 689c632, run as CI runs it (``bash .ci/run`` with no
 setup +30.7 ps at SS, hold +6.7 ps at FF, no overflow, no router violation,
 247.7 ps of ``clk`` insertion delay, and an equivalent routed netlist.
 
+A clean clone of commit 1e61f46, run the same way with the project's own checks
+added, passed in 22 min 6 s and reproduced r5: setup +35.2 ps at SS, hold
++8.6 ps at FF, 238.1 ps of insertion delay, an equivalent routed netlist,
+and every own check passing with its bad case failing.
+
 Sign-off runs
 -------------
 
