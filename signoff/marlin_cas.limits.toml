@@ -111,3 +111,8 @@ fakeregfile_32x46 = 1.0
 figure = "engine_txn_cycles"   # about 100 cycles a transaction in an engine: one every 13 cycles with eight
 value = "bench_txn_interval_cycles * bench_engines"
 max = 104
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # 155.844 x 206.550 um, fixed at RTL freeze from 63% starting utilization
+max = 32190
