@@ -151,6 +151,15 @@ foreach port $clock_ports {
   }
 }
 
+# SCAN ORDER
+source flow/scan_order.tcl
+scan_leaf_tables $block $layout_dir/scan_cells.tsv $layout_dir/scan_places_cts.tsv $layout_dir/scan_leaves.tsv
+puts [exec python3 flow/scan_chains.py --cells $layout_dir/scan_cells.tsv --places $layout_dir/scan_places_cts.tsv \
+  --floorplan $layout_dir/floorplan.json --chains $layout_dir/scan_chains.txt --leaves $layout_dir/scan_leaves.tsv]
+restitch_scan_chains $block $layout_dir/scan_chains_placed.txt $layout_dir/scan_chains.txt \
+  [[ord::get_db] findMaster $scan_lockup]
+detailed_placement
+
 # CONSTRAINTS BEHIND THE TREE
 # The SDC takes its port budgets from the mean clock arrival once the tree is built.
 set ::clock_tree_built 1

@@ -84,9 +84,9 @@ STITCH_INPUTS := $(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_DIR)/scan_cells.tsv $
 $(LAYOUT_HASH)/stitch: $(STITCH_INPUTS) layout-force
 	$(call input_hash,$@,$(STITCH_INPUTS))
 
-$(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_DIR)/scan_chains.txt &: $(LAYOUT_HASH)/stitch
+$(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_DIR)/scan_chains_placed.txt &: $(LAYOUT_HASH)/stitch
 	python3 flow/scan_chains.py --cells $(LAYOUT_DIR)/scan_cells.tsv --places $(LAYOUT_DIR)/scan_places.tsv \
-	  --floorplan $(LAYOUT_DIR)/floorplan.json --chains $(LAYOUT_DIR)/scan_chains.txt
+	  --floorplan $(LAYOUT_DIR)/floorplan.json --chains $(LAYOUT_DIR)/scan_chains_placed.txt
 	$(call run_pnr,flow/scan_stitch.tcl,$(LAYOUT_DIR)/scan_stitch.log)
 
 # DETAILED PLACEMENT AND REPAIR
@@ -99,11 +99,12 @@ $(LAYOUT_DIR)/6_placed.odb $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_DIR)/mar
 	$(call run_pnr,flow/place.tcl,$(LAYOUT_DIR)/place.log)
 
 # CLOCK TREE AND REPAIR
-CTS_INPUTS := $(LAYOUT_DIR)/6_placed.odb $(LAYOUT_SETTINGS) flow/cts.tcl flow/clock_report.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/6_placed.odb $(LAYOUT_DIR)/scan_cells.tsv $(LAYOUT_DIR)/scan_chains_placed.txt \
+  $(LAYOUT_DIR)/floorplan.json $(LAYOUT_SETTINGS) flow/cts.tcl flow/scan_order.tcl flow/scan_chains.py flow/clock_report.tcl
 $(LAYOUT_HASH)/cts: $(CTS_INPUTS) layout-force
 	$(call input_hash,$@,$(CTS_INPUTS) $(wildcard constraints/*.sdc))
 
-$(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/cts.json $(LAYOUT_DIR)/cts_clock.json &: $(LAYOUT_HASH)/cts
+$(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/cts.json $(LAYOUT_DIR)/cts_clock.json &: $(LAYOUT_HASH)/cts
 	$(call run_pnr,flow/cts.tcl,$(LAYOUT_DIR)/cts.log)
 	CLOCK_REPORT_DB=$(LAYOUT_DIR)/7_cts.odb CLOCK_REPORT_PARASITICS=placement CLOCK_REPORT_JSON=$(LAYOUT_DIR)/cts_clock.json \
 	  $(call run_pnr,flow/clock_report.tcl,$(LAYOUT_DIR)/cts_clock.log)
@@ -171,7 +172,7 @@ layout-targets-bad: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/clock.json
 	  echo "layout-targets-bad: failed as expected"
 
 # PICTURE
-PICTURE_INPUTS := $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_SETTINGS) flow/picture.tcl
+PICTURE_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_SETTINGS) flow/picture.tcl
 $(LAYOUT_HASH)/picture: $(PICTURE_INPUTS) layout-force
 	$(call input_hash,$@,$(PICTURE_INPUTS))
 
@@ -185,8 +186,8 @@ layout-bumps: $(LAYOUT_DIR)/marlin_cas_placed.def
 	python3 flow/bumps.py --def $<
 
 # FLOORPLAN AND SCAN CHECK
-layout-check: $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_swap.json
-	$(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/marlin_cas_placed.def --chains $(LAYOUT_DIR)/scan_chains.txt \
+layout-check: $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_DIR)/scan_chains_placed.txt $(LAYOUT_DIR)/scan_swap.json
+	$(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/marlin_cas_placed.def --chains $(LAYOUT_DIR)/scan_chains_placed.txt \
 	  --swap $(LAYOUT_DIR)/scan_swap.json
 
 # The bad case must fail, on each of the faults planted in it.
@@ -202,3 +203,17 @@ layout-check-bad:
 	  done; echo "layout-check-bad: failed as expected"
 
 layout-force:
+
+# ROUTED DATABASE
+# The routed, filled database and its DEF, for an integrator's own tools
+routed-db: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def
+
+# HOLD BUFFERS BY CAUSE
+# The routed database's hold buffers counted by what their paths end on
+layout-hold-report: $(LAYOUT_DIR)/final.odb
+	HOLD_TABLE=$(LAYOUT_DIR)/hold_buffers.tsv $(call run_pnr,flow/hold_buffers.tcl,$(LAYOUT_DIR)/hold_buffers.log)
+	python3 flow/hold_classes.py --table $(LAYOUT_DIR)/hold_buffers.tsv \
+	  --cells $$(python3 -c 'import json; print(json.load(open("$(LAYOUT_DIR)/final.json"))["cells"])') \
+	  | tee $(LAYOUT_DIR)/hold_buffers.txt
+
+.PHONY: routed-db layout-hold-report

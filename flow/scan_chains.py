@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--places", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--leaves", help="flop, leaf net and leaf buffer place, once the tree is built")
     args = parser.parse_args()
 
     settings = read_settings()
@@ -41,16 +42,55 @@ def main():
     # clock domain in a serpentine of its own.
     strip = settings_float(settings, "scan_strip")
 
-    def serpentine(name):
-        x, y = places[name]
+    def serpentine_place(place):
+        x, y = place
         row = int((core[3] - y) // strip)
         return (row, x if row % 2 == 0 else -x)
 
+    def serpentine(name):
+        return serpentine_place(places[name])
+
+    # LEAF CLUSTER ORDER
+    # Once the tree is built, the flops of one leaf buffer follow each other,
+    # since a shift path between two leaves carries their skew and needs hold
+    # buffers. The clusters follow the serpentine of their leaf buffers, and
+    # inside a cluster each flop is the nearest to the one before.
+    leaves = {}
+    if args.leaves:
+        for line in open(args.leaves):
+            name, net, x, y = line.rstrip("\n").split("\t")
+            leaves[name] = (net, (float(x), float(y)))
+        unclustered = sorted(set(domain) - set(leaves))
+        if unclustered:
+            sys.exit(f"error: {len(unclustered)} scan flops on no leaf net, such as {unclustered[0]}")
+
+    def cluster_order(names):
+        clusters = {}
+        for name in names:
+            clusters.setdefault(leaves[name][0], []).append(name)
+        ordered = []
+        previous = None
+        for net in sorted(clusters, key=lambda net: serpentine_place(leaves[clusters[net][0]][1])):
+            members = clusters[net]
+            while members:
+                if previous is None:
+                    nearest = min(members, key=serpentine)
+                else:
+                    nearest = min(members, key=lambda n: (abs(places[n][0] - previous[0]) + abs(places[n][1] - previous[1]), n))
+                members.remove(nearest)
+                ordered.append(nearest)
+                previous = places[nearest]
+        return ordered
+
+    def domain_order(clock):
+        names = [n for n in domain if domain[n] == clock]
+        return cluster_order(names) if leaves else sorted(names, key=serpentine)
+
     clocks = tcl_list(settings, "scan_domains")
-    order = sorted((n for n in domain if domain[n] == clocks[0]), key=serpentine)
+    order = domain_order(clocks[0])
     others = []
     for clock in clocks[1:]:
-        others.extend(sorted((n for n in domain if domain[n] == clock), key=serpentine))
+        others.extend(domain_order(clock))
 
     # BALANCED CHAINS
     count = int(settings["scan_chain_count"])
@@ -91,6 +131,14 @@ def main():
         output.write("\n".join(lines) + "\n")
     print(f"{len(order)} flops in {count} chains of {min(lengths)} to {max(lengths)} "
           f"(at most {worst:.2f}% from the mean), {lockups} lockup latches")
+    if leaves:
+        start = 0
+        changes = 0
+        for length in lengths:
+            members = order[start:start + length]
+            start += length
+            changes += sum(1 for a, b in zip(members, members[1:]) if leaves[a][0] != leaves[b][0])
+        print(f"{changes} of {total - count} shift paths pass between leaf nets")
 
 
 if __name__ == "__main__":

@@ -38,7 +38,7 @@ proc remove_unloaded {net} {
 # STITCH
 # Each line of the chain definition takes the chain one element further;
 # the net that ends the chain so far is carried in previous_net.
-set chains [open $layout_dir/scan_chains.txt]
+set chains [open $layout_dir/scan_chains_placed.txt]
 while {[gets $chains line] >= 0} {
   if {[string match #* $line] || $line eq {}} {
     continue
