@@ -755,4 +755,39 @@ module engine
   assign cpl.txn_id = header_q.txn_id;
   assign cpl_ctx = ctx_q;
 
+  // ASSERTIONS
+  // Each property is written as a boolean of past values and not with an
+  // implication, because Yosys's SystemVerilog reader takes only that form.
+
+  // An acquire that the crossbar takes in the first cycle of its request
+  // lost no arbitration and found room in its bank. At most two earlier
+  // requests are still in the bank, and each write-back among them stalls
+  // its read by one cycle, so it is answered by cycle 7 at the latest.
+  acquire_latency: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !$past(lock_req_valid && lock_req.op == LOCK_ACQUIRE && lock_req_ready, 7)
+    || $past(lock_req_valid && !lock_req_ready, 8)
+    || acquire_answer || $past(acquire_answer, 1) || $past(acquire_answer, 2) || $past(acquire_answer, 3)
+    || $past(acquire_answer, 4) || $past(acquire_answer, 5) || $past(acquire_answer, 6)
+  ) else $error("acquire taken at once and not answered within 7 cycles");
+
+  acquire_taken_at_once: cover property (
+    @(posedge clk) disable iff (!rst_n)
+    lock_req_valid && lock_req.op == LOCK_ACQUIRE && lock_req_ready && !$past(lock_req_valid && !lock_req_ready)
+  );
+
+  // While a target that has arrived from the context store is not yet in
+  // the sorted array, the array takes one address in the next cycle. Only
+  // the context reads can leave a gap between insertions.
+  insertion_rate: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !$past(phase == PHASE_FETCH && !duplicate_q && inserted <= COUNT_MAX_W'(last_index) && inserted < arrived)
+    || sorted_valid == {$past(sorted_valid[MAX_TARGETS-2:0]), 1'b1}
+  ) else $error("sorted array took no address while one was waiting");
+
+  insertion_waiting: cover property (
+    @(posedge clk) disable iff (!rst_n)
+    phase == PHASE_FETCH && !duplicate_q && inserted <= COUNT_MAX_W'(last_index) && inserted < arrived
+  );
+
 endmodule
