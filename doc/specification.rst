@@ -139,8 +139,12 @@ cycle 5, against the limit of 7 cycles.
      - grant register
 
 The lock macro has a single port, so a request that would read in the cycle
-in which the previous request writes waits one cycle. An uncontended acquire
-then sees its grant in cycle 6 at worst, still one cycle inside the limit.
+in which the previous request writes waits one cycle. An acquire that meets
+no other request at its bank sees its grant in cycle 5. One that the crossbar
+takes at once while one or two earlier requests are still in the bank waits
+a cycle behind each of their write-backs, so its grant comes in cycle 7 at
+worst, at the limit. The assertion ``acquire_latency`` in the engine holds
+this bound in every bench run.
 A bank declines a new request only while its input, read and check stages
 are all full, so its ready comes from flops alone. Deriving it from the stall
 would put the lock macro's read data, the check and the crossbar's ready in

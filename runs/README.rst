@@ -4,8 +4,11 @@ Runs
 One row for each run that decided something. Slack is setup at the slow
 corner (SS, 0.63 V, 100 C) with the functional constraints, 5% derates and
 3% uncertainty. Runs before the clock tree use ideal clocks and
-placement-based parasitics, so they carry no hold figure. Areas are the
-standard-cell area reported by the placer, macros excluded.
+placement-based parasitics, so they carry no hold figure. The area column is
+the design area that the placer reports after repair (t1 to p1) or after
+routing (r1 on): standard cells, tap cells and the 17 macros (7,831 um2 of
+it), without fill. At r5, for instance, 20,224 um2 is 12,393 um2 of cells
+and taps and 7,831 um2 of macros.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +22,7 @@ standard-cell area reported by the placer, macros excluded.
      - hold (ps)
      - overflow
      - DRC
-     - cell area (um2)
+     - design area, cells and macros (um2)
      - record
    * - t1
      - 8
@@ -120,10 +123,23 @@ standard-cell area reported by the placer, macros excluded.
      - 0
      - 20,224
      - `Second whole sign-off run`_
+   * - r6
+     - 4
+     - detailed routing, fill, GDS (commit f00215f: chains ordered by
+       clock-tree leaf)
+     - 78,994 placed, 78,671 cells routed
+     - +22.7
+     - 0
+     - +9.8 at FF
+     - 0
+     - 0
+     - 20,074
+     - `Closure and release`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
 .. _First route: first_route.rst
 .. _Second whole sign-off run: second_signoff.rst
+.. _Closure and release: closure.rst
 
 Function runs
 -------------
