@@ -62,7 +62,8 @@ signoff-early: $(EARLY_DATABASE) macro-views
 # hand-off views, sign-off, and the project's own checks of what sign-off
 # does not measure. Every part runs even if sign-off fails.
 OWN_CHECKS = layout-check layout-check-bad layout-targets layout-targets-bad layout-clock-report-bad \
-  scan-shift scan-shift-bad bist-sim bist-sim-bad xcheck xcheck-bad views-check views-check-bad
+  scan-shift scan-shift-bad bist-sim bist-sim-bad xcheck xcheck-bad views-check views-check-bad \
+  assert-check assert-check-bad
 
 signoff: macro-views
 	$(MAKE) synth
@@ -82,7 +83,7 @@ own-checks: $(OWN_CHECKS)
 PLACED_DEF = $(LAYOUT_DIR)/marlin_cas_placed.def
 
 ci: signoff-design
-	$(MAKE) xcheck xcheck-bad
+	$(MAKE) xcheck xcheck-bad assert-check assert-check-bad
 	$(MAKE) synth
 	$(MAKE) layout-place layout-check layout-check-bad
 	$(MAKE) signoff-early EARLY_DATABASE=$(PLACED_DEF)
