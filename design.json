@@ -83,7 +83,8 @@
       "+test=bist +seed=7",
       "+test=resets +seed=8",
       "+test=crossings +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=bist_fault +seed=11 +stuck_instance=g_bank[4]. +stuck_macro=fakeregfile_32x46 +stuck_address=19 +stuck_bit=13 +stuck_value=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -550,12 +550,44 @@ A BIST start is a request. From the cycle it reaches the core:
 4. March C- runs on the selected macro. The memory port is idle.
 5. When it finishes, the core logic is initialized as after ``rst_n``
    (the counters are cleared too, the APB registers are not), the lock
-   banks clear, and ``req_tready`` rises about 260 cycles later. The
+   banks clear, and ``req_tready`` rises 264 cycles after the result is
+   ready (8 cycles of initialization and the 256-cycle lock clear). The
    contents of all macros are undefined afterwards, and no context is held.
 
-A run on one macro takes about 10 x depth core cycles. ``BIST_STATUS`` keeps
-done, fail and the address until the next start or ``rst_n``. ``trst_n``
-does not stop a run. A start requested while BIST is running is ignored.
+March C- makes one read or write a core cycle, so a run takes exactly 10 x
+depth core cycles, and its result is ready 6 cycles after the last operation.
+When the start reaches a block that holds no request, ``req_tready`` is low
+for exactly 10 x depth + 277 core cycles, counted in rising ``clk`` edges that
+sample it low. That is 7 cycles of the entry check, the run, 6 cycles of
+compare drain, 8 cycles of initialization and the 256-cycle lock bank clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - macros
+     - March C- cycles
+     - ``req_tready`` low, cycles
+   * - 256
+     - 0 to 13
+     - 2560
+     - 2837
+   * - 128
+     - 15
+     - 1280
+     - 1557
+   * - 64
+     - 14
+     - 640
+     - 917
+   * - 32
+     - 16
+     - 320
+     - 597
+
+``BIST_STATUS`` keeps done, fail and the address until the next start or
+``rst_n``. ``trst_n`` does not stop a run. A start requested while BIST is
+running is ignored.
 
 Resets
 ------

@@ -30,6 +30,12 @@ module marlin_cas_tb;
   localparam real PCLK_NS = 5.0;
   localparam real TCK_NS = 20.0;
 
+  // MEMORY BIST
+  // An idle block holds req_tready low for 10 cycles a word of the macro under test and BIST_TREADY_CYCLES
+  // more: the start hold, the drain of the compare pipeline, the re-initialization and the lock clear.
+  localparam int NUM_MACROS = 17;
+  localparam int BIST_TREADY_CYCLES = 277;
+
   // CLOCKS AND RESETS
   real          period_ns = 0.909;
   logic         clk = 1'b0;
@@ -113,6 +119,36 @@ module marlin_cas_tb;
   // edges later and end two edges earlier.
   int               quiet_from = 5;
   int               quiet_until = 2;
+  longint           tready_edges = 0;                 // core edges, counted apart from cycle for ordering
+  longint           tready_fell = 0;                  // first core edge of the last low stretch of req_tready
+  int               tready_low = -1;                  // length of that stretch once req_tready is high again
+  logic             tready_last = 1'b0;
+
+  // STUCK BITS OF THE MACRO MODELS
+  // The bench takes the same plusargs as the models and finds the macros that they select.
+  string            macro_master [NUM_MACROS] = '{
+    "fakeram7_256x34", "fakeram7_256x34", "fakeram7_256x34", "fakeram7_256x34",
+    "fakeram7_256x34", "fakeram7_256x34", "fakeram7_256x34", "fakeram7_256x34",
+    "fakeram_256x64", "fakeram_256x64", "fakeram_256x64", "fakeram_256x64", "fakeram_256x64", "fakeram_256x64",
+    "fakeregfile_64x64", "fakeregfile_128x64", "fakeregfile_32x46"
+  };
+  string            macro_path [NUM_MACROS] = '{
+    "g_bank[0].u_bank.u_sram.g_256x34.u_macro", "g_bank[1].u_bank.u_sram.g_256x34.u_macro",
+    "g_bank[2].u_bank.u_sram.g_256x34.u_macro", "g_bank[3].u_bank.u_sram.g_256x34.u_macro",
+    "g_bank[4].u_bank.u_sram.g_256x34.u_macro", "g_bank[5].u_bank.u_sram.g_256x34.u_macro",
+    "g_bank[6].u_bank.u_sram.g_256x34.u_macro", "g_bank[7].u_bank.u_sram.g_256x34.u_macro",
+    "u_ctx_store.g_context[0].u_sram.g_256x64.u_macro", "u_ctx_store.g_context[1].u_sram.g_256x64.u_macro",
+    "u_ctx_store.g_context[2].u_sram.g_256x64.u_macro", "u_ctx_store.g_context[3].u_sram.g_256x64.u_macro",
+    "u_ctx_store.g_context[4].u_sram.g_256x64.u_macro", "u_ctx_store.g_context[5].u_sram.g_256x64.u_macro",
+    "u_ctx_store.u_header.g_64x64.u_macro", "u_snapshot.u_sram.g_128x64.u_macro",
+    "u_completion.u_sram.g_32x46.u_macro"
+  };
+  int               macro_depth [NUM_MACROS] = '{256, 256, 256, 256, 256, 256, 256, 256, 256, 256, 256, 256, 256, 256,
+                                                 64, 128, 32};
+  bit               stuck [NUM_MACROS];
+  int               stuck_address = 0;
+  int               stuck_bit = 0;
+  int               stuck_value = 0;
 
   marlin_cas dut (
     .clk         (clk),
@@ -312,6 +348,16 @@ module marlin_cas_tb;
     $display("ERROR watchdog: run %s still going at %0t ns", test_name, $realtime);
     $display("BENCH FAIL");
     $finish;
+  end
+
+  // LOW STRETCHES OF REQ_TREADY
+  always @(posedge clk) begin
+    tready_edges++;
+    if (req_tready === 1'b0 && tready_last === 1'b1)
+      tready_fell = tready_edges;
+    if (req_tready === 1'b1 && tready_last === 1'b0)
+      tready_low = int'(tready_edges - tready_fell);
+    tready_last = req_tready;
   end
 
   // ============================================================================================
@@ -552,7 +598,8 @@ module marlin_cas_tb;
       sb.fail($sformatf("BIST_STATUS %h has bits 15:12 set", status));
   endtask
 
-  task automatic bist_wait(input int macro, input int limit, output logic [15:0] status, output bit seen_running);
+  task automatic bist_wait(input int macro, input int limit, output logic [15:0] status, output bit seen_running,
+                          input bit expect_fail = 1'b0, input int fail_address = 0);
     int polls;
     polls = 0;
     seen_running = 1'b0;
@@ -564,8 +611,35 @@ module marlin_cas_tb;
     end while ((!status[2] || status[1] || status[0]) && polls < limit);
     if (!status[2] || status[1] || status[0])
       sb.fail($sformatf("BIST on macro %0d not done: status %h", macro, status));
-    if (status[3])
+    else if (status[3] && !expect_fail)
       sb.fail($sformatf("BIST on macro %0d failed at address %0d", macro, status[11:4]));
+    else if (!status[3] && expect_fail)
+      sb.fail($sformatf("BIST on macro %0d passed, but word %0d has a stuck bit", macro, fail_address));
+    else if (status[3] && status[11:4] != 8'(fail_address))
+      sb.fail($sformatf("BIST on macro %0d failed at address %0d, but the stuck bit is in word %0d", macro,
+                        status[11:4], fail_address));
+  endtask
+
+  // A run on an idle block: its result, and the exact time that req_tready stays low for it.
+  task automatic bist_timed(input int macro, input bit expect_fail, input int fail_address);
+    logic [15:0] status;
+    bit          running;
+    int          waited;
+    int          expected;
+    tready_low = -1;
+    bist_request(macro);
+    bist_wait(macro, 200, status, running, expect_fail, fail_address);
+    if (!running)
+      sb.fail($sformatf("BIST on macro %0d never showed running", macro));
+    waited = 0;
+    while (tready_low < 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    expected = 10 * macro_depth[macro] + BIST_TREADY_CYCLES;
+    if (tready_low != expected)
+      sb.fail($sformatf("BIST on macro %0d held req_tready low for %0d cycles, not %0d", macro, tready_low,
+                        expected));
   endtask
 
   // RESETS
@@ -1521,10 +1595,7 @@ module marlin_cas_tb;
       send_many(4, 1, 8, 20);
       wait_idle(5000, "before BIST");
       activity = u_mem.reads + u_mem.writes;
-      bist_request(macro);
-      bist_wait(macro, 200, status, running);
-      if (!running)
-        sb.fail($sformatf("BIST on macro %0d never showed running", macro));
+      bist_timed(macro, 1'b0, 0);
       if (u_mem.reads + u_mem.writes != activity)
         sb.fail("memory port active during BIST");
       sb.clear_counts();
@@ -1532,8 +1603,7 @@ module marlin_cas_tb;
     end
 
     // TRAFFIC RIGHT AFTER BIST ON THE COMPLETION QUEUE
-    bist_request(16);
-    bist_wait(16, 200, status, running);
+    bist_timed(16, 1'b0, 0);
     sb.clear_counts();
     send_many(6, 1, 8, 20);
     wait_idle(5000, "traffic after BIST on the completion queue");
@@ -1624,6 +1694,81 @@ module marlin_cas_tb;
     bist_wait(12, 200, status, running);
     send_many(10, 1, 8, 10);
     wait_idle(5000, "after trst_n BIST");
+  endtask
+
+  // MARCH C- WITH STUCK BITS
+  function automatic bit text_in(input string path, input string text);
+    for (int start = 0; start + text.len() <= path.len(); start++)
+      if (path.substr(start, start + text.len() - 1) == text)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit touches_stuck_entry(input ref_request_t request);
+    for (int target = 0; target < int'(request.count); target++)
+      for (int bank = 0; bank < 8; bank++)
+        if (stuck[bank] && ref_entry(request.addr[target]) == {8'(stuck_address), 3'(bank)})
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic run_bist_fault();
+    string        master;
+    string        text;
+    int           found;
+    ref_request_t request;
+    logic [31:0]  retries;
+
+    master = "";
+    text = "";
+    void'($value$plusargs("stuck_macro=%s", master));
+    void'($value$plusargs("stuck_instance=%s", text));
+    void'($value$plusargs("stuck_address=%d", stuck_address));
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_value=%d", stuck_value));
+    found = 0;
+    for (int macro = 0; macro < NUM_MACROS; macro++) begin
+      stuck[macro] = macro_master[macro] == master || (text.len() > 0 && text_in(macro_path[macro], text));
+      if (stuck[macro]) begin
+        found++;
+        $display("NOTE macro %0d has a stuck bit in word %0d", macro, stuck_address);
+        if (stuck_address >= macro_depth[macro])
+          sb.fail($sformatf("stuck word %0d is beyond macro %0d", stuck_address, macro));
+      end
+    end
+    if (found == 0)
+      sb.fail("no macro has a stuck bit: +stuck_macro or +stuck_instance selects none");
+
+    // EVERY MACRO, THEN THE FAULTY ONES AGAIN
+    // Each result must belong to its own macro alone: a good macro passes also right after a faulty one,
+    // and a faulty one fails again, at its stuck word, after all the others have run.
+    for (int macro = 0; macro < NUM_MACROS; macro++)
+      bist_timed(macro, stuck[macro], stuck_address);
+    for (int macro = NUM_MACROS - 1; macro >= 0; macro--)
+      if (stuck[macro]) begin
+        bist_timed(macro, 1'b1, stuck_address);
+        bist_timed((macro + 1) % NUM_MACROS, stuck[(macro + 1) % NUM_MACROS], stuck_address);
+      end
+
+    // TRAFFIC THROUGH EVERY COMPLETION QUEUE ENTRY
+    // Completions are held back until the queue is full, so every entry is written and read. The requests
+    // keep off a stuck lock entry, and their IDs carry the stuck value where the queue stores that ID bit.
+    sb.clear_counts();
+    u_rsp.hold_low = 1'b1;
+    for (int number = 0; number < 40; number++) begin
+      do
+        request = stim.make($urandom_range(4, 1), KIND_MATCH);
+      while (touches_stuck_entry(request));
+      if (stuck[16] && stuck_bit < 32)
+        request.id[stuck_bit] = 1'(stuck_value);
+      send(request, -1, 1'b0);
+    end
+    while (u_req.pending() > 0)
+      @(posedge clk);
+    clocks(2000);
+    u_rsp.hold_low = 1'b0;
+    wait_idle(20000, "traffic through the completion queue");
+    check_counters("traffic through the completion queue", retries);
   endtask
 
   task automatic run_resets();
@@ -1869,6 +2014,14 @@ module marlin_cas_tb;
 
   initial begin
     wait (start_run);
+    if (test_name == "bist_fault") begin
+      run_bist_fault();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (start_run);
     if (test_name == "resets") begin
       run_resets();
       run_finished = 1'b1;
@@ -1951,8 +2104,8 @@ module marlin_cas_tb;
     $display("NOTE run %s, seed %0d, %0d engines, clk %0.3f ns, pready %0d pclk edges after presetn", test_name,
              seed, engines, period_ns, u_apb.rise_cycles);
 
-    if (!(test_name inside {"workload", "throughput", "locks", "errors", "capacity", "apb", "bist", "resets",
-                            "crossings", "random"})) begin
+    if (!(test_name inside {"workload", "throughput", "locks", "errors", "capacity", "apb", "bist", "bist_fault",
+                            "resets", "crossings", "random"})) begin
       sb.fail($sformatf("no run named %s", test_name));
       run_finished = 1'b1;
     end
