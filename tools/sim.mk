@@ -7,7 +7,8 @@ BENCH_FILES = model/ref/marlin_ref_pkg.sv tb/marlin_scoreboard_pkg.sv tb/marlin_
 	tb/marlin_tap_driver.sv tb/marlin_cas_tb.sv
 BENCH_RUNS = +test=workload,+seed=1 +test=throughput,+seed=2 +test=locks,+seed=3 +test=errors,+seed=4 \
 	+test=capacity,+seed=5 +test=apb,+seed=6 +test=bist,+seed=7 +test=resets,+seed=8 \
-	+test=crossings,+seed=9 +test=random,+seed=10
+	+test=crossings,+seed=9 +test=random,+seed=10 \
+	+test=bist_fault,+seed=11,+stuck_instance=g_bank[4].,+stuck_macro=fakeregfile_32x46,+stuck_address=19,+stuck_bit=13,+stuck_value=1
 SIM_MODELS = $(wildcard model/macros/*.v) $(wildcard model/cells/*.v)
 CLK_PERIOD_NS = 0.909
 BENCH_SEED ?= 1
