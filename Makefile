@@ -51,6 +51,8 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 EARLY_DATABASE ?= $(SYNTH_NETLIST)
 
 SIGNOFF_THREADS = 8
+# For instance SIGNOFF_FLAGS=--record, to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff-design: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP).design
@@ -59,8 +61,9 @@ signoff-early: $(EARLY_DATABASE) macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE)
 
 # The whole level from a clean checkout: synthesis, layout to GDS, the
-# hand-off views, sign-off, and the project's own checks of what sign-off
-# does not measure. Every part runs even if sign-off fails.
+# hand-off views, sign-off, the project's own checks of what sign-off does
+# not measure, and the hold-buffer and worst-path reports on sign-off's own
+# parasitics. Every part runs even if sign-off fails.
 OWN_CHECKS = layout-check layout-check-bad layout-targets layout-targets-bad layout-clock-report-bad \
   scan-shift scan-shift-bad bist-sim bist-sim-bad xcheck xcheck-bad views-check views-check-bad \
   assert-check assert-check-bad
@@ -68,8 +71,9 @@ OWN_CHECKS = layout-check layout-check-bad layout-targets layout-targets-bad lay
 signoff: macro-views
 	$(MAKE) synth
 	$(MAKE) layout-gds layout-clock-report views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP); status=$$?; \
 	  $(MAKE) -k own-checks || status=1; \
+	  $(MAKE) layout-hold-report layout-worst-paths WORST_PATHS_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/SS.spef || status=1; \
 	  exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -20,7 +20,8 @@ On the planned 148 x 197 um die six pads of each rail fit, so a VDD bump
 carries about 14 mA and the path from a bump to the farthest rail may have
 about 1.2 ohm. The die of the first netlist (183 x 243 um) fits eight VDD and
 seven VSS pads, which lowers the current per bump to about 11 mA. We design
-for the planned die.
+for the planned die. The die as built, 155.844 x 206.550 um, holds the same
+twelve pads, six of each rail.
 
 Layers
 ------

@@ -217,3 +217,24 @@ layout-hold-report: $(LAYOUT_DIR)/final.odb
 	  | tee $(LAYOUT_DIR)/hold_buffers.txt
 
 .PHONY: routed-db layout-hold-report
+
+# WORST PATHS
+# The five worst setup paths at SS and hold paths at FF of each mode; sign-off's
+# own parasitics when WORST_PATHS_SPEF names them
+WORST_PATHS_SPEF ?= $(LAYOUT_DIR)/final.spef
+WORST_PATHS_DIR ?= $(LAYOUT_DIR)/worst_paths
+layout-worst-paths: $(LAYOUT_DIR)/final.odb
+	WORST_PATHS_SPEF=$(WORST_PATHS_SPEF) WORST_PATHS_DIR=$(WORST_PATHS_DIR) \
+	  $(call run_pnr,flow/worst_paths.tcl,$(LAYOUT_DIR)/worst_paths.log)
+	python3 flow/worst_paths.py --dir $(WORST_PATHS_DIR) | tee $(WORST_PATHS_DIR)/summary.txt
+
+.PHONY: layout-worst-paths
+
+# DRC WINDOWS
+# The windows that sign-off's DRC runs read and what they found, run by run:
+# DRC_RUNS lists NAME=FOLDER of each run's sign-off folder
+DRC_RUNS ?= default=$(BUILD)/signoff/$(TOP)
+drc-windows:
+	$${PYTHON_EXE:-python3} flow/drc_windows.py $(foreach run,$(DRC_RUNS),--run $(run))
+
+.PHONY: drc-windows

@@ -91,3 +91,17 @@ views-check-bad: $(VIEWS)
 	  done; \
 	  grep -q "$(VIEWS_BAD_PIN)" $(VIEWS_BUILD)/check_bad.log || { echo "views-check-bad: $(VIEWS_BAD_PIN) not named"; exit 1; }; \
 	  echo "views-check-bad: failed as expected"
+
+# INTEGRATION TABLES
+# The tables of the integration notes come from what is already built: the
+# routed design, the hand-off constraints, the scan chains and the sign-off
+# run named here. Nothing is rebuilt, since a sign-off run takes most of an hour.
+.PHONY: integration-tables
+
+INTEGRATION_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+INTEGRATION_SIGNOFF_RUN ?= s5
+
+integration-tables:
+	python3 flow/integration_tables.py --top $(TOP) --def $(LAYOUT_DIR)/final.def --sdc-dir $(VIEWS_DIR) \
+	  --modes "$(VIEWS_MODES)" --chains $(LAYOUT_DIR)/scan_chains.txt --signoff $(INTEGRATION_SIGNOFF_DIR) \
+	  --signoff-config signoff/$(TOP).toml --signoff-run $(INTEGRATION_SIGNOFF_RUN) --out doc/integration_tables.rst
