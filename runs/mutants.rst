@@ -52,3 +52,73 @@ The survivors showed what the bench did not yet exercise.
      - nothing at the ports shows it except the run time
 
 Each gets a better test. The design is not changed to remove a mutant.
+
+Mutants after the BIST fault run
+================================
+
+Run m3 (``signoff run --only mutants``, default seed, on the bench of commit
+257a1dc) caught 27 of the 30 mutants drawn over all modules, against a bar
+of 26, and 19 of the 20 drawn in control logic, against a bar of 14
+(mutant 91 was proved equivalent and replaced). The row for the mutant score
+left ``signoff/pending``, since nothing fails under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - m2
+     - m3
+     - test or reason
+   * - 2
+     - lock bank 4 also answers BIST select 6
+     - survived
+     - caught
+     - ``bist_fault``: macro 6 fails at address 19, the stuck word of bank 4
+   * - 8
+     - the completion queue's BIST ownership after its run
+     - survived
+     - caught
+     - ``bist_fault``: macro 16 passes although word 19 has a stuck bit
+   * - 105
+     - March C- address step at an element end
+     - survived
+     - caught
+     - ``bist`` and ``bist_fault``: ``req_tready`` low for 2,845 cycles on
+       macro 1, where the interface specification gives exactly
+       10 x 256 + 277 = 2,837
+   * - 5
+     - bit 2 of the crossbar's backlog of release answers for engine 1, stuck at 0
+     - survived
+     - survived
+     - The backlog reaches bit 2 only with five answers for one engine in one
+       cycle. An engine sends one lock request a cycle and a bank holds a
+       taken request for at most two stall cycles, so at most three answers
+       meet; a probe over all eleven runs saw a backlog of at most 2.
+   * - 12
+     - tag bit 13 of engine 3's seventh sorted lock key, inverted
+     - survived
+     - survived
+     - Engine 3 acquires and releases with the same inverted tag, and a bank
+       compares a stored tag only against its own holder's, which an engine
+       never asks for again. Engine 3 holding eight stripes while requests
+       on the same bank and index, with a tag that differs only in that bit,
+       waited with a 30-cycle timeout: all timed out on both designs.
+   * - 27
+     - engine 2 left out of lock bank 7's round-robin mask
+     - survived
+     - survived
+     - Only the order of grants changes, by a cycle or two (1 to 4 grants a
+       run); the interface leaves the arbitration order free.
+   * - 107
+     - ``entry_addr[7] > insert_addr`` in engine 0's sorter, stuck at 1
+     - set aside
+     - survived
+     - Entry 7 of the sorted array is valid only after the eighth insertion,
+       and a request has at most eight targets, so no insertion ever reads
+       this compare. Sign-off's proof did not finish within its time, so it
+       counts as a survivor. No test can reach it.
+
+The bench is about 5 s on the RTL (sign-off's ``rtl_simulation_s`` 4.4 s),
+within the 40 s that the mutant and gate-level runs allow. The design is
+not changed to remove a mutant.
