@@ -3,17 +3,17 @@ marlin_cas,bench_engines,4
 marlin_cas,bench_txn_interval_cycles,23.27
 marlin_cas,bench_workload_end_ns,2798.4
 marlin_cas,bench_workload_start_ns,410.4
-marlin_cas,cell_area_um2,12318
+marlin_cas,cell_area_um2,12168.5
 marlin_cas,core_area_um2,26224.3
 marlin_cas,die_area_um2,32189.6
 marlin_cas,engine_txn_cycles,93.08
 marlin_cas,excepted_endpoints,1464
 marlin_cas,exceptions,23
-marlin_cas,hold_slack_ns,0.008222
+marlin_cas,hold_slack_ns,0.009567
 marlin_cas,max_delays_ns,0.909
 marlin_cas,period_ns,0.909
-marlin_cas,power_mw,70.1128
-marlin_cas,setup_slack_ns,0.043145
+marlin_cas,power_mw,69.9577
+marlin_cas,setup_slack_ns,0.032129
 marlin_cas,synth_cells,69194
 marlin_cas,timed_endpoints,139755
-marlin_cas,wire_length_um,647424
+marlin_cas,wire_length_um,613132
