@@ -74,13 +74,23 @@ def main():
             if not lyrdb.exists():
                 sys.exit(f"error: {lyrdb} is missing")
             rules.update(markers(lyrdb))
+        # Sign-off's own list: the markers that it counts, inside the windows proper
+        listed = collections.Counter()
+        violations = folder / "drc" / "violations.txt"
+        if not violations.exists():
+            sys.exit(f"error: {violations} is missing")
+        for line in open(violations):
+            if line.strip():
+                listed[line.split()[0]] += 1
         new = set(windows) - seen
         seen |= set(windows)
         print(f"{name}: {drc['status']}, {len(windows)} windows ({len(new)} not read before), "
               f"violations {figures.get('drc_violations', {}).get('value')}, "
               f"stock markers {figures.get('drc_stock_markers', {}).get('value')}")
         print("  windows (column, row of 10 um): " + " ".join(f"{x},{y}" for x, y in sorted(windows)))
-        print("  markers by rule: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
+        print("  sign-off's markers by rule: " + ", ".join(f"{rule} {count}" for rule, count in listed.most_common()))
+        print("  window reports' markers by rule, margins included: "
+              + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
     total = args.columns * args.rows
     print(f"together: {len(seen)} distinct windows of {total}")
 
