@@ -56,7 +56,7 @@ check that covers it.
        discards them. Under steady traffic BIST never starts.
      - A start is a request. Ingress stops at the next packet boundary, and
        BIST begins once the block is empty. The TAP shows the wait.
-     - bench run ``bist``
+     - bench runs ``bist`` (with each run's exact length) and ``bist_fault``
    * - R6
      - medium
      - A request in the first cycle after ``rst_n`` reaches a bank that is
@@ -81,8 +81,8 @@ check that covers it.
      - M8 and M9 straps of both nets under every bump column and row, M7
        straps over the macro rows, pads fed at points 2 um apart, and a
        drop budget by layer.
-     - sign-off IR check at every layout from the first grid on; s4 read
-       1.64% against 2.4%
+     - sign-off IR check at every layout from the first grid on; s5 (the
+       release run) read 1.64% on VSS and 1.10% on VDD against 2.4%
    * - R9
      - medium
      - The farthest ``clk`` sinks are 270 um of wire from the root. An
@@ -90,7 +90,7 @@ check that covers it.
      - Root, trunk and upper levels may be SLVT. The north row is flipped so
        its clock pins face the logic.
      - insertion-delay check in every mode at SS (``make layout-targets``);
-       r5 read 238.1 ps
+       r6 read 237.4 ps
    * - R10
      - medium
      - Power averaged over the whole workload run includes reset, the lock

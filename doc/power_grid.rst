@@ -121,9 +121,11 @@ Sign-off result
 ---------------
 
 Sign-off solves the grid with the feed points that flow/bumps.py writes, at
-the workload's power at TT. Run s2 on layout r4's predecessor r3 read 1.64%
-(11.5 mV) at the worst instance against the 2.4% target, with 70.2 mW in
-all, 38.1 mW of it in the macros. The budget above holds with room to spare.
+the workload's power at TT. Run s5, the release run on layout r6, read
+1.64% (11.5 mV) on VSS at lock bank 7's macro in the south-east corner and
+1.10% (7.7 mV) on VDD at a context macro in the north-east, against the
+2.4% target, with 70.0 mW in all, 38.1 mW of it in the macros. Runs s2 to
+s4 read the same 1.64%. The budget above holds with room to spare.
 
 The macros draw the power that the requirements assume, which sign-off adds
 to each instance. The kit's macro views carry placeholder power of their own

@@ -662,8 +662,10 @@ crossing synchronizers. The TAP stays off the chains, since it controls the
 test modes.
 
 - There are 32 chains, stitched in placement order after the first global
-  placement. With a mean length of L flops, every chain holds between
-  0.98 L and 1.02 L flops.
+  placement. Once the clock tree is built they are ordered again, leaf net
+  by leaf net, so that a shift path joins two flops of one leaf wherever it
+  can and needs no hold buffer. With a mean length of L flops, every chain
+  holds between 0.98 L and 1.02 L flops.
 - A DLLx1 lockup latch is placed wherever a chain passes between ``clk`` and
   ``pclk``. It adds no shift stage.
 - No chain ends on the first stage of a synchronizer.
