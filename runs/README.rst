@@ -166,6 +166,12 @@ Function runs
      - coverage pass (lines 99.59%, branches 99.67%); mutants 25 of 30 over
        all modules (bar 26), 19 of 20 in control logic (bar 14)
      - the five survivors are listed in ``signoff/pending``
+   * - m3
+     - sign-off mutants, with the BIST fault run and exact BIST run times
+       (commit 257a1dc)
+     - mutants 27 of 30 over all modules (bar 26), 19 of 20 in control
+       logic (bar 14); the pending row removed
+     - survivors 5, 12, 27 and 107 in `Mutants of the first bench`_
 
 .. _Mutants of the first bench: mutants.rst
 
@@ -181,6 +187,9 @@ A clean clone of commit 1e61f46, run the same way with the project's own checks
 added, passed in 22 min 6 s and reproduced r5: setup +35.2 ps at SS, hold
 +8.6 ps at FF, 238.1 ps of insertion delay, an equivalent routed netlist,
 and every own check passing with its bad case failing.
+
+A clean clone of commit 2075091, run the same way with the
+latency assertion check added, passed in 24 min 56 s and reproduced r6.
 
 Sign-off runs
 -------------
@@ -212,5 +221,22 @@ Sign-off runs
      - SIGNOFF OPEN: 27 passed; mutants open (25 of 30, bar 26), listed in
        ``signoff/pending``; figures recorded in ``signoff.csv``
      - `Second whole sign-off run`_
+   * - s5
+     - r6
+     - ``make signoff`` from a clean clone of commit 2075091:
+       SIGNOFF PASS, 27 passed; figures recorded in ``signoff.csv``
+     - `Closure and release`_
+   * - s6
+     - r6
+     - ``--release`` on the build of s5, from commit 2075091: SIGNOFF FAIL,
+       28 passed; record failed, since that commit's ``signoff.csv`` still
+       held s4's figures and the wire length had moved by 5.3% (613,132 um
+       against 647,424); every other check passed
+     - `Closure and release`_
+   * - d11 to d14
+     - r6
+     - ``--only drc`` with seeds 11 to 14: pass, 0 violations each; with
+       s5, 183 of 336 windows read
+     - `Closure and release`_
 
 .. _First whole sign-off run: whole_signoff_1.rst

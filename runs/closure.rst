@@ -6,13 +6,15 @@ by clock-tree leaf once the tree is built. The RTL changed after r5 only by
 the two latency assertions in the engine, which synthesis drops: the netlist
 is identical byte for byte, so r6 follows from the chain order alone.
 
-Run s5 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of the
-release commit 2075091: synthesis, the layout to GDS (which reproduced r6:
-the same DEF byte for byte, the same final figures), the views, the whole
-``signoff run`` in all four modes, the project's own checks and the reports
-below. It took 75 min 44 s and ended SIGNOFF PASS. Run s6 is ``signoff run
+Run s5 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 2075091: synthesis, the layout to GDS (which reproduced r6: the same
+DEF byte for byte, the same final figures), the views, the whole ``signoff
+run`` in all four modes, the project's own checks and the reports below. It
+took 75 min 44 s and ended SIGNOFF PASS. Run s6 is ``signoff run
 signoff/marlin_cas.toml --release`` on the same build, from a checkout of the
-same commit that sits beside the lock, so that its lock check compares.
+same commit that sits beside the lock, so that its lock check compares. It
+failed on ``record`` alone (below), since the renewed record came after that
+commit; the release runs of the commit that holds it follow.
 
 Hold buffers by cause
 ---------------------
@@ -334,3 +336,19 @@ The project's own checks in the same ``make signoff`` (excerpts of its log):
   assertion (``acquire_latency`` at 489 ns, ``insertion_rate`` at 628 ns).
 - Floorplan and scan check 94 of 94, targets 10 of 10 (SLVT 1.82%), views
   check 24 of 24, each with its bad case failing.
+
+Run s6: ``--release`` on commit 2075091
+---------------------------------------
+
+::
+
+    PASS  lock         2 of 2 items passed
+    ...   (every check of s5 passed again, with the same figures)
+    FAIL  record       19 of 20 items passed
+          fail wire_length_um: 6.1313e+05, recorded as 6.4742e+05 (within 1.29e+04)
+    SIGNOFF FAIL marlin_cas (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record that commit 2075091 held was s4's, on layout r5. Ordering the
+scan chains by clock leaf shortened the wiring by 34 mm (5.3%), beyond the
+2% that ``record`` allows. s5's ``--record`` renewed ``runs/signoff.csv``
+in commit f5229d5, after the commit that s6 read.
