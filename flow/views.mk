@@ -99,7 +99,7 @@ views-check-bad: $(VIEWS)
 .PHONY: integration-tables
 
 INTEGRATION_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
-INTEGRATION_SIGNOFF_RUN ?= s5
+INTEGRATION_SIGNOFF_RUN ?= s7
 
 integration-tables:
 	python3 flow/integration_tables.py --top $(TOP) --def $(LAYOUT_DIR)/final.def --sdc-dir $(VIEWS_DIR) \

@@ -233,6 +233,16 @@ Sign-off runs
        held s4's figures and the wire length had moved by 5.3% (613,132 um
        against 647,424); every other check passed
      - `Closure and release`_
+   * - s7
+     - r6
+     - ``make signoff`` from a clean clone of release commit dab45ba: SIGNOFF
+       PASS, 28 passed (record among them); the same figures as s5
+     - `Closure and release`_
+   * - s8
+     - r6
+     - ``--release`` on the build of s7, from commit dab45ba beside the lock:
+       SIGNOFF PASS, 29 passed (lock and record among them)
+     - `Closure and release`_
    * - d11 to d14
      - r6
      - ``--only drc`` with seeds 11 to 14: pass, 0 violations each; with

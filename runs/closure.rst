@@ -234,8 +234,8 @@ window. Where each marker lies was not examined. The layout of d11 to d14
 is r6 as the working build made it; the release build's DEF is identical to
 it byte for byte, and its GDS differs only in the time stamps of its cells.
 
-Run s5: the whole sign-off of the release commit
-------------------------------------------------
+Run s5: the whole sign-off of commit 2075091
+--------------------------------------------
 
 Verdict and the main items, from the run's own output and ``report.json``
 (its figures stand in ``signoff.csv``)::
@@ -352,3 +352,25 @@ The record that commit 2075091 held was s4's, on layout r5. Ordering the
 scan chains by clock leaf shortened the wiring by 34 mm (5.3%), beyond the
 2% that ``record`` allows. s5's ``--record`` renewed ``runs/signoff.csv``
 in commit f5229d5, after the commit that s6 read.
+
+Runs s7 and s8: release 1.0, commit dab45ba
+-------------------------------------------
+
+Commit dab45ba holds the record that s5 renewed and differs from 2075091 in
+documents, records and the DRC window report alone. s7 is ``make signoff``
+from a clean clone of it, without ``--record``; s8 is ``signoff run
+signoff/marlin_cas.toml --release -j 6`` on s7's build, from a checkout of
+the same commit beside the lock, started once s7's sign-off had begun. The
+layout came out as r6 again (the same DEF, byte for byte)::
+
+    s7  SIGNOFF PASS marlin_cas: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    s8  PASS  lock         2 of 2 items passed
+        PASS  record       20 of 20 items passed
+        SIGNOFF PASS marlin_cas: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of s7 and s8 equals s5's but two: the bench's time on the RTL
+(4.95 s in s7, 5.60 s in s8, 6.80 s in s5, with other runs beside each), and
+the control draw of mutants, where s7 and s8 set mutant 107 aside (20 of 20
+caught) while s5 and m3, whose proof of it did not finish, counted it as a
+survivor (19 of 20). s7 took 53 min 24 s, and its own checks and reports
+gave the same results as s5's above.

@@ -117,7 +117,9 @@ left ``signoff/pending``, since nothing fails under it.
      - Entry 7 of the sorted array is valid only after the eighth insertion,
        and a request has at most eight targets, so no insertion ever reads
        this compare. Sign-off's proof did not finish within its time, so it
-       counts as a survivor. No test can reach it.
+       counts as a survivor. No test can reach it. In the release runs s7
+       and s8 sign-off set it aside instead, and the control draw read 20
+       of 20.
 
 The bench is about 5 s on the RTL (sign-off's ``rtl_simulation_s`` 4.4 s),
 within the 40 s that the mutant and gate-level runs allow. The design is
