@@ -190,6 +190,8 @@ and every own check passing with its bad case failing.
 
 A clean clone of commit 2075091, run the same way with the
 latency assertion check added, passed in 24 min 56 s and reproduced r6.
+A clean clone of commit 00b7d4e, after release 1.0 (dab45ba), passed in
+17 min 40 s.
 
 Sign-off runs
 -------------
