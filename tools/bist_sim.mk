@@ -2,7 +2,7 @@
 # March C- on each of the 17 macros of the routed netlist, launched and read
 # through the TAP. The simulator runs the netlist in four states from an
 # unknown start, without timing, and finishes in seconds.
-BIST_SIM_DIR = $(BUILD)/bistsim
+BIST_SIM_DIR = $(GRADE_BUILD)/bistsim
 BIST_SIM_NETLIST = $(LAYOUT_DIR)/final.v
 BIST_SIM_CELL_DIR = $(BIST_SIM_DIR)/cells
 BIST_SIM_KIT_MODELS = $(KIT_DIR)/verilog/stdcell

@@ -1,7 +1,7 @@
 # EQUIVALENCE CHECK
 # The checker refuses paths through a link and inputs in its own folder, so
 # each job runs in the real folder behind $(BUILD), with its inputs in in/.
-EQCHECK_DIR = $(BUILD)/$(TOP)/eqcheck
+EQCHECK_DIR = $(GRADE_BUILD)/eqcheck
 EQCHECK_BUDGET_S ?= 3600
 EQCHECK_LIBS = $(filter-out %_FAKE.lib,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*)) $(MACRO_LIBS)
 EQCHECK_CLOCKS = clk pclk tck

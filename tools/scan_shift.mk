@@ -1,7 +1,7 @@
 # SCAN SHIFT
 # The routed netlist runs from X with the kit's cell models, renamed for each
 # threshold flavour, and without specify blocks.
-SCAN_SHIFT_DIR = $(BUILD)/scanshift
+SCAN_SHIFT_DIR = $(GRADE_BUILD)/scanshift
 SCAN_SHIFT_NETLIST = $(LAYOUT_DIR)/final.v
 SCAN_SHIFT_CHAINS = $(LAYOUT_DIR)/scan_chains.txt
 SCAN_SHIFT_EXTRA = 128

@@ -6,6 +6,17 @@ SYNTH_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,$(SYNTH_LOGIC_VT),
              $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz)
 SYNTH_DONT_USE ?=
+# The 1.1 GHz grade keeps release 1.0's settings. The 1.2 GHz grade frees the
+# crossing bounds in synthesis (tools/synth.tcl says why) and builds at high
+# effort: the insertion compare of the sorted array then gets a wide carry
+# network (12 levels in place of 27) and the estimate meets 833 ps.
+ifeq ($(GRADE),1g2)
+SYNTH_EFFORT ?= high
+SYNTH_FREE_CROSSINGS ?= 1
+else
+SYNTH_EFFORT ?= medium
+SYNTH_FREE_CROSSINGS ?= 0
+endif
 SYNTH_SDC = constraints/func.sdc
 SYNTH_INPUTS = $(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk tools/tools.mk
 
@@ -13,14 +24,14 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; echo $(SYNTH_LOGIC_VT) $(SYNTH_DONT_USE); sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ $(SYNTH) --version; echo $(SYNTH_LOGIC_VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_FREE_CROSSINGS) $(CLK_PERIOD_PS); sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $@
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FREE_CROSSINGS=$(SYNTH_FREE_CROSSINGS) \
 	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/summary.txt

@@ -29,13 +29,27 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# CROSSING BOUNDS
+# The bounds on clock crossings and asynchronous inputs (set_max_delay
+# -ignore_clock_latency) are met in layout by a flop a few cells from its
+# synchronizer. gatesyn times them from an estimated launch latency, calls the
+# clock missed on them (FLOW-046: u_core_reset.timed_q to a synchronizer, 110 ps
+# over at 833 ps) and then builds the whole core clock for what it thinks is in
+# reach. With SYNTH_FREE_CROSSINGS = 1 it leaves these paths to layout and
+# sign-off, which time them with their bounds.
+if {$::env(SYNTH_FREE_CROSSINGS)} {
+  set_false_path -from [get_clocks clk] -to [get_clocks {pclk tck}]
+  set_false_path -from [get_clocks {pclk tck}] -to [get_clocks clk]
+  set_false_path -from [get_ports {rst_n presetn trst_n}]
+}
+
 # Clock gates stay, also those whose enable is constant
 set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # NETLIST AND REPORTS
 write_netlist $out/$top.v
