@@ -1,6 +1,25 @@
 BUILD = build
 TOP = marlin_cas
 
+# SPEED GRADE
+# GRADE selects the grade of every target: empty (the default) for 1.1 GHz,
+# 1g2 for 1.2 GHz. Each grade has its own design file, sign-off
+# configuration and build folder; the RTL, pins, outline, grid and test
+# access are the same. CLK_PERIOD_PS reaches the constraints through the
+# environment.
+GRADE ?=
+ifeq ($(GRADE),)
+NAME = $(TOP)
+CLK_PERIOD_PS = 909
+else ifeq ($(GRADE),1g2)
+NAME = $(TOP)_1g2
+CLK_PERIOD_PS = 833
+else
+$(error GRADE is '$(GRADE)': the grades are '' (1.1 GHz) and 1g2 (1.2 GHz))
+endif
+export CLK_PERIOD_PS
+GRADE_BUILD = $(BUILD)/$(NAME)
+
 # KIT
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -14,9 +33,9 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # STAGES
-SYNTH_DIR = $(BUILD)/$(TOP)/synth
+SYNTH_DIR = $(GRADE_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-LAYOUT_DIR = $(BUILD)/$(TOP)/layout
+LAYOUT_DIR = $(GRADE_BUILD)/layout
 LAYOUT_DEF = $(LAYOUT_DIR)/final.def
 LAYOUT_GDS = $(LAYOUT_DIR)/final.gds
 
@@ -37,7 +56,7 @@ include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 # instance from [power.macro_mw]. The kit's views carry placeholder power
 # of their own (1.3 pJ an edge on every clock pin), which would be counted
 # on top, so sign-off reads copies with the same timing and no power.
-MACRO_POWER_DIR = $(BUILD)/$(TOP)/macro_views
+MACRO_POWER_DIR = $(GRADE_BUILD)/macro_views
 MACRO_POWER_LIBS = $(foreach macro,$(MACROS),$(MACRO_POWER_DIR)/$(macro).lib)
 
 $(MACRO_POWER_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib flow/macro_power.py
@@ -47,7 +66,7 @@ $(MACRO_POWER_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib flow/macro_power.py
 macro-views: $(MACRO_POWER_LIBS)
 
 # SIGN-OFF
-SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CONFIG = signoff/$(NAME).toml
 EARLY_DATABASE ?= $(SYNTH_NETLIST)
 
 SIGNOFF_THREADS = 8
@@ -55,10 +74,10 @@ SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS ?=
 
 signoff-design: macro-views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP).design
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(NAME).design
 
 signoff-early: $(EARLY_DATABASE) macro-views
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) --out $(BUILD)/signoff/$(NAME).early
 
 # The whole level from a clean checkout: synthesis, layout to GDS, the
 # hand-off views, sign-off, the project's own checks of what sign-off does
@@ -71,9 +90,9 @@ OWN_CHECKS = layout-check layout-check-bad layout-targets layout-targets-bad lay
 signoff: macro-views
 	$(MAKE) synth
 	$(MAKE) layout-gds layout-clock-report views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(NAME); status=$$?; \
 	  $(MAKE) -k own-checks || status=1; \
-	  $(MAKE) layout-hold-report layout-worst-paths WORST_PATHS_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/SS.spef || status=1; \
+	  $(MAKE) layout-hold-report layout-worst-paths WORST_PATHS_SPEF=$(BUILD)/signoff/$(NAME)/parasitics/SS.spef || status=1; \
 	  exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -81,13 +100,28 @@ own-checks: $(OWN_CHECKS)
 .PHONY: FORCE macro-views signoff-design signoff-early signoff own-checks
 
 # CONTINUOUS INTEGRATION
-# The flow runs through detailed routing, with the floorplan and scan check
-# on the placed design and early sign-off on its DEF; the routed netlist is
-# then proved against the RTL, and the project's own checks run on it.
+# The design checks of sign-off run for each grade's configuration. The flow
+# of both grades then runs side by side through detailed routing, with the
+# floorplan and scan check on the placed design and early sign-off on its
+# DEF; each routed netlist is proved against the RTL, and the project's own
+# checks run on it. The 1.2 GHz grade's views check compares its LEF with the
+# 1.1 GHz grade's, so it runs once both are written.
 PLACED_DEF = $(LAYOUT_DIR)/marlin_cas_placed.def
 
-ci: signoff-design
+ci:
+	$(MAKE) signoff-design GRADE=
+	$(MAKE) signoff-design GRADE=1g2
 	$(MAKE) xcheck xcheck-bad assert-check assert-check-bad
+	$(MAKE) -j2 ci-flow-1g1 ci-flow-1g2
+	$(MAKE) views-check views-check-bad GRADE=1g2
+
+ci-flow-1g1:
+	$(MAKE) ci-flow GRADE=
+
+ci-flow-1g2:
+	$(MAKE) ci-flow GRADE=1g2
+
+ci-flow:
 	$(MAKE) synth
 	$(MAKE) layout-place layout-check layout-check-bad
 	$(MAKE) signoff-early EARLY_DATABASE=$(PLACED_DEF)
@@ -96,6 +130,7 @@ ci: signoff-design
 	$(MAKE) layout-targets layout-targets-bad
 	$(MAKE) equivalence
 	$(MAKE) scan-shift scan-shift-bad bist-sim bist-sim-bad
-	$(MAKE) layout-gds views views-check views-check-bad
+	$(MAKE) layout-gds views
+	$(if $(GRADE),,$(MAKE) views-check views-check-bad)
 
-.PHONY: ci
+.PHONY: ci ci-flow ci-flow-1g1 ci-flow-1g2

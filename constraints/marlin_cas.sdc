@@ -2,15 +2,29 @@ set test_mode [expr {$sdc_mode in {shift capture}}]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # CLOCKS (ps)
+# The speed grade sets the core period in functional modes: 909 ps for the
+# 1.1 GHz grade (the default), 833 ps for the 1.2 GHz grade, from the
+# variable CLK_PERIOD_PS that sign-off's mode settings and the flow export.
+# Setup uncertainty is 3% of the core period.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set core_period $::env(CLK_PERIOD_PS)
+} else {
+  set core_period 909
+}
+switch -- $core_period {
+  909 { set core_setup_uncertainty 27.27 }
+  833 { set core_setup_uncertainty 25 }
+  default { error "CLK_PERIOD_PS is $core_period: the grades are 909 and 833 ps" }
+}
 if {$test_mode} {
   set clk_period 10000
   set pclk_period 10000
   set clk_setup_uncertainty 300
   set pclk_setup_uncertainty 300
 } else {
-  set clk_period 909
+  set clk_period $core_period
   set pclk_period 5000
-  set clk_setup_uncertainty 27.27
+  set clk_setup_uncertainty $core_setup_uncertainty
   set pclk_setup_uncertainty 150
 }
 set tck_period 20000
@@ -156,15 +170,15 @@ if {$test_mode} {
 } else {
   # rst_n is asynchronous and enters through its reset synchronizer. The
   # bound of one core period keeps its skew across the synchronizer's flops.
-  set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
   # rst_n is asynchronous: no hold check
   set_false_path -hold -from [get_ports rst_n]
   # presetn is asynchronous and enters through its reset synchronizer, bounded as rst_n
-  set_max_delay 909 -ignore_clock_latency -from [get_ports presetn]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
   # presetn is asynchronous: no hold check
   set_false_path -hold -from [get_ports presetn]
   # trst_n is asynchronous and clears the TAP, bounded as rst_n
-  set_max_delay 909 -ignore_clock_latency -from [get_ports trst_n]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports trst_n]
   # trst_n is asynchronous: no hold check
   set_false_path -hold -from [get_ports trst_n]
 }
@@ -174,21 +188,21 @@ if {!$test_mode} {
   # clk and pclk are asynchronous. Each crossing lands on a two-flop
   # synchronizer or on a register that one qualifies, so the path is only
   # bounded to one core period.
-  set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
   # clk to pclk is asynchronous: no hold check
   set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
   # pclk to clk: the configuration mailbox and its request, bounded as above
-  set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
   # pclk to clk is asynchronous: no hold check
   set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 }
 
 # tck is asynchronous to clk in every mode. The BIST status lands on
 # synchronizers, so the path is only bounded to one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # clk to tck is asynchronous: no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # tck to clk: the BIST start request and the macro select that it qualifies, bounded as above
-set_max_delay 909 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # tck to clk is asynchronous: no hold check
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

@@ -94,6 +94,9 @@ def main():
     tap_distance = settings_float(settings, "tap_distance")
     tap = masters[tcl_list(settings, "tap_master")[0]]
     tap_area = 0.0
+    # The outline was fixed at the RTL freeze from the starting utilization,
+    # and every speed grade keeps it: core_size, when set, wins.
+    fixed = [float(value) for value in tcl_list(settings, "core_size")] if "core_size" in settings else []
     for _ in range(3):
         core_area = (cell_area + tap_area + macro_area) / utilization
         width = snap_up(math.sqrt(core_area / aspect), SITE_WIDTH)
@@ -101,9 +104,17 @@ def main():
         if width < north_width:
             width = snap_up(north_width, SITE_WIDTH)
             height = snap_up(width * aspect, ROW_HEIGHT)
+        if fixed:
+            width, height = (round(size / step) * step for size, step in zip(fixed, (SITE_WIDTH, ROW_HEIGHT)))
         row_count = round(height / ROW_HEIGHT)
         tap_area = row_count * (2 + width / (2 * tap_distance)) * tap["width"] * tap["height"]
-    if width == snap_up(north_width, SITE_WIDTH):
+    if fixed:
+        if any(abs(size / step - round(size / step)) > 1e-6 for size, step in zip(fixed, (SITE_WIDTH, ROW_HEIGHT))):
+            sys.exit(f"error: core_size {fixed} is off the site grid")
+        start = 100 * (cell_area + tap_area + macro_area) / (width * height)
+        if start > 70.0:
+            sys.exit(f"error: the fixed core starts at {start:.1f}% utilization")
+    elif width == snap_up(north_width, SITE_WIDTH):
         print("warning: the core is widened to the north macro row, below the utilization target", file=sys.stderr)
     margin = settings_float(settings, "core_margin")
     core = (margin, margin, margin + width, margin + height)

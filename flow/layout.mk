@@ -1,6 +1,6 @@
-LAYOUT_NETLIST ?= build/marlin_cas/synth/marlin_cas.v
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
-LAYOUT_DIR ?= build/marlin_cas/layout
+LAYOUT_DIR ?= $(GRADE_BUILD)/layout
 LAYOUT_PICTURE ?= doc/layout.png
 export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIR
 

@@ -28,6 +28,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *DC_ASAP7*}
 set core_utilization 63.0              ;# percent, cells after scan swap, taps and macros
 set core_aspect [expr {4.0 / 3.0}]    ;# height over width
 set core_margin 2.16                   ;# die edge to core, eight rows
+set core_size {151.524 202.230}       ;# um, fixed at the RTL freeze from core_utilization; every grade keeps it
 set macro_channel 5.0                  ;# least channel free of cells on the pin edge of every macro
 set macro_halo 1.08                    ;# rows cut above and below macros
 set west_column 30.0                   ;# ingress and completion logic

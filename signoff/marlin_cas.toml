@@ -11,18 +11,22 @@ gds = "build/marlin_cas/layout/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 # MACROS
 # The kit's models of the register files have other ports than their views,
