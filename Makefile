@@ -99,6 +99,18 @@ own-checks: $(OWN_CHECKS)
 
 .PHONY: FORCE macro-views signoff-design signoff-early signoff own-checks
 
+# GRADES SIDE BY SIDE
+# Each grade's sign-off run and routed layout as they stand in build/; the
+# run names label the columns.
+GRADE_TABLE_RUN_1G1 ?= s7
+GRADE_TABLE_RUN_1G2 ?= s9
+grade-table:
+	python3 flow/grade_table.py \
+	  --grade "1.1 GHz=$(GRADE_TABLE_RUN_1G1):$(BUILD)/signoff/$(TOP):$(BUILD)/$(TOP)/layout" \
+	  --grade "1.2 GHz=$(GRADE_TABLE_RUN_1G2):$(BUILD)/signoff/$(TOP)_1g2:$(BUILD)/$(TOP)_1g2/layout"
+
+.PHONY: grade-table
+
 # CONTINUOUS INTEGRATION
 # The design checks of sign-off run for each grade's configuration. The flow
 # of both grades then runs side by side through detailed routing, with the
