@@ -86,18 +86,18 @@ def read_netlist_ports(path, top):
 # LEF
 
 def read_lef_macro(path, top):
-    macro = {"size": None, "class": None, "pins": {}}
+    macro = {"found": False, "size": None, "origin": (0.0, 0.0), "class": None, "pins": {}}
     pin = None
     layer = None
     inside = False
     with open(path) as text:
         for line in text:
-            words = line.split()
+            words = line.replace(";", " ").split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 inside = words[1] == top
-                macro["found"] = macro.get("found", False) or inside
+                macro["found"] = macro["found"] or inside
                 continue
             if not inside:
                 continue
@@ -106,10 +106,12 @@ def read_lef_macro(path, top):
             if pin is None:
                 if words[0] == "SIZE":
                     macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "ORIGIN":
+                    macro["origin"] = (float(words[1]), float(words[2]))
                 elif words[0] == "CLASS":
                     macro["class"] = words[1]
                 elif words[0] == "PIN":
-                    pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
+                    pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": [], "vias": []}
             elif words[0] == "END" and len(words) > 1 and words[1] == pin["name"]:
                 macro["pins"][pin["name"]] = pin
                 pin = None
@@ -120,7 +122,9 @@ def read_lef_macro(path, top):
             elif words[0] == "LAYER":
                 layer = words[1]
             elif words[0] == "RECT":
-                pin["shapes"].append((layer, *map(float, words[1:5])))
+                pin["shapes"].append((layer, *map(float, words[-4:])))
+            elif words[0] == "VIA":
+                pin["vias"].append((words[-1], float(words[1]), float(words[2])))
     return macro
 
 
@@ -128,7 +132,7 @@ def check_lef(views, top, die, ports, report):
     macro = read_lef_macro(views / f"{top}.lef", top)
     if not macro.get("found"):
         report.check("lef_macro", False, f"no MACRO {top}")
-        return
+        return {}
     size = macro["size"] or (0.0, 0.0)
     report.check("lef_macro", macro["class"] == "BLOCK"
                  and abs(size[0] - die[0]) < 0.001 and abs(size[1] - die[1]) < 0.001,
@@ -157,6 +161,40 @@ def check_lef(views, top, die, ports, report):
     supplies = {pin["use"]: name for name, pin in macro["pins"].items() if pin["shapes"]}
     report.check("lef_supplies", "POWER" in supplies and "GROUND" in supplies,
                  f"power pin {supplies.get('POWER')}, ground pin {supplies.get('GROUND')}")
+    return {name: pin["direction"] for name, pin in signal.items()}
+
+
+# The pins of another grade's LEF: every pin must match in name, direction,
+# use and shapes, and the macro in size and origin
+def check_reference_lef(views, top, reference, report):
+    if not Path(reference).is_file():
+        report.check("lef_reference_outline", False, f"no reference LEF {reference}")
+        report.check("lef_reference_pins", False, f"no reference LEF {reference}")
+        return
+    ours = read_lef_macro(views / f"{top}.lef", top)
+    theirs = read_lef_macro(reference, top)
+    if not theirs["found"]:
+        report.check("lef_reference_outline", False, f"no MACRO {top} in {reference}")
+        report.check("lef_reference_pins", False, f"no MACRO {top} in {reference}")
+        return
+    report.check("lef_reference_outline", ours["size"] == theirs["size"] and ours["origin"] == theirs["origin"],
+                 f"SIZE {ours['size']} ORIGIN {ours['origin']}, reference SIZE {theirs['size']} ORIGIN {theirs['origin']}")
+
+    names = set(ours["pins"]) & set(theirs["pins"])
+    only_ours = set(ours["pins"]) - names
+    only_theirs = set(theirs["pins"]) - names
+    differing = {}
+    for field in ("direction", "use", "shapes", "vias"):
+        differing[field] = [name for name in names
+                            if sorted(ours["pins"][name][field]) != sorted(theirs["pins"][name][field])]
+    moved = differing.pop("shapes")
+    report.check("lef_reference_pins", not only_ours and not only_theirs and not moved
+                 and not any(differing.values()),
+                 f"{len(names)} pins in both LEFs, reference {reference}"
+                 + (f"; not in the reference {listing(only_ours)}" if only_ours else "")
+                 + (f"; only in the reference {listing(only_theirs)}" if only_theirs else "")
+                 + (f"; other layer or rectangles {listing(moved)}" if moved else "")
+                 + "".join(f"; other {field} {listing(found)}" for field, found in differing.items() if found))
 
 
 # LIBERTY
@@ -179,6 +217,13 @@ def cell_pins(cell):
     return pins
 
 
+def next_token(tokens, mark, index, path):
+    try:
+        return tokens.index(mark, index)
+    except ValueError:
+        raise ValueError(f"{path}: no '{mark}' after '{tokens[index]}'") from None
+
+
 def read_liberty(path):
     text = Path(path).read_text()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
@@ -189,16 +234,20 @@ def read_liberty(path):
     while index < len(tokens):
         token = tokens[index]
         if token == "}":
+            if len(stack) == 1:
+                raise ValueError(f"{path}: '}}' closes no group")
             stack.pop()
             index += 1
             continue
+        if index + 1 == len(tokens):
+            raise ValueError(f"{path}: ends at '{token}'")
         follow = tokens[index + 1]
         if follow == ":":
-            end = tokens.index(";", index)
+            end = next_token(tokens, ";", index, path)
             stack[-1].attributes[token] = " ".join(tokens[index + 2:end]).strip('"')
             index = end + 1
         elif follow == "(":
-            end = tokens.index(")", index)
+            end = next_token(tokens, ")", index, path)
             args = [value.strip('"') for value in tokens[index + 2:end] if value != ","]
             if end + 1 < len(tokens) and tokens[end + 1] == "{":
                 group = Group(token, args)
@@ -210,6 +259,8 @@ def read_liberty(path):
                 index = end + 2 if end + 1 < len(tokens) and tokens[end + 1] == ";" else end + 1
         else:
             raise ValueError(f"{path}: unexpected '{token}' before '{follow}'")
+    if len(stack) > 1:
+        raise ValueError(f"{path}: ends inside {stack[-1].kind} ({', '.join(stack[-1].args)})")
     return root
 
 
@@ -260,81 +311,136 @@ def clock_to_output(cell, templates):
     return found
 
 
-def check_liberty(views, top, corner, ports, report):
-    root = read_liberty(views / f"{top}_{corner}.lib")
+# Ports timed against each clock, by name. The scan ports are timed only in
+# the scan modes, since scan_mode holds scan_out low in the others.
+CLOCK_PORTS = {"clk": ("req_", "rsp_", "mem_"), "pclk": ("apb_",), "tck": ("tap_",)}
+SCAN_MODES = ("shift", "capture")
+SCAN_PORTS = ("scan_in", "scan_out")
+
+
+def arc_kind(timing_type):
+    if timing_type.startswith("setup"):
+        return "setup"
+    if timing_type.startswith("hold"):
+        return "hold"
+    if timing_type in ("rising_edge", "falling_edge"):
+        return "output"
+    return None
+
+
+def compare_pins(pins, ports, source):
+    missing = set(ports) - set(pins)
+    extra = set(pins) - set(ports)
+    wrong = [name for name in set(ports) & set(pins) if pins[name].attributes.get("direction") != ports[name]]
+    return (([f"not the {source}'s {listing(missing)}"] if missing else [])
+            + ([f"no {source} port {listing(extra)}"] if extra else [])
+            + ([f"direction unlike the {source}'s {listing(wrong)}"] if wrong else []))
+
+
+def check_liberty(views, top, mode, corner, layout_pins, lef_pins, report):
+    view = f"{mode}_{corner}"
+    path = views / f"{top}_{view}.lib"
+    if not path.is_file() or path.stat().st_size == 0:
+        report.check(f"liberty/{view}", False, f"{path.name} missing or empty")
+        return None
+    try:
+        root = read_liberty(path)
+    except (ValueError, IndexError) as error:
+        report.check(f"liberty/{view}", False, f"unparsable, {error}")
+        return None
     libraries = root.find("library")
     library = libraries[0] if libraries else None
     cells = [cell for cell in library.find("cell") if cell.args == [top]] if library else []
     if not cells:
-        report.check(f"liberty_cell/{corner}", False, f"no cell {top} in a library")
+        report.check(f"liberty/{view}", False, f"no cell {top} in a library")
         return None
     cell = cells[0]
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
 
     pins = cell_pins(cell)
-    missing = set(ports) - set(pins)
-    extra = set(pins) - set(ports)
-    wrong = [name for name in set(ports) & set(pins) if pins[name].attributes.get("direction") != ports[name]]
-    report.check(f"liberty_pins/{corner}", library.args == [f"{top}_{corner}"] and not missing and not extra and not wrong,
-                 f"library {library.args[0]}, cell {top} with {len(pins)} pins for {len(ports)} ports"
-                 + (f"; missing {listing(missing)}" if missing else "")
-                 + (f"; not ports {listing(extra)}" if extra else "")
-                 + (f"; wrong direction {listing(wrong)}" if wrong else ""))
+    name = library.args[0] if library.args else "without a name"
+    faults = [] if library.args == [f"{top}_{view}"] else [f"library {name}"]
+    faults += compare_pins(pins, layout_pins, "DEF")
+    faults += compare_pins(pins, lef_pins, "LEF") if lef_pins is not None else ["no LEF to compare"]
+    report.check(f"liberty/{view}", not faults,
+                 f"library {name}, cell {top} with {len(pins)} pins, the DEF {len(layout_pins)} ports,"
+                 f" the LEF {len(lef_pins or {})} signal pins" + "".join(f"; {fault}" for fault in faults))
 
-    clocks = sorted(name for name, pin in pins.items() if pin.attributes.get("clock") == "true")
-    kinds = {clock: set() for clock in clocks}
-    for pin in pins.values():
+    # Each clock's ports: every bus has a bit with setup and hold arcs (an
+    # input) or a clock-to-output arc (an output). Other bits may have none,
+    # since unloaded inputs and constant outputs have no arcs.
+    arcs = set()
+    for pin_name, pin in pins.items():
         for timing in pin.find("timing"):
-            related = timing.attributes.get("related_pin")
-            if related in kinds:
-                kinds[related].add(timing.attributes.get("timing_type", "combinational"))
-    lacking = []
-    for clock, found in kinds.items():
-        setup = any(kind.startswith("setup") for kind in found)
-        hold = any(kind.startswith("hold") for kind in found)
-        output = found & {"rising_edge", "falling_edge"}
-        if not (setup and hold and output):
-            lacking.append(clock)
-    report.check(f"liberty_arcs/{corner}", clocks and not lacking,
-                 f"clocks {', '.join(clocks) or 'none'}, each with setup, hold and clock-to-output arcs"
-                 + (f"; lacking on {', '.join(lacking)}" if lacking else ""))
+            kind = arc_kind(timing.attributes.get("timing_type", "combinational"))
+            if kind:
+                arcs.add((timing.attributes.get("related_pin"), kind, pin_name))
+    clocks = sorted(pin_name for pin_name, pin in pins.items() if pin.attributes.get("clock") == "true")
+    figures = []
+    lacking = [f"no clock pin {clock}" for clock in CLOCK_PORTS if clock not in clocks]
+    for clock, prefixes in CLOCK_PORTS.items():
+        if mode in SCAN_MODES and clock == "clk":
+            prefixes = prefixes + SCAN_PORTS
+        timed = [port for port in layout_pins if port.startswith(prefixes)]
+        needs = {port: ("setup", "hold") if layout_pins[port] == "input" else ("output",) for port in timed}
+        good = {port for port in timed if all((clock, kind, port) in arcs for kind in needs[port])}
+        buses = {port.split("[")[0] for port in timed}
+        bare = sorted(bus for bus in buses if not any(port.split("[")[0] == bus for port in good))
+        figures.append(f"{clock} arcs on {len(good)} of {len(timed)} ports")
+        lacking += [f"no {clock} arcs on {listing(bare)}"] if bare else []
+    report.check(f"liberty_arcs/{view}", not lacking,
+                 ", ".join(figures) + "".join(f"; {fault}" for fault in lacking))
 
     conditions = (float(library.attributes.get("nom_voltage", "nan")),
                   float(library.attributes.get("nom_temperature", "nan")))
-    return {"clocks": clocks, "conditions": conditions, "outputs": clock_to_output(cell, templates)}
+    return {"clocks": clocks, "conditions": conditions, "outputs": clock_to_output(cell, templates), "arcs": arcs}
 
 
-def check_corners(timing, report):
-    voltages = {corner: data["conditions"][0] for corner, data in timing.items()}
+def check_conditions(timing, report):
+    by_corner = {}
+    for (_, corner), data in timing.items():
+        by_corner.setdefault(corner, set()).add(data["conditions"])
+    mixed = sorted(corner for corner, found in by_corner.items() if len(found) > 1)
+    voltages = {corner: min(found)[0] for corner, found in by_corner.items()}
     ordered = ("ss" not in voltages or voltages["ss"] == min(voltages.values())) and \
               ("ff" not in voltages or voltages["ff"] == max(voltages.values()))
-    report.check("liberty_conditions", len(set(voltages.values())) == len(voltages) and ordered,
-                 ", ".join(f"{corner} {data['conditions'][0]} V {data['conditions'][1]} C"
-                           for corner, data in timing.items()))
+    report.check("liberty_conditions", not mixed and len(set(voltages.values())) == len(voltages) and ordered,
+                 ", ".join(f"{corner} {min(found)[0]} V {min(found)[1]} C" for corner, found in by_corner.items())
+                 + (f"; modes differ at {', '.join(mixed)}" if mixed else ""))
 
-    if "ss" not in timing or "ff" not in timing:
-        report.check("clock_to_output", False, "needs the ss and ff views")
+
+def check_corners(mode, timing, report, examples):
+    views = {corner: data for (view_mode, corner), data in timing.items() if view_mode == mode}
+    arc_sets = {corner: data["arcs"] for corner, data in views.items()}
+    first = next(iter(arc_sets.values()), set())
+    unlike = sorted(corner for corner, arcs in arc_sets.items() if arcs != first)
+    report.check(f"liberty_arc_corners/{mode}", len(arc_sets) > 1 and not unlike,
+                 f"{len(first)} setup, hold and clock-to-output arcs by port, the same at "
+                 + ", ".join(arc_sets) + (f"; other arcs at {', '.join(unlike)}" if unlike else ""))
+
+    if "ss" not in views or "ff" not in views:
+        report.check(f"clock_to_output/{mode}", False, "needs the ss and ff views")
         return
-    slow = timing["ss"]["outputs"]
-    fast = timing["ff"]["outputs"]
+    slow = views["ss"]["outputs"]
+    fast = views["ff"]["outputs"]
     common = set(slow) & set(fast)
     not_faster = sorted(f"{port} ({clock})" for port, clock in common if fast[port, clock] >= slow[port, clock])
     ratios = [fast[key] / slow[key] for key in common]
     median = statistics.median(ratios) if ratios else float("nan")
-    report.check("clock_to_output", common and set(slow) == set(fast) and not not_faster and median < 0.9,
+    report.check(f"clock_to_output/{mode}", common and set(slow) == set(fast) and not not_faster and median < 0.9,
                  f"{len(common)} clocked outputs, ff/ss median {median:.2f}"
                  + (f"; {len(set(slow) ^ set(fast))} arcs in one corner only" if set(slow) != set(fast) else "")
                  + (f"; not faster at ff: {listing(not_faster)}" if not_faster else ""))
-    if "tt" in timing:
-        typical = timing["tt"]["outputs"]
+    if "tt" in views:
+        typical = views["tt"]["outputs"]
         between = [key for key in common if key in typical and fast[key] < typical[key] < slow[key]]
-        report.check("clock_to_output_tt", len(between) == len(common),
+        report.check(f"clock_to_output_tt/{mode}", len(between) == len(common),
                      f"{len(between)} of {len(common)} clocked outputs between ff and ss at tt")
 
-    for port in EXAMPLE_PORTS:
+    for port in EXAMPLE_PORTS if examples else ():
         for key in sorted(key for key in common if key[0] == port):
             print(f"     {port} from {key[1]}: "
-                  + ", ".join(f"{corner} {data['outputs'][key]:.1f}" for corner, data in timing.items()
+                  + ", ".join(f"{corner} {data['outputs'][key]:.1f}" for corner, data in views.items()
                               if key in data["outputs"]) + f" ps at {LOAD:g} fF")
 
 
@@ -421,6 +527,10 @@ def check_gds(views, top, die, report):
                  f"top cells {', '.join(tops)}" + (f", extent {box.width():.3f} by {box.height():.3f} um" if box else ""))
 
 
+def present(views, name):
+    return (views / name).is_file() and (views / name).stat().st_size > 0
+
+
 def check(args, report):
     views = Path(args.views)
     top = args.top
@@ -428,36 +538,46 @@ def check(args, report):
     modes = args.modes.split()
 
     names = [f"{top}.lef", f"{top}.v", f"{top}.gds", f"{top}_scan_chains.txt"] + \
-        [f"{top}_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")] + \
+        [f"{top}_{corner}.spef" for corner in corners] + \
+        [f"{top}_{mode}_{corner}.lib" for mode in modes for corner in corners] + \
         [f"{top}_{mode}.sdc" for mode in modes]
-    absent = [name for name in names if not (views / name).is_file() or (views / name).stat().st_size == 0]
+    absent = [name for name in names if not present(views, name)]
     report.check("files", not absent, f"{len(names) - len(absent)} of {len(names)} views in {views}"
                  + (f"; missing or empty {listing(absent)}" if absent else ""))
-    if absent:
-        return
 
     die, layout_pins = read_def(args.def_path)
-    ports = read_netlist_ports(views / f"{top}.v", top)
-    report.check("netlist_ports", ports and ports == layout_pins,
-                 f"module {top} has {len(ports)} ports, the layout {len(layout_pins)} pins"
-                 + (f"; differing {listing(set(ports) ^ set(layout_pins))}" if ports != layout_pins else ""))
+    if present(views, f"{top}.v"):
+        ports = read_netlist_ports(views / f"{top}.v", top)
+        report.check("netlist_ports", ports and ports == layout_pins,
+                     f"module {top} has {len(ports)} ports, the layout {len(layout_pins)} pins"
+                     + (f"; differing {listing(set(ports) ^ set(layout_pins))}" if ports != layout_pins else ""))
 
-    check_lef(views, top, die, ports, report)
+    lef_pins = None
+    if present(views, f"{top}.lef"):
+        lef_pins = check_lef(views, top, die, layout_pins, report)
+    if args.reference_lef:
+        check_reference_lef(views, top, args.reference_lef, report)
 
     timing = {}
-    for corner in corners:
-        found = check_liberty(views, top, corner, ports, report)
-        if found:
-            timing[corner] = found
-    check_corners(timing, report)
+    for mode in modes:
+        for corner in corners:
+            found = check_liberty(views, top, mode, corner, layout_pins, lef_pins, report)
+            if found:
+                timing[mode, corner] = found
+    check_conditions(timing, report)
+    for mode in modes:
+        check_corners(mode, timing, report, examples=mode == modes[0])
 
-    check_spef(views, top, corners, ports, report)
+    check_spef(views, top, [corner for corner in corners if present(views, f"{top}_{corner}.spef")],
+               layout_pins, report)
 
     clocks = sorted(set().union(*(data["clocks"] for data in timing.values()))) if timing else []
     for mode in modes:
-        check_sdc(views, top, mode, ports, clocks, report)
+        if present(views, f"{top}_{mode}.sdc"):
+            check_sdc(views, top, mode, layout_pins, clocks, report)
 
-    check_gds(views, top, die, report)
+    if present(views, f"{top}.gds"):
+        check_gds(views, top, die, report)
 
 
 def main():
@@ -467,6 +587,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--corners", required=True)
     parser.add_argument("--modes", required=True)
+    parser.add_argument("--reference-lef", help="another grade's LEF, whose pins and outline this LEF must match")
     args = parser.parse_args()
     report = Report()
     try:

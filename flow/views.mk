@@ -1,19 +1,25 @@
 VIEWS_DIR ?= $(LAYOUT_DIR)/views
-VIEWS_BUILD ?= build/views
+VIEWS_BUILD ?= $(GRADE_BUILD)/views_work
 VIEWS_CONSTRAINTS ?= constraints
 VIEWS_CORNERS ?= ss ff tt
 VIEWS_MODES ?= func shift capture bist
-VIEWS_LIBERTY_MODE ?= func
 VIEWS_SDC_CORNERS ?= ss ff
+
+# Every other grade keeps the pins and outline of the 1.1 GHz grade, so its
+# LEF is checked against that grade's LEF.
+ifneq ($(GRADE),)
+VIEWS_REFERENCE_LEF ?= $(BUILD)/$(TOP)/layout/views/$(TOP).lef
+endif
 
 ifndef run_pnr
 include tools/pnr.mk
 endif
 
-VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_PARASITICS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEWS_ABSTRACT := $(VIEWS_DIR)/$(TOP).lef $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS_COLLECTED := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)_scan_chains.txt
-VIEWS := $(VIEWS_TIMING) $(VIEWS_ABSTRACT) $(VIEWS_COLLECTED)
+VIEWS := $(VIEWS_ABSTRACT) $(VIEWS_PARASITICS) $(VIEWS_LIBERTY) $(VIEWS_COLLECTED)
 VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb flow/settings.tcl flow/views.tcl
 VIEWS_SDC := $(wildcard $(VIEWS_CONSTRAINTS)/*.sdc)
 VIEWS_CHECK = python3 flow/check_views.py --top $(TOP) --def $(LAYOUT_DIR)/final.def \
@@ -23,26 +29,39 @@ VIEWS_CHECK = python3 flow/check_views.py --top $(TOP) --def $(LAYOUT_DIR)/final
 
 views: $(VIEWS)
 
-# Four threads a session, so that the corners can run side by side
+# Four threads a session, so that four sessions can run side by side
 $(VIEWS_DIR)/%: private PNR_THREADS = 4
 
 # TIMING VIEW CONSTRAINTS
 # A timing model counts the clock port's driving cell into every arc, so the
 # Liberty views are written from a copy of the constraints without drivers.
 VIEWS_FREE_SDC := $(VIEWS_BUILD)/sdc
+VIEWS_FREE_MODES := $(foreach mode,$(VIEWS_MODES),$(VIEWS_FREE_SDC)/$(mode).sdc)
 
-$(VIEWS_FREE_SDC)/$(VIEWS_LIBERTY_MODE).sdc: $(VIEWS_SDC)
+$(VIEWS_FREE_SDC)/$(TOP).sdc: $(VIEWS_CONSTRAINTS)/$(TOP).sdc
 	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $(VIEWS_CONSTRAINTS)/$(TOP).sdc > $(@D)/$(TOP).sdc
-	! grep -n set_driving_cell $(@D)/$(TOP).sdc
-	cp $(VIEWS_CONSTRAINTS)/$(VIEWS_LIBERTY_MODE).sdc $@
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -n set_driving_cell $@
 
-# TIMING VIEWS AND PARASITICS
+$(VIEWS_FREE_MODES): $(VIEWS_FREE_SDC)/%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc $(VIEWS_FREE_SDC)/$(TOP).sdc
+	cp $< $@
+
+# PARASITICS
 # One session for each corner
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_INPUTS) $(VIEWS_FREE_SDC)/$(VIEWS_LIBERTY_MODE).sdc
+$(VIEWS_PARASITICS): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_BUILD)
-	LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WRITE=timing VIEWS_CORNERS=$* \
-	  VIEWS_MODES=$(VIEWS_LIBERTY_MODE) VIEWS_SDC_DIR=$(VIEWS_FREE_SDC) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
+	LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WRITE=parasitics VIEWS_CORNERS=$* VIEWS_MODES= \
+	  VIEWS_SPEF=$@ $(call run_pnr,flow/views.tcl,$(VIEWS_BUILD)/parasitics_$*.log)
+
+# TIMING VIEWS
+# One session for each mode at each corner. The stem is MODE_CORNER, and the
+# mode and corner names hold no underscore.
+views_mode = $(firstword $(subst _, ,$*))
+views_corner = $(lastword $(subst _, ,$*))
+
+$(VIEWS_LIBERTY): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_INPUTS) $(VIEWS_PARASITICS) $(VIEWS_FREE_MODES)
+	LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WRITE=timing VIEWS_CORNERS=$(views_corner) \
+	  VIEWS_MODES=$(views_mode) VIEWS_SDC_DIR=$(VIEWS_FREE_SDC) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(views_corner).spef \
 	  $(call run_pnr,flow/views.tcl,$(VIEWS_BUILD)/timing_$*.log)
 
 # ABSTRACT AND MODE CONSTRAINTS
@@ -68,28 +87,49 @@ $(VIEWS_DIR)/$(TOP)_scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-# CHECKS
-views-check: $(VIEWS)
-	$(VIEWS_CHECK) --views $(VIEWS_DIR)
+# REFERENCE LEF
+# Written by the 1.1 GHz grade's own flow where it is not yet built
+ifneq ($(VIEWS_REFERENCE_LEF),)
+$(VIEWS_REFERENCE_LEF):
+	$(MAKE) GRADE= $@
+endif
 
-# The bad case takes the views with two faults planted: a LEF without one
-# pin, and the slow timing view standing in for the fast one.
+# CHECKS
+views-check: $(VIEWS) $(VIEWS_REFERENCE_LEF)
+	$(VIEWS_CHECK) --views $(VIEWS_DIR) $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(VIEWS_REFERENCE_LEF))
+
+# The bad case takes the views with five faults planted: a LEF without one
+# pin, the slow functional view standing in for the fast one, one timing
+# view missing and one cut short. Its reference LEF is the good LEF with one
+# pin of the east edge moved 0.864 um south.
 VIEWS_BAD := $(VIEWS_BUILD)/bad
 VIEWS_BAD_PIN := req_tvalid
+VIEWS_BAD_MOVED_PIN := mem_arvalid
+VIEWS_BAD_MISSING := $(TOP)_capture_tt.lib
+VIEWS_BAD_SHORT := $(TOP)_bist_ss.lib
+VIEWS_BAD_ITEMS := files lef_pins lef_reference_pins liberty/capture_tt liberty/bist_ss clock_to_output/func
 
 views-check-bad: $(VIEWS)
 	@rm -rf $(VIEWS_BAD)
 	@mkdir -p $(VIEWS_BAD)
-	@for view in $(abspath $(filter-out %.lef %_ff.lib,$(VIEWS))); do ln -s $$view $(VIEWS_BAD)/; done
+	@for view in $(abspath $(filter-out %.lef %_func_ff.lib %/$(VIEWS_BAD_MISSING) %/$(VIEWS_BAD_SHORT),$(VIEWS))); do \
+	  ln -s $$view $(VIEWS_BAD)/; done
 	@sed '/^  PIN $(VIEWS_BAD_PIN)$$/,/^  END $(VIEWS_BAD_PIN)$$/d' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
-	@sed 's/$(TOP)_ss/$(TOP)_ff/' $(VIEWS_DIR)/$(TOP)_ss.lib > $(VIEWS_BAD)/$(TOP)_ff.lib
-	@$(VIEWS_CHECK) --views $(VIEWS_BAD) > $(VIEWS_BUILD)/check_bad.log 2>&1; \
+	@sed 's/$(TOP)_func_ss/$(TOP)_func_ff/' $(VIEWS_DIR)/$(TOP)_func_ss.lib > $(VIEWS_BAD)/$(TOP)_func_ff.lib
+	@head -c 1000000 $(VIEWS_DIR)/$(VIEWS_BAD_SHORT) > $(VIEWS_BAD)/$(VIEWS_BAD_SHORT)
+	@awk '/^  PIN $(VIEWS_BAD_MOVED_PIN)$$/ { inside = 1 } \
+	  inside && $$1 == "RECT" { sub(/RECT .*/, sprintf("RECT %.3f %.3f %.3f %.3f ;", $$2, $$3 - 0.864, $$4, $$5 - 0.864)) } \
+	  /^  END $(VIEWS_BAD_MOVED_PIN)$$/ { inside = 0 } { print }' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BUILD)/reference_moved.lef
+	@$(VIEWS_CHECK) --views $(VIEWS_BAD) --reference-lef $(VIEWS_BUILD)/reference_moved.lef > $(VIEWS_BUILD)/check_bad.log 2>&1; \
 	  status=$$?; cat $(VIEWS_BUILD)/check_bad.log; \
 	  if [ $$status -ne 1 ]; then echo "views-check-bad: expected exit 1, got $$status"; exit 1; fi; \
-	  for item in lef_pins clock_to_output; do \
-	    grep -q "^FAIL $$item" $(VIEWS_BUILD)/check_bad.log || { echo "views-check-bad: $$item not reported"; exit 1; }; \
+	  for item in $(VIEWS_BAD_ITEMS); do \
+	    grep -q "^FAIL $$item:" $(VIEWS_BUILD)/check_bad.log || { echo "views-check-bad: $$item not reported"; exit 1; }; \
 	  done; \
-	  grep -q "$(VIEWS_BAD_PIN)" $(VIEWS_BUILD)/check_bad.log || { echo "views-check-bad: $(VIEWS_BAD_PIN) not named"; exit 1; }; \
+	  grep -q "^FAIL lef_pins:.*$(VIEWS_BAD_PIN)" $(VIEWS_BUILD)/check_bad.log || \
+	    { echo "views-check-bad: $(VIEWS_BAD_PIN) not named"; exit 1; }; \
+	  grep -q "^FAIL lef_reference_pins:.*$(VIEWS_BAD_MOVED_PIN)" $(VIEWS_BUILD)/check_bad.log || \
+	    { echo "views-check-bad: $(VIEWS_BAD_MOVED_PIN) not named"; exit 1; }; \
 	  echo "views-check-bad: failed as expected"
 
 # INTEGRATION TABLES
@@ -98,7 +138,7 @@ views-check-bad: $(VIEWS)
 # run named here. Nothing is rebuilt, since a sign-off run takes most of an hour.
 .PHONY: integration-tables
 
-INTEGRATION_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+INTEGRATION_SIGNOFF_DIR ?= $(BUILD)/signoff/$(NAME)
 INTEGRATION_SIGNOFF_RUN ?= s7
 
 integration-tables:
