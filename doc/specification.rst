@@ -7,7 +7,8 @@ and a new value. The block locks the stripe of every target, reads the
 current values from the memory fabric, and writes all the new values only if
 every current value equals its expected value.
 
-We build it as one flat level in ASAP7 at 1.1 GHz, with about 85,000 placed
+We build it as one flat level in ASAP7 at 1.1 GHz, and as a second speed
+grade at 1.2 GHz (see Speed grades), with about 85,000 placed
 instances (estimate) and 17 SRAM macros. The engine count ``NUM_ENGINES`` sets
 both size and throughput. It is 8, and the design accepts 4 to 9.
 
@@ -493,6 +494,23 @@ from the first scan netlist, by the same arithmetic on its cell area.
 - Between the rows, 197 - 2 x 42 = 113 um remain for the engines, placed in
   two rows of four, each a placement group found by its instance name.
 
+The placement follows the data flow. Requests enter on the west edge and
+the ingress registers sit beside their pins; the dispatcher hands each
+request to one of the four engines in the middle band, which read the
+context macros along the north edge through the context read registers
+just below them. The engines' lock requests go south through the crossbar
+band to the eight lock banks along the south edge. Memory reads and writes
+leave through the memory port registers on the east edge, beside the
+snapshot store, and completions return west through the completion queue
+to the stream pins below the request pins. APB, TAP, scan and the clock
+and reset pins sit on the south edge between the two groups of lock
+banks, where the BIST sequencer and the reset synchronizers are. The
+README's placement pictures colour the cells of each grade by unit and
+name the macros. The four engines fill the middle band as a two-by-two
+grid, the APB registers sit in the south channel between the bank groups,
+and the BIST sequencer and TAP sit beside them in the 1.1 GHz grade and
+west of engine 2, beside the ingress, in the 1.2 GHz grade.
+
 Macro channels carry no cells. Signals use M1 to M7 and cross the macros on
 M5 to M7, since the fakeram obstructions end at M4. M8 and M9 carry power
 only.
@@ -652,6 +670,19 @@ notes (Power grid).
 Power is averaged between the ``workload_start_ns`` and ``workload_end_ns``
 figures that the workload run prints, so the reset, the lock clear, the fill
 and the drain do not lower it.
+
+Speed grades
+------------
+
+The 1.2 GHz grade is the same RTL, outline, pins, bumps, grid, macros,
+chains, TAP and BIST with the core clock at 833 ps: setup uncertainty 25 ps
+(3%), crossing bounds of one period, the macro power scaled to 1.2 GHz
+(2.73 mW for each 256-word macro, 1.1 mW for each smaller one), and the
+port budgets unchanged in time. Its netlist is synthesized for 833 ps with
+the crossing bounds left to layout, so that the sorted array's insertion
+compare is built as a carry network rather than a chain; the 1.1 GHz grade
+keeps release 1.0's netlist. Every limit of the 1.1 GHz grade holds at
+833 ps. The throughput goal is in cycles and holds at either period.
 
 Scan and memory BIST
 --------------------

@@ -181,6 +181,20 @@ $(LAYOUT_PICTURE): $(LAYOUT_HASH)/picture
 	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE=$@ openroad -no_splash -exit -threads $(PNR_THREADS) \
 	  -log $(LAYOUT_DIR)/picture.log flow/picture.tcl > /dev/null
 
+# PLACEMENT PICTURE
+# The standard cells coloured by unit, with the macros and port groups named
+PLACEMENT_PICTURE ?= doc/placement$(if $(GRADE),_$(GRADE)).png
+PLACEMENT_PICTURE_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_SETTINGS) flow/placement_picture.py
+$(LAYOUT_HASH)/placement_picture: $(PLACEMENT_PICTURE_INPUTS) layout-force
+	$(call input_hash,$@,$(PLACEMENT_PICTURE_INPUTS))
+
+layout-placement-picture: $(PLACEMENT_PICTURE)
+$(PLACEMENT_PICTURE): $(LAYOUT_HASH)/placement_picture
+	$${PYTHON_EXE:-python3} flow/placement_picture.py --def $(LAYOUT_DIR)/final.def \
+	  --title "$(NAME) placement, $(CLK_PERIOD_PS) ps clock" --out $@
+
+.PHONY: layout-placement-picture
+
 # BUMP FEED POINTS
 layout-bumps: $(LAYOUT_DIR)/marlin_cas_placed.def
 	python3 flow/bumps.py --def $<
@@ -233,7 +247,7 @@ layout-worst-paths: $(LAYOUT_DIR)/final.odb
 # DRC WINDOWS
 # The windows that sign-off's DRC runs read and what they found, run by run:
 # DRC_RUNS lists NAME=FOLDER of each run's sign-off folder
-DRC_RUNS ?= default=$(BUILD)/signoff/$(TOP)
+DRC_RUNS ?= default=$(BUILD)/signoff/$(NAME)
 drc-windows:
 	$${PYTHON_EXE:-python3} flow/drc_windows.py $(foreach run,$(DRC_RUNS),--run $(run))
 
