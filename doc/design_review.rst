@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. Rows R1 to R10 are from that
 review. Rows S1 to S5 are from a second review of the interface
-specification and the decisions taken since. Each fix is in the
+specification and the decisions taken since. Rows T1 to T3 are review
+findings on release 1.0, taken up in release 1.1. Each fix is in the
 specification or the interface specification, and each row names the run or
 check that covers it.
 
@@ -133,3 +134,26 @@ check that covers it.
        release can let the other request proceed.
      - At least one request times out, and the other may proceed.
      - bench run ``locks`` with staggered starts, message model
+   * - T1
+     - medium
+     - Sign-off's DRC reads a sample of the die's 336 windows of 10 um; the
+       five runs of release 1.0 read 183, and 153 were never checked.
+     - Further seeds of ``--only drc`` on each release layout, chosen so
+       that their windows together reach every window, and a record of
+       each run's windows and markers.
+     - DRC runs of both grades in the speed-grade record (runs/grades)
+   * - T2
+     - low
+     - The README picture shows wiring only, so the floorplan and the data
+       flow cannot be read from it.
+     - A placement picture of each grade with the cells coloured by unit
+       and the macros named; the specification's floorplan section says
+       how the placement follows the data flow.
+     - ``make layout-placement-picture`` (both grades)
+   * - T3
+     - medium
+     - The Liberty views cover ``func`` only, with no derate, so the chip
+       cannot time scan shift or BIST across the block from them.
+     - Twelve Liberty views, every mode at every corner, each in a session
+       of its own; the derate is left to the chip's timing and said so.
+     - ``make views-check`` (both grades), integration notes

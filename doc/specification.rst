@@ -507,9 +507,16 @@ and reset pins sit on the south edge between the two groups of lock
 banks, where the BIST sequencer and the reset synchronizers are. The
 README's placement pictures colour the cells of each grade by unit and
 name the macros. The four engines fill the middle band as a two-by-two
-grid, the APB registers sit in the south channel between the bank groups,
-and the BIST sequencer and TAP sit beside them in the 1.1 GHz grade and
-west of engine 2, beside the ingress, in the 1.2 GHz grade.
+grid (engine 0 north-west, 1 north-east, 2 south-west, 3 south-east), and
+the APB registers sit in the south channel between banks 3 and 4, above
+their pins. Where the placement leaves the plan: in the 1.1 GHz grade
+engine 3 reaches down through the crossbar band into that channel (495
+cells below y = 50 um), and the snapshot logic sits 10 to 40 um north of
+its macro; in both grades the memory port's logic ends at about
+y = 54 um, while its read-data pins run on down the east edge; in the
+1.2 GHz grade the BIST sequencer sits on the west edge beside the
+completion queue, where the 1.1 GHz grade has it in the south channel,
+and the TAP logic spreads over the south-west, away from its pins.
 
 Macro channels carry no cells. Signals use M1 to M7 and cross the macros on
 M5 to M7, since the fakeram obstructions end at M4. M8 and M9 carry power

@@ -135,8 +135,33 @@ and taps and 7,831 um2 of macros.
      - 0
      - 20,074
      - `Closure and release`_
+   * - t833
+     - 4
+     - detailed routing, fill (release 1.0's netlist and floorplan laid
+       out at 833 ps; a trial, not a grade)
+     - 79,808 placed, 80,640 cells routed (SLVT 5.66%)
+     - +26.0
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0
+     - not read
+     - `Speed grades`_
+   * - g1
+     - 4
+     - detailed routing, fill, GDS of the 1.2 GHz grade (commit eccd2c4:
+       synthesis for 833 ps with the crossing bounds left to layout)
+     - 78,619 placed, 78,816 cells routed (SLVT 1.96%)
+     - +27.4
+     - 0
+     - +9.6 at FF
+     - 0
+     - 0
+     - not read
+     - `Speed grades`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
+.. _Speed grades: grades.rst
 .. _First route: first_route.rst
 .. _Second whole sign-off run: second_signoff.rst
 .. _Closure and release: closure.rst
