@@ -216,7 +216,9 @@ and every own check passing with its bad case failing.
 A clean clone of commit 2075091, run the same way with the
 latency assertion check added, passed in 24 min 56 s and reproduced r6.
 A clean clone of commit 00b7d4e, after release 1.0 (dab45ba), passed in
-17 min 40 s.
+17 min 40 s. A clean clone of commit 77a1513 (release 1.1, fbb3204, and
+documents), with both grades' flows side by side, passed in 48 min 31 s on
+a machine busy with the release runs.
 
 Sign-off runs
 -------------
@@ -275,5 +277,41 @@ Sign-off runs
      - ``--only drc`` with seeds 11 to 14: pass, 0 violations each; with
        s5, 183 of 336 windows read
      - `Closure and release`_
+   * - s9
+     - g1
+     - the 1.2 GHz grade, ``signoff run signoff/marlin_cas_1g2.toml
+       --record`` on the working tree of commit eccd2c4: SIGNOFF PASS, 28
+       passed; figures recorded in ``signoff.csv``
+     - `Speed grades`_
+   * - s10
+     - g1
+     - ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--release`` from a clean
+       checkout of release commit fbb3204 beside the lock: SIGNOFF PASS,
+       29 passed (lock and record among them); the DEF equals g1's byte for
+       byte; own checks pass
+     - `Speed grades`_
+   * - s11
+     - r6
+     - ``signoff run signoff/marlin_cas.toml --release`` on the 1.1 GHz
+       build of the same checkout: SIGNOFF FAIL, 11 passed; the build
+       lacked the macro views that ``make signoff`` writes first (``make
+       macro-views``), so every check that times through the macros
+       stopped with an error. Not a design miss; rerun as s12
+     - `Speed grades`_
+   * - s12
+     - r6
+     - the same, with the macro views written: SIGNOFF PASS, 29 passed
+       (lock and record among them); the same figures as s7
+     - `Speed grades`_
+   * - 25 DRC runs, 1.1 GHz
+     - r6
+     - ``--only drc`` with 25 chosen seeds: pass, 0 violations each; with
+       s7 and d11 to d14, 336 of 336 windows read
+     - `Speed grades`_
+   * - 24 DRC runs, 1.2 GHz
+     - g1
+     - ``--only drc`` with 24 chosen seeds: pass, 0 violations each; with
+       s9, 336 of 336 windows read
+     - `Speed grades`_
 
 .. _First whole sign-off run: whole_signoff_1.rst

@@ -178,7 +178,8 @@ s5 drew the default seed. Four runs of ``signoff run signoff/marlin_cas.toml
 --only drc`` on r6, two at a time, each with its own ``--out``, drew seeds
 11 to 14 (d11 to d14). ``make drc-windows`` lists the windows that each run
 read (from the window files in its folder) and its markers by rule; its
-output for the five runs is ``runs/drc_windows.txt``.
+output for the five runs was ``runs/drc_windows.txt``, which release 1.1
+extends to 30 runs and all 336 windows (the speed-grade record).
 
 .. list-table::
    :header-rows: 1

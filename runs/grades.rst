@@ -230,3 +230,78 @@ delay on short paths) and 22 mm more wire, and reaches more setup slack
 than the 1.1 GHz grade at its own period. Power rises by 6.4 mW, 3.5 mW of
 it in the macros at the power that the limits fix, and the drop by 0.15%
 on VSS.
+
+DRC: every window of both release layouts
+-----------------------------------------
+
+Sign-off's DRC checks a draw of 68 of the die's 336 windows of 10 um, which
+favours windows that hold more wires; ``--seed`` draws others. The windows
+over the macros and along the edges hold few wires and are seldom drawn, so
+seeds were not taken in turn. A search outside the project drew the windows
+of seeds 1 to 38,000 for each layout with sign-off's own window draw on
+that layout's shapes (it reproduced the recorded windows of s7, d11 to d14
+and s9 exactly), and a pseudo-boolean solver picked the fewest seeds whose
+windows, with those already read, cover every window. Each seed then ran
+as ``signoff run CONFIG --only drc --seed N -j 4 --out build/signoff/drc-seedN``,
+two or three at a time, 9 to 17 minutes each. ``make drc-windows`` lists
+each run's windows, how many no earlier run had read, its violations and
+its markers by rule.
+
+1.1 GHz grade (layout r6, which release 1.1 rebuilds byte for byte): s7
+(seed 0) and d11 to d14 had read 183 windows. Seeds 756, 317, 8394, 7096,
+295, 980, 1190, 1552, 171, 1823, 2002, 15451, 15908, 21679, 22292, 27194,
+29929, 30653, 32437, 32908, 34508, 35339, 35613, 36452 and 37467 (25 runs)
+read the other 153. Every one of the 30 runs passed with 0 violations; the
+markers lie in the stock rules alone. Together: **336 distinct windows of
+336**. The window lists and markers are in ``runs/drc_windows.txt``.
+
+1.2 GHz grade (layout g1, rebuilt byte for byte by release 1.1's s10): s9
+(seed 0) read 68 windows. Seeds 295, 2002, 2679, 3939, 3971, 4572, 4921,
+5103, 5372, 6222, 6448, 8351, 8889, 9132, 13007, 14202, 15368, 16056,
+16303, 17062, 18546, 20222, 20737 and 21059 (24 runs) read the other 268.
+Every one of the 25 runs passed with 0 violations, markers in the stock
+rules alone (sign-off's drc check counts them and does not judge them).
+Together: **336 distinct windows of 336**. The window lists and markers
+are in ``runs/drc_windows_1g2.txt``.
+
+The search script mirrors sign-off's draw by calling it; it stays outside
+the project, since it reaches into sign-off's own code. The seeds above
+repeat the runs from committed files alone.
+
+Release 1.1: runs s10 to s12 on commit fbb3204
+----------------------------------------------
+
+A clean checkout of fbb3204 beside the lock (``/work/rel3``, build folder
+outside the tree) ran both grades:
+
+- s10: ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6``.
+  It rebuilt the 1.2 GHz grade's synthesis and layout (the DEF equals g1's
+  byte for byte), the views, the whole ``signoff run --release``, the own
+  checks, the hold-buffer report and the worst paths, in 92 minutes beside
+  the 1.1 GHz runs and the DRC runs. Verdict: **SIGNOFF PASS marlin_cas_1g2:
+  29 passed**; not applicable: frozen, antenna, rebuilt, levels, faults.
+  The lock and the record passed; every figure equals s9's (setup
+  +33.8 ps, hold +8.3 ps, ``clk`` latency 208 ps, skew 18.2 ps, 76.4 mW,
+  drop 1.79%, 635 mm of wire). Own checks: floorplan and scan 94 of 94,
+  targets 10 of 10, scan shift 32 of 32 chains, BIST 17 of 17, control X
+  pass, views 54 of 54 with the LEF equal to the 1.1 GHz grade's on all
+  1,441 pins, the latency assertions pass; every bad case failed as it
+  must.
+- The 1.1 GHz grade's synthesis, layout and views were rebuilt in the same
+  checkout (``make synth layout-gds views``); the DEF equals r6's byte for
+  byte, so its build did not change and ``make signoff`` was not repeated.
+- s11: ``signoff run signoff/marlin_cas.toml --release -j 6`` on that
+  build: SIGNOFF FAIL, 11 passed. The build lacked the macro views that
+  ``make signoff`` writes before it calls sign-off (``make macro-views``),
+  and every check that times through a macro stopped with "there is no
+  file build/marlin_cas/macro_views/fakeram7_256x34.lib". The record
+  then missed nine figures. Not a design miss.
+- s12: the same after ``make macro-views``: **SIGNOFF PASS marlin_cas: 29
+  passed**, the lock and the record among them, in 54 minutes; every
+  figure equals s7's (setup +32.1 ps, hold +9.6 ps, ``clk`` latency 209 ps,
+  skew 20.5 ps, 70.0 mW, drop 1.64%, 613 mm of wire; mutants 27 of 30,
+  control 20 of 20).
+
+A clean clone of commit 77a1513 (fbb3204 and documents), run as CI runs it
+(``bash .ci/run`` with no ``HOME``), passed in 48 min 31 s beside these
+runs, both grades' flows side by side.
