@@ -261,7 +261,7 @@ Verdict and the main items, from the run's own output and ``report.json``
           note: 68657 markers lie in 14 rules that stock blocks break too, and are not judged
     PASS  mutants      2 of 2 items passed   (27 of 30 caught, 19 of 20 in control)
     PASS  goals        2 of 2 items passed   (engine_txn_cycles 93.08 at most 104; die_area_um2 32190 at most 32190)
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         there is no [lock folder beside the checkout], so nothing was compared
     SIGNOFF PASS marlin_cas: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The lock check had nothing to compare in the clean clone; run s6 compared it

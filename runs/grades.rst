@@ -271,7 +271,7 @@ repeat the runs from committed files alone.
 Release 1.1: runs s10 to s12 on commit fbb3204
 ----------------------------------------------
 
-A clean checkout of fbb3204 beside the lock (``/work/rel3``, build folder
+A clean checkout of fbb3204 beside the lock (its build folder
 outside the tree) ran both grades:
 
 - s10: ``make signoff GRADE=1g2 SIGNOFF_FLAGS=--release SIGNOFF_THREADS=6``.
