@@ -6,17 +6,12 @@ SYNTH_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,$(SYNTH_LOGIC_VT),
              $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
              $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz)
 SYNTH_DONT_USE ?=
-# The 1.1 GHz grade keeps release 1.0's settings. The 1.2 GHz grade frees the
-# crossing bounds in synthesis (tools/synth.tcl says why) and builds at high
-# effort: the insertion compare of the sorted array then gets a wide carry
-# network (12 levels in place of 27) and the estimate meets 833 ps.
-ifeq ($(GRADE),1g2)
+# One recipe for both grades, which differ only in the period. The crossing
+# bounds are left to layout and sign-off (tools/synth.tcl says why), and high
+# effort gives the insertion compare of the sorted array a wide carry network
+# (12 levels in place of 27).
 SYNTH_EFFORT ?= high
 SYNTH_FREE_CROSSINGS ?= 1
-else
-SYNTH_EFFORT ?= medium
-SYNTH_FREE_CROSSINGS ?= 0
-endif
 SYNTH_SDC = constraints/func.sdc
 SYNTH_INPUTS = $(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk tools/tools.mk
 
