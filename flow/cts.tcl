@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_count.tcl
 set layout_dir $::env(LAYOUT_DIR)
 set sdc_dir [file dirname $::env(LAYOUT_SDC)]
 
@@ -153,8 +154,8 @@ foreach port $clock_ports {
 
 # SCAN ORDER
 source flow/scan_order.tcl
-scan_leaf_tables $block $layout_dir/scan_cells.tsv $layout_dir/scan_places_cts.tsv $layout_dir/scan_leaves.tsv
-puts [exec python3 flow/scan_chains.py --cells $layout_dir/scan_cells.tsv --places $layout_dir/scan_places_cts.tsv \
+scan_leaf_tables $block $layout_dir/scan_cells_all.tsv $layout_dir/scan_places_cts.tsv $layout_dir/scan_leaves.tsv
+puts [exec python3 flow/scan_chains.py --cells $layout_dir/scan_cells_all.tsv --places $layout_dir/scan_places_cts.tsv \
   --floorplan $layout_dir/floorplan.json --chains $layout_dir/scan_chains.txt --leaves $layout_dir/scan_leaves.tsv]
 restitch_scan_chains $block $layout_dir/scan_chains_placed.txt $layout_dir/scan_chains.txt \
   [[ord::get_db] findMaster $scan_lockup]
@@ -229,4 +230,5 @@ if {$slvt_pct > $slvt_limit_pct} {
   error [format "SLVT share %.1f%% over the limit of %.1f%%" $slvt_pct $slvt_limit_pct]
 }
 
+report_spares $block cts $layout_dir/spares_cts.json
 write_db $layout_dir/7_cts.odb

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_count.tcl
 set layout_dir $::env(LAYOUT_DIR)
 set sdc_dir [file dirname $::env(LAYOUT_SDC)]
 
@@ -21,6 +22,7 @@ check_placement
 
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches.
+report_spares $block final $layout_dir/spares_final.json
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog -remove_cells $physical_cells $layout_dir/final.v

@@ -9,7 +9,7 @@ ifndef run_pnr
 include tools/pnr.mk
 endif
 
-LAYOUT_SETTINGS := flow/settings.tcl flow/layout_data.py
+LAYOUT_SETTINGS := flow/settings.tcl flow/layout_data.py flow/spare_count.tcl
 LAYOUT_HASH := $(LAYOUT_DIR)/hash
 FLOORPLAN_CHECK = python3 flow/check_floorplan.py
 
@@ -23,7 +23,7 @@ define input_hash
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: layout layout-floorplan layout-pdn layout-scan-swap layout-global-place layout-stitch layout-place \
+.PHONY: layout layout-floorplan layout-pdn layout-scan-swap layout-global-place layout-spares layout-stitch layout-place \
   layout-picture layout-check layout-check-bad layout-bumps layout-force \
   layout-cts layout-global-route layout-route layout-final layout-gds layout-clock-report layout-clock-report-bad \
   layout-targets layout-targets-bad
@@ -33,6 +33,7 @@ layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-pdn: $(LAYOUT_DIR)/2_pdn.odb
 layout-scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
 layout-global-place: $(LAYOUT_DIR)/4_global_place.odb
+layout-spares: $(LAYOUT_DIR)/4_spares.odb
 layout-stitch: $(LAYOUT_DIR)/5_stitch.odb
 layout-place: $(LAYOUT_DIR)/6_placed.odb
 layout-cts: $(LAYOUT_DIR)/7_cts.odb
@@ -78,14 +79,26 @@ $(LAYOUT_HASH)/global_place: $(GLOBAL_PLACE_INPUTS) layout-force
 $(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_DIR)/scan_places.tsv &: $(LAYOUT_HASH)/global_place
 	$(call run_pnr,flow/global_place.tcl,$(LAYOUT_DIR)/global_place.log)
 
+# SPARE CELLS
+# The spare flops join the chains, so the stitch reads the scan flops with them.
+SPARES_INPUTS := $(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_DIR)/scan_cells.tsv $(LAYOUT_DIR)/scan_places.tsv \
+  $(LAYOUT_DIR)/floorplan.json $(LAYOUT_SETTINGS) flow/spares.py flow/spares.tcl flow/spare_count.tcl
+$(LAYOUT_HASH)/spares: $(SPARES_INPUTS) layout-force
+	$(call input_hash,$@,$(SPARES_INPUTS))
+
+$(LAYOUT_DIR)/4_spares.odb $(LAYOUT_DIR)/scan_cells_all.tsv $(LAYOUT_DIR)/scan_places_all.tsv &: $(LAYOUT_HASH)/spares
+	$(call run_pnr,flow/spares.tcl,$(LAYOUT_DIR)/spares.log)
+	cat $(LAYOUT_DIR)/scan_cells.tsv $(LAYOUT_DIR)/spare_flops.tsv > $(LAYOUT_DIR)/scan_cells_all.tsv
+	cat $(LAYOUT_DIR)/scan_places.tsv $(LAYOUT_DIR)/spare_flop_places.tsv > $(LAYOUT_DIR)/scan_places_all.tsv
+
 # SCAN STITCH
-STITCH_INPUTS := $(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_DIR)/scan_cells.tsv $(LAYOUT_DIR)/scan_places.tsv \
+STITCH_INPUTS := $(LAYOUT_DIR)/4_spares.odb $(LAYOUT_DIR)/scan_cells_all.tsv $(LAYOUT_DIR)/scan_places_all.tsv \
   $(LAYOUT_DIR)/floorplan.json $(LAYOUT_SETTINGS) flow/scan_chains.py flow/scan_stitch.tcl
 $(LAYOUT_HASH)/stitch: $(STITCH_INPUTS) layout-force
 	$(call input_hash,$@,$(STITCH_INPUTS))
 
 $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_DIR)/scan_chains_placed.txt &: $(LAYOUT_HASH)/stitch
-	python3 flow/scan_chains.py --cells $(LAYOUT_DIR)/scan_cells.tsv --places $(LAYOUT_DIR)/scan_places.tsv \
+	python3 flow/scan_chains.py --cells $(LAYOUT_DIR)/scan_cells_all.tsv --places $(LAYOUT_DIR)/scan_places_all.tsv \
 	  --floorplan $(LAYOUT_DIR)/floorplan.json --chains $(LAYOUT_DIR)/scan_chains_placed.txt
 	$(call run_pnr,flow/scan_stitch.tcl,$(LAYOUT_DIR)/scan_stitch.log)
 
@@ -99,7 +112,7 @@ $(LAYOUT_DIR)/6_placed.odb $(LAYOUT_DIR)/marlin_cas_placed.def $(LAYOUT_DIR)/mar
 	$(call run_pnr,flow/place.tcl,$(LAYOUT_DIR)/place.log)
 
 # CLOCK TREE AND REPAIR
-CTS_INPUTS := $(LAYOUT_DIR)/6_placed.odb $(LAYOUT_DIR)/scan_cells.tsv $(LAYOUT_DIR)/scan_chains_placed.txt \
+CTS_INPUTS := $(LAYOUT_DIR)/6_placed.odb $(LAYOUT_DIR)/scan_cells_all.tsv $(LAYOUT_DIR)/scan_chains_placed.txt \
   $(LAYOUT_DIR)/floorplan.json $(LAYOUT_SETTINGS) flow/cts.tcl flow/scan_order.tcl flow/scan_chains.py flow/clock_report.tcl
 $(LAYOUT_HASH)/cts: $(CTS_INPUTS) layout-force
 	$(call input_hash,$@,$(CTS_INPUTS) $(wildcard constraints/*.sdc))

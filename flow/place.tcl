@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_count.tcl
 set layout_dir $::env(LAYOUT_DIR)
 
 # DESIGN AND CONSTRAINTS
@@ -99,6 +100,7 @@ puts $figures [format {{"wns_ps": %.1f, "tns_ps": %.1f, "cells": %d, "instances"
   [expr {100.0 * [rsz::utilization]}] $scan_en_buffers $scan_en_fanout]
 close $figures
 
+report_spares $block place $layout_dir/spares_place.json
 write_db $layout_dir/6_placed.odb
 write_def $layout_dir/marlin_cas_placed.def
 write_verilog $layout_dir/marlin_cas_scan.v

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spare_count.tcl
 set layout_dir $::env(LAYOUT_DIR)
 set sdc_dir [file dirname $::env(LAYOUT_SDC)]
 
@@ -130,6 +131,7 @@ puts $figures [format {{"modes": {%s}, "overflow_edges": %d, "antenna_violations
   [join $mode_figures ", "] $overflow $antenna_violations $cells [llength [$block getInsts]] \
   [expr {100.0 * $slvt_cells / $cells}] [expr {100.0 * [rsz::utilization]}]]
 close $figures
+report_spares $block global_route $layout_dir/spares_global_route.json
 write_db $layout_dir/8_grt.odb
 
 # GATE BEFORE DETAILED ROUTING
@@ -153,6 +155,7 @@ puts "router violations: $router_violations"
 set figures [open $layout_dir/route.json w]
 puts $figures [format {{"router_violations": %d, "instances": %d}} $router_violations [llength [$block getInsts]]]
 close $figures
+report_spares $block route $layout_dir/spares_route.json
 write_db $layout_dir/9_route.odb
 if {$router_violations > 0} {
   error "$router_violations router violations are left; see $layout_dir/route_drc.rpt"

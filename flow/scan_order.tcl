@@ -46,7 +46,7 @@ proc remove_unloaded_buffers {block} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [$inst getFirstOutput]

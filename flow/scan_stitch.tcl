@@ -1,7 +1,8 @@
 source flow/settings.tcl
+source flow/spare_count.tcl
 set layout_dir $::env(LAYOUT_DIR)
 
-read_db $layout_dir/4_global_place.odb
+read_db $layout_dir/4_spares.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set lockup_master [$db findMaster $scan_lockup]
@@ -94,4 +95,5 @@ while {[gets $chains line] >= 0} {
 close $chains
 global_connect
 
+report_spares $block stitch $layout_dir/spares_stitch.json
 write_db $layout_dir/5_stitch.odb

@@ -97,6 +97,30 @@ set scan_lockup DLLx1_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_strip 10.0                    ;# height of the strips that placement order follows
 
+# SPARE CELLS
+# One cluster on every square of a grid over the rows, and four on a square
+# that holds many control registers. Every cluster has the same cells.
+set spare_pitch 20.0                   ;# um, side of a grid square
+set spare_dense_registers 40           ;# control registers that make a square dense
+set spare_control {^u_apb_regs[.] ^u_dispatcher[.] u_engine[.]}
+set spare_data {[.]target_value [.]target_expected [.]target_addr [.]u_sorter[.] [.]w_data [.]beat_data [.]stage_addr [.]access_word}
+set spare_cluster {
+  inv   INVx1   2
+  buf   BUFx2   1
+  nand2 NAND2x1 2
+  nor2  NOR2x1  2
+  aoi21 AOI21x1 1
+  oai21 OAI21x1 1
+  xor2  XOR2x1  1
+  xnor2 XNOR2x1 1
+  ao22  AO22x1  2
+  flop  SDFHx1  1
+  tielo TIELOx1 1
+  tiehi TIEHIx1 1
+}
+set spare_flavor L
+set spare_rows 2                       ;# rows that a cluster spans
+
 # PLACEMENT
 set signal_layers M2-M7
 set clock_layers M4-M7
