@@ -23,8 +23,11 @@ UNITS = [
     ("snapshot", 0xf06cc8),
     ("APB registers", 0xf2c500),
     ("BIST, TAP and wrappers", 0x2b2b7a),
-    ("clock, scan and port buffers", 0x303030),
-    ("other", 0xb4b4b4),
+    ("clock tree", 0x262626),
+    ("resets, scan and port buffers", 0x767676),
+    ("spare cells", 0x00e0a8),
+    ("tap cells", 0xd4d4d4),
+    ("other", 0xa0a0a0),
 ]
 UNIT_ORDER = {name: index for index, (name, color) in enumerate(UNITS)}
 ENGINE = re.compile(r"^g_engine\[(\d+)\]\.")
@@ -41,16 +44,19 @@ NAMED_UNITS = [
     (re.compile(r"^u_snapshot\."), "snapshot"),
     (re.compile(r"^u_apb_regs\."), "APB registers"),
     (re.compile(r"^(u_mbist|u_tap)\."), "BIST, TAP and wrappers"),
-    (re.compile(r"^(clkbuf_|clk_root|macro_clkbuf|scan_lockup_|scan_out_gate_|input\d+$|output\d+$)"),
-     "clock, scan and port buffers"),
-    (re.compile(r"_port\d+$"), "clock, scan and port buffers"),
+    (re.compile(r"^(clkbuf_|clk_root|macro_clkbuf)"), "clock tree"),
+    (re.compile(r"^(u_core_reset|u_apb_reset)\."), "resets, scan and port buffers"),
+    (re.compile(r"^(scan_lockup_|scan_out_gate_|input\d+$|output\d+$)"), "resets, scan and port buffers"),
+    (re.compile(r"_port\d+$"), "resets, scan and port buffers"),
 ]
+SPARE = re.compile(r"^spare_")
+TAP = re.compile(r"^(TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)")
 
-# Synthesis leaves combinational cells without a hierarchical name, and
-# timing repair remaps some of them. They are given the unit of the
-# registers nearest to them through the netlist.
-UNNAMED_LOGIC = re.compile(r"^(_\d+_(_\d+)?|remap\d+)$")
-FANOUT_LIMIT = 24                      # more pins: clocks, resets and test controls
+# Synthesis names only the registers. Combinational cells, the buffers of
+# timing and hold repair and the few top-level registers take the unit of
+# the cells nearest to them through the netlist. Clock tree and port
+# buffers pass a unit on but keep their own class.
+FANOUT_LIMIT = 48                      # more pins: unbuffered clocks, resets and test controls
 
 # PORT GROUPS
 # Label, pin patterns, unit colour of the pin bar, label row
@@ -63,7 +69,7 @@ PORT_GROUPS = [
     ("AR", ["mem_ar*"], "memory port", 1),
     ("R", ["mem_r*"], "memory port", 1),
     ("APB", ["pclk", "presetn", "apb_*"], "APB registers", 1),
-    ("clk, rst_n", ["clk", "rst_n"], "clock, scan and port buffers", 2),
+    ("clk, rst_n", ["clk", "rst_n"], "clock tree", 2),
     ("TAP and scan", ["tck", "trst_n", "tap_*", "scan_*"], "BIST, TAP and wrappers", 1),
 ]
 EDGE_TITLES = {
@@ -82,6 +88,7 @@ TEXT = 3.0
 MACRO_TEXT = 3.2
 TITLE_TEXT = 4.0
 PIN_BAR = 1.2
+SPARE_MARK = 0.54
 GAP = 1.2
 FONT_HEIGHT = 0.7
 FONT_ADVANCE = 0.6
@@ -107,17 +114,28 @@ def macro_role(name):
     return name
 
 
+def cell_kind(name):
+    if SPARE.match(name):
+        return "spare cells"
+    if TAP.match(name):
+        return "tap cells"
+    return named_unit(name)
+
+
 # UNIT BY NETLIST DISTANCE
 # Each round, a cell still without a unit takes the unit most common among
-# its neighbours that have one. Buffers pass a unit on but keep their own
-# colour.
-def spread_units(cells, nets, seeds, carriers):
-    unit = dict(seeds)
+# its neighbours that have one, until no cell changes.
+def net_members(cells, nets):
     members = []
     for connections in nets.values():
         names = [name for name, pin in connections if name != "PIN" and name in cells]
         if 1 < len(names) <= FANOUT_LIMIT:
             members.append(names)
+    return members
+
+
+def spread_units(members, seeds, carriers):
+    unit = dict(seeds)
     while True:
         votes = collections.defaultdict(collections.Counter)
         for names in members:
@@ -131,6 +149,52 @@ def spread_units(cells, nets, seeds, carriers):
             return unit
         for name, count in votes.items():
             unit[name] = min(count, key=lambda key: (-count[key], UNIT_ORDER[key]))
+
+
+# Why a cell found no unit: it drives spare cells alone, it sits in a group
+# of such cells that reaches only ports (the tie-offs of constant outputs),
+# or every net of it is wider than the fan-out limit.
+def unattributed_causes(colour_unit, nets, kinds):
+    neighbours = collections.defaultdict(set)
+    narrow = collections.defaultdict(set)
+    on_port = set()
+    for connections in nets.values():
+        names = [name for name, pin in connections if name in kinds]
+        for name in names:
+            if colour_unit.get(name) == "other":
+                neighbours[name].update(names)
+                if len(names) <= FANOUT_LIMIT:
+                    narrow[name].update(names)
+                if any(name == "PIN" for name, pin in connections):
+                    on_port.add(name)
+    group_on_port = {}
+    for name in neighbours:
+        if name in group_on_port:
+            continue
+        group = {name}
+        queue = [name]
+        while queue:
+            for other in neighbours[queue.pop()]:
+                if other not in group and colour_unit.get(other) == "other":
+                    group.add(other)
+                    queue.append(other)
+        closed = all(colour_unit.get(other) == "other" for member in group for other in neighbours[member])
+        for member in group:
+            group_on_port[member] = closed and bool(group & on_port)
+    causes = collections.defaultdict(list)
+    for name, unit in colour_unit.items():
+        if unit != "other":
+            continue
+        others = neighbours[name] - {name}
+        if others and all(kinds[other] == "spare cells" for other in others):
+            causes["driving spare cells alone"].append(name)
+        elif group_on_port.get(name):
+            causes["reaching ports alone"].append(name)
+        elif not narrow[name] - {name}:
+            causes[f"on nets of more than {FANOUT_LIMIT} cells alone"].append(name)
+        else:
+            causes["joined only to cells without a unit"].append(name)
+    return causes
 
 
 def text_region(text, height, generator, dbu):
@@ -181,26 +245,31 @@ def main():
             macros[name] = box
         else:
             cells[name] = box
+    # Spare cells are tied off and tap cells have no signal pins, so
+    # neither joins the netlist search.
+    kinds = {name: cell_kind(name) for name in [*cells, *macros]}
+    netlist_cells = {name for name, kind in kinds.items() if kind not in ("spare cells", "tap cells")}
+    members = net_members(netlist_cells, design["nets"])
     seeds = {}
     carriers = set()
-    for name in cells:
-        unit = named_unit(name)
-        if unit is None or unit == "clock, scan and port buffers":
+    for name in netlist_cells:
+        if kinds[name] in (None, "clock tree", "resets, scan and port buffers"):
             carriers.add(name)
         else:
-            seeds[name] = unit
-    spread = spread_units(cells, design["nets"], seeds, carriers)
+            seeds[name] = kinds[name]
+    spread = spread_units(members, seeds, carriers)
     colour_unit = {}
     sources = collections.Counter()
     for name in cells:
-        unit = named_unit(name)
-        if unit is None and UNNAMED_LOGIC.match(name):
+        unit = kinds[name]
+        if unit is None:
             unit = spread.get(name)
-            sources["by netlist" if unit else "unreached"] += 1
+            sources["by netlist" if unit else "unattributed"] += 1
         else:
             sources["by name"] += 1
         colour_unit[name] = unit or "other"
     counts = collections.Counter(colour_unit.values())
+    unattributed = unattributed_causes(colour_unit, design["nets"], kinds)
 
     # LAYOUT
     layout = db.Layout()
@@ -220,8 +289,14 @@ def main():
     colours[outline_layer] = 0x000000
     colours[text_layer] = 0x000000
 
+    # Spare cells are drawn at least SPARE_MARK wide and high, so that a
+    # single one can be seen.
+    mark = round(SPARE_MARK * um)
     for name, box in cells.items():
-        top.shapes(layers[colour_unit[name]]).insert(db.Box(*box))
+        box = db.Box(*box)
+        if colour_unit[name] == "spare cells":
+            box = box.enlarged(max(0, (mark - box.width()) // 2), max(0, (mark - box.height()) // 2))
+        top.shapes(layers[colour_unit[name]]).insert(box)
 
     # MACROS
     for name, box in macros.items():
@@ -312,8 +387,9 @@ def main():
     text = text_region("SRAM macro", TEXT, generator, layout.dbu)
     top.shapes(text_layer).insert(place_text(text, legend_left + swatch + round(2 * GAP * um), row_y, anchor="left"))
     row_y -= round(2.4 * TEXT * um)
-    for line in ("fill cells left out (white).", "logic without a unit name", "takes the unit of the",
-                 "registers nearest to it", "through the netlist."):
+    for line in ("fill cells left out (white).", "logic and repair buffers", "without a unit name take",
+                 "the unit most common on", "their nets, nearest first.", "spare cells drawn at least",
+                 f"{SPARE_MARK} um square."):
         text = text_region(line, TEXT * 0.8, generator, layout.dbu)
         top.shapes(text_layer).insert(place_text(text, legend_left, row_y, anchor="left"))
         row_y -= round(1.4 * TEXT * um)
@@ -342,6 +418,8 @@ def main():
     print("  unit " + ", ".join(f"{source} {count}" for source, count in sorted(sources.items())))
     for unit, colour in UNITS:
         print(f"  {unit:30s} {counts.get(unit, 0)}")
+    for cause, names in sorted(unattributed.items()):
+        print(f"  other, {cause}: {len(names)} ({', '.join(sorted(names)[:3])})")
 
 
 if __name__ == "__main__":
