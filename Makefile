@@ -18,6 +18,20 @@ else
 $(error GRADE is '$(GRADE)': the grades are '' (1.1 GHz) and 1g2 (1.2 GHz))
 endif
 export CLK_PERIOD_PS
+
+# METAL REVISION
+# REVISION selects a metal-only revision of the grade: the RTL and bench of
+# the patched copy (eco/), and a layout changed from the grade's routed base
+# on metal alone. Empty (the default) is the base.
+REVISIONS = eco1
+REVISION ?=
+BASE_NAME := $(NAME)
+ifneq ($(REVISION),)
+NAME := $(NAME)_$(REVISION)
+DESIGN_FILE = eco/design$(if $(GRADE),_$(GRADE))_$(REVISION).json
+else
+DESIGN_FILE = design.json
+endif
 GRADE_BUILD = $(BUILD)/$(NAME)
 
 # KIT
@@ -30,7 +44,7 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
 
 # DESIGN
 # design.json holds the RTL files in compile order
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # STAGES
 SYNTH_DIR = $(GRADE_BUILD)/synth
@@ -49,6 +63,13 @@ include tools/tools.mk
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 -include flow/layout.mk
 -include flow/views.mk
+-include flow/eco.mk
+-include eco/eco.mk
+
+# A revision's synthesis reads the patched copy
+ifneq ($(REVISION),)
+$(SYNTH_DIR)/inputs.sha256: $(REVISION)-sources
+endif
 -include model/murphi/model.mk
 
 # MACRO POWER VIEWS
@@ -73,7 +94,7 @@ SIGNOFF_THREADS = 8
 # For instance SIGNOFF_FLAGS=--record, to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff-design: macro-views
+signoff-design: macro-views $(if $(REVISION),$(REVISION)-sources)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(NAME).design
 
 signoff-early: $(EARLY_DATABASE) macro-views
@@ -83,11 +104,29 @@ signoff-early: $(EARLY_DATABASE) macro-views
 # hand-off views, sign-off, the project's own checks of what sign-off does
 # not measure, and the hold-buffer and worst-path reports on sign-off's own
 # parasitics. Every part runs even if sign-off fails.
+ifeq ($(REVISION),)
 OWN_CHECKS = layout-check layout-check-bad layout-targets layout-targets-bad layout-clock-report-bad \
   scan-shift scan-shift-bad bist-sim bist-sim-bad xcheck xcheck-bad views-check views-check-bad \
   assert-check assert-check-bad
+else
+# A revision keeps its base's floorplan, cells and chains, which the frozen
+# check holds it to; its own tests of the change stand in the patch's folder.
+OWN_CHECKS = layout-targets layout-targets-bad scan-shift scan-shift-bad bist-sim bist-sim-bad \
+  views-check views-check-bad xcheck assert-check $(REVISION)-checks
+endif
 
-signoff: macro-views
+# make signoff signs off the base and then every revision of the grade; with
+# REVISION given, only that revision.
+ifeq ($(REVISION),)
+signoff:
+	$(MAKE) signoff-level; status=$$?; \
+	for revision in $(REVISIONS); do $(MAKE) signoff-level REVISION=$$revision || status=1; done; \
+	exit $$status
+else
+signoff: signoff-level
+endif
+
+signoff-level: macro-views
 	$(MAKE) synth
 	$(MAKE) layout-gds layout-clock-report views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(NAME); status=$$?; \
@@ -97,7 +136,7 @@ signoff: macro-views
 
 own-checks: $(OWN_CHECKS)
 
-.PHONY: FORCE macro-views signoff-design signoff-early signoff own-checks
+.PHONY: FORCE macro-views signoff-design signoff-early signoff signoff-level own-checks
 
 # GRADES SIDE BY SIDE
 # Each grade's sign-off run and routed layout as they stand in build/; the
@@ -112,18 +151,24 @@ grade-table:
 .PHONY: grade-table
 
 # CONTINUOUS INTEGRATION
-# The design checks of sign-off run for each grade's configuration. The flow
-# of both grades then runs side by side through detailed routing, with the
-# floorplan and scan check on the placed design and early sign-off on its
-# DEF; each routed netlist is proved against the RTL, and the project's own
-# checks run on it. The 1.2 GHz grade's views check compares its LEF with the
+# The design checks of sign-off run for each grade's configuration and for
+# each revision's. The flow of both grades then runs side by side through
+# detailed routing, with the floorplan and scan check on the placed design
+# and early sign-off on its DEF; each routed netlist is proved against the
+# RTL, and the project's own checks run on it. Each revision is then made on
+# its grade's routed base, proved against the patched RTL and checked the
+# same way. The 1.2 GHz grade's views check compares its LEF with the
 # 1.1 GHz grade's, so it runs once both are written.
 PLACED_DEF = $(LAYOUT_DIR)/marlin_cas_placed.def
 
 ci:
 	$(MAKE) signoff-design GRADE=
 	$(MAKE) signoff-design GRADE=1g2
+	for revision in $(REVISIONS); do \
+	  $(MAKE) signoff-design GRADE= REVISION=$$revision && $(MAKE) signoff-design GRADE=1g2 REVISION=$$revision || exit 1; \
+	done
 	$(MAKE) xcheck xcheck-bad assert-check assert-check-bad
+	for revision in $(REVISIONS); do $(MAKE) $$revision-checks || exit 1; done
 	$(MAKE) -j2 ci-flow-1g1 ci-flow-1g2
 	$(MAKE) views-check views-check-bad GRADE=1g2
 
@@ -144,5 +189,15 @@ ci-flow:
 	$(MAKE) scan-shift scan-shift-bad bist-sim bist-sim-bad
 	$(MAKE) layout-gds views
 	$(if $(GRADE),,$(MAKE) views-check views-check-bad)
+	for revision in $(REVISIONS); do $(MAKE) ci-revision REVISION=$$revision || exit 1; done
 
-.PHONY: ci ci-flow ci-flow-1g1 ci-flow-1g2
+ci-revision:
+	$(MAKE) synth
+	$(MAKE) layout-final layout-clock-report
+	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending
+	$(MAKE) layout-targets
+	$(MAKE) equivalence
+	$(MAKE) scan-shift bist-sim
+	$(MAKE) layout-gds views views-check
+
+.PHONY: ci ci-flow ci-flow-1g1 ci-flow-1g2 ci-revision

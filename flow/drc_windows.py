@@ -93,6 +93,8 @@ def main():
               + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
     total = args.columns * args.rows
     print(f"together: {len(seen)} distinct windows of {total}")
+    unread = [(x, y) for y in range(args.rows) for x in range(args.columns) if (x, y) not in seen]
+    print(f"never read: {len(unread)} windows" + (": " + " ".join(f"{x},{y}" for x, y in unread) if unread else ""))
 
 
 if __name__ == "__main__":

@@ -43,6 +43,10 @@ layout-final: $(LAYOUT_DIR)/final.odb
 layout-gds: $(LAYOUT_DIR)/final.gds
 layout-clock-report: $(LAYOUT_DIR)/clock.json
 
+# STAGES OF THE BASE
+# A metal revision makes its layout from its base instead (flow/eco.mk).
+ifeq ($(REVISION),)
+
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SETTINGS) flow/floorplan.py flow/pins.py flow/floorplan.tcl
 $(LAYOUT_HASH)/floorplan: $(FLOORPLAN_INPUTS) layout-force
@@ -140,6 +144,7 @@ $(LAYOUT_HASH)/final: $(FINAL_INPUTS) layout-force
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef \
   $(LAYOUT_DIR)/final.json &: $(LAYOUT_HASH)/final
 	$(call run_pnr,flow/final.tcl,$(LAYOUT_DIR)/final.log)
+endif
 
 # GDS
 GDS_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_SETTINGS) flow/gds.py

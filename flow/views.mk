@@ -6,9 +6,14 @@ VIEWS_MODES ?= func shift capture bist
 VIEWS_SDC_CORNERS ?= ss ff
 
 # Every other grade keeps the pins and outline of the 1.1 GHz grade, so its
-# LEF is checked against that grade's LEF.
-ifneq ($(GRADE),)
+# LEF is checked against that grade's LEF; a revision's LEF is checked
+# against its base's.
+ifneq ($(REVISION),)
+VIEWS_REFERENCE_LEF ?= $(BUILD)/$(BASE_NAME)/layout/views/$(TOP).lef
+VIEWS_REFERENCE_MAKE = GRADE=$(GRADE) REVISION=
+else ifneq ($(GRADE),)
 VIEWS_REFERENCE_LEF ?= $(BUILD)/$(TOP)/layout/views/$(TOP).lef
+VIEWS_REFERENCE_MAKE = GRADE=
 endif
 
 ifndef run_pnr
@@ -91,7 +96,7 @@ $(VIEWS_DIR)/$(TOP)_scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt
 # Written by the 1.1 GHz grade's own flow where it is not yet built
 ifneq ($(VIEWS_REFERENCE_LEF),)
 $(VIEWS_REFERENCE_LEF):
-	$(MAKE) GRADE= $@
+	env -u LAYOUT_DIR -u LAYOUT_NETLIST -u LAYOUT_SDC -u VIEWS_DIR $(MAKE) $(VIEWS_REFERENCE_MAKE) $@
 endif
 
 # CHECKS
