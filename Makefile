@@ -106,12 +106,12 @@ signoff-early: $(EARLY_DATABASE) macro-views
 # parasitics. Every part runs even if sign-off fails.
 ifeq ($(REVISION),)
 OWN_CHECKS = layout-check layout-check-bad layout-targets layout-targets-bad layout-clock-report-bad \
-  scan-shift scan-shift-bad bist-sim bist-sim-bad xcheck xcheck-bad views-check views-check-bad \
+  layout-spare-check layout-spare-check-bad scan-shift scan-shift-bad bist-sim bist-sim-bad xcheck xcheck-bad views-check views-check-bad \
   assert-check assert-check-bad
 else
 # A revision keeps its base's floorplan, cells and chains, which the frozen
 # check holds it to; its own tests of the change stand in the patch's folder.
-OWN_CHECKS = layout-targets layout-targets-bad scan-shift scan-shift-bad bist-sim bist-sim-bad \
+OWN_CHECKS = layout-targets layout-targets-bad layout-spare-check scan-shift scan-shift-bad bist-sim bist-sim-bad \
   views-check views-check-bad xcheck assert-check $(REVISION)-checks
 endif
 
@@ -184,7 +184,7 @@ ci-flow:
 	$(MAKE) signoff-early EARLY_DATABASE=$(PLACED_DEF)
 	$(MAKE) layout-final layout-clock-report layout-clock-report-bad
 	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending
-	$(MAKE) layout-targets layout-targets-bad
+	$(MAKE) layout-targets layout-targets-bad layout-spare-check layout-spare-check-bad
 	$(MAKE) equivalence
 	$(MAKE) scan-shift scan-shift-bad bist-sim bist-sim-bad
 	$(MAKE) layout-gds views
@@ -195,7 +195,7 @@ ci-revision:
 	$(MAKE) synth
 	$(MAKE) layout-final layout-clock-report
 	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending
-	$(MAKE) layout-targets
+	$(MAKE) layout-targets layout-spare-check
 	$(MAKE) equivalence
 	$(MAKE) scan-shift bist-sim
 	$(MAKE) layout-gds views views-check

@@ -189,6 +189,24 @@ layout-targets-bad: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/clock.json
 	  grep -q '^FAIL slvt' $(LAYOUT_DIR)/targets_bad.log || { echo "layout-targets-bad: SLVT share not reported"; exit 1; }; \
 	  echo "layout-targets-bad: failed as expected"
 
+# SPARE CELLS AFTER EVERY STAGE
+# The bad case unties one gate in the copy of one stage's count.
+layout-spare-check:
+	python3 flow/check_spares.py --layout $(LAYOUT_DIR) $(if $(REVISION),--base $(ECO_BASE_DIR))
+
+layout-spare-check-bad:
+	@rm -rf $(LAYOUT_DIR)/spares_bad && mkdir -p $(LAYOUT_DIR)/spares_bad
+	@cp $(LAYOUT_DIR)/spare_plan.json $(LAYOUT_DIR)/spares_*.json $(LAYOUT_DIR)/spares_bad/
+	@python3 -c 'import json, sys; path = sys.argv[1]; figures = json.load(open(path)); figures["gates_tied"] -= 1; json.dump(figures, open(path, "w"))' \
+	  $(LAYOUT_DIR)/spares_bad/spares_route.json
+	@python3 flow/check_spares.py --layout $(LAYOUT_DIR)/spares_bad > $(LAYOUT_DIR)/spares_bad.log 2>&1; status=$$?; \
+	  grep -h '^FAIL' $(LAYOUT_DIR)/spares_bad.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL route' $(LAYOUT_DIR)/spares_bad.log; then \
+	    echo "layout-spare-check-bad: the untied gate was not found"; exit 1; fi; \
+	  echo "layout-spare-check-bad: failed as expected"
+
+.PHONY: layout-spare-check layout-spare-check-bad
+
 # PICTURE
 PICTURE_INPUTS := $(LAYOUT_DIR)/final.def $(LAYOUT_SETTINGS) flow/picture.tcl
 $(LAYOUT_HASH)/picture: $(PICTURE_INPUTS) layout-force

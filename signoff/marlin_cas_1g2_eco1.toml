@@ -13,11 +13,12 @@ gds = "build/marlin_cas_1g2_eco1/layout/final.gds"
 # METAL REVISION
 # The revision's layout is its base's routed layout with the patch connected
 # to spare cells and the changed nets routed again: every cell, fill cell and
-# pin stays, and only the signal metal and vias of M1 to M7 may change.
+# pin stays, and only the signal metal and vias of M1 to M7 may change: the
+# layers listed are held as in the base.
 [frozen]
 start = "build/marlin_cas_1g2/layout/final.def"
 keep = ["base_layers", "clock_tree", "pins", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[goal]]
 figure = "cells_added"
