@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--run", action="append", required=True, help="NAME=SIGN-OFF FOLDER")
     parser.add_argument("--columns", type=int, default=16)
     parser.add_argument("--rows", type=int, default=21)
+    parser.add_argument("--need", help="windows that must be read, one 'column,row' a line (a revision's changed nets)")
     args = parser.parse_args()
 
     seen = set()
@@ -95,6 +96,11 @@ def main():
     print(f"together: {len(seen)} distinct windows of {total}")
     unread = [(x, y) for y in range(args.rows) for x in range(args.columns) if (x, y) not in seen]
     print(f"never read: {len(unread)} windows" + (": " + " ".join(f"{x},{y}" for x, y in unread) if unread else ""))
+    if args.need:
+        needed = {tuple(int(value) for value in line.split()[0].split(",")) for line in open(args.need) if line.strip()}
+        missing = sorted(needed - seen, key=lambda window: (window[1], window[0]))
+        print(f"windows with changed nets: {len(needed)}, read {len(needed) - len(missing)}, not read {len(missing)}"
+              + (": " + " ".join(f"{x},{y}" for x, y in missing) if missing else ""))
 
 
 if __name__ == "__main__":

@@ -34,4 +34,15 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_D
 
 layout-final: $(LAYOUT_DIR)/final.odb
 layout-route: $(LAYOUT_DIR)/final.odb
+
+# The DRC windows that hold wires of the changed nets, which the DRC runs of
+# the revision must read
+$(LAYOUT_DIR)/changed_windows.txt: $(LAYOUT_DIR)/final.def flow/eco_windows.py
+	python3 flow/eco_windows.py --def $(LAYOUT_DIR)/final.def --nets $(LAYOUT_DIR)/changed_nets.txt --out $@
+
+layout-changed-windows: $(LAYOUT_DIR)/changed_windows.txt
+DRC_NEED = $(LAYOUT_DIR)/changed_windows.txt
+drc-windows: $(DRC_NEED)
+
+.PHONY: layout-changed-windows
 endif

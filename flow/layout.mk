@@ -285,6 +285,6 @@ layout-worst-paths: $(LAYOUT_DIR)/final.odb
 # DRC_RUNS lists NAME=FOLDER of each run's sign-off folder
 DRC_RUNS ?= default=$(BUILD)/signoff/$(NAME)
 drc-windows:
-	$${PYTHON_EXE:-python3} flow/drc_windows.py $(foreach run,$(DRC_RUNS),--run $(run))
+	$${PYTHON_EXE:-python3} flow/drc_windows.py $(foreach run,$(DRC_RUNS),--run $(run)) $(if $(DRC_NEED),--need $(DRC_NEED))
 
 .PHONY: drc-windows
