@@ -9,16 +9,25 @@ EQCHECK_CLOCKS = clk pclk tck
 # The netlist that `make eqcheck` proves, with scan: the layout's last one
 EQCHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
 
+# Synthesis hints that pair the RTL with the netlist. A metal revision's
+# layout netlist is its base's with the patch on spare cells, so it takes
+# the base's hints: the revision's own synthesis built other logic.
+ifneq ($(REVISION),)
+EQCHECK_HINTS ?= $(BUILD)/$(BASE_NAME)/synth/stages
+else
+EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
+endif
+
 comma = ,
 eqcheck_list = [$(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))]
 
-# eqcheck_rules: name, netlist, scan (yes or no)
+# eqcheck_rules: name, netlist, scan (yes or no), hints
 define eqcheck_rules
 eqcheck-$(1): $(EQCHECK_DIR)/$(1)/pass
 
 $(EQCHECK_DIR)/$(1)/inputs.sha256: FORCE $(2) $(SYNTH_NETLIST)
 	@mkdir -p $$(@D)
-	@{ $(EQCHECK) --version; $(SYNTH) --version; echo $(3) $(EQCHECK_BUDGET_S); sha256sum $(2) $(RTL_FILES) tools/eqcheck.mk tools/remove_port.py $(SYNTH_DIR)/stages/ladder.txt; } > $$@.new
+	@{ $(EQCHECK) --version; $(SYNTH) --version; echo $(3) $(EQCHECK_BUDGET_S); sha256sum $(2) $(RTL_FILES) tools/eqcheck.mk tools/remove_port.py $(4)/ladder.txt; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(EQCHECK_DIR)/$(1)/pass: $(EQCHECK_DIR)/$(1)/inputs.sha256
@@ -27,7 +36,7 @@ $(EQCHECK_DIR)/$(1)/pass: $(EQCHECK_DIR)/$(1)/inputs.sha256
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) $(if $(filter yes,$(3)),--remove-port scan_out) \
 	  --findings $$(@D)/in/ref.findings -o $$(@D)/in/ref.v $(RTL_FILES) > $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
 	$(if $(filter yes,$(3)),python3 tools/remove_port.py scan_out $(2) $$(@D)/in/net.v,cp $(2) $$(@D)/in/net.v)
-	cp -r $(SYNTH_DIR)/stages $$(@D)/in/stages
+	cp -r $(4) $$(@D)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -52,8 +61,8 @@ $(EQCHECK_DIR)/$(1)/pass: $(EQCHECK_DIR)/$(1)/inputs.sha256
 .PHONY: eqcheck-$(1)
 endef
 
-$(eval $(call eqcheck_rules,synth,$(SYNTH_NETLIST),no))
-$(eval $(call eqcheck_rules,netlist,$(EQCHECK_NETLIST),yes))
+$(eval $(call eqcheck_rules,synth,$(SYNTH_NETLIST),no,$(SYNTH_DIR)/stages))
+$(eval $(call eqcheck_rules,netlist,$(EQCHECK_NETLIST),yes,$(EQCHECK_HINTS)))
 
 eqcheck: eqcheck-netlist
 
