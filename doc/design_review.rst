@@ -5,8 +5,10 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. Rows R1 to R10 are from that
 review. Rows S1 to S5 are from a second review of the interface
 specification and the decisions taken since. Rows T1 to T3 are review
-findings on release 1.0, taken up in release 1.1. Each fix is in the
-specification or the interface specification, and each row names the run or
+findings on release 1.0, taken up in release 1.1. Rows E1 to E5 are review
+findings on the plan for the spare cells and metal revision 1, taken up in
+releases 1.2 and 1.3. Each fix is in the specification, the interface
+specification or the notes Metal revision 1, and each row names the run or
 check that covers it.
 
 .. list-table::
@@ -157,3 +159,54 @@ check that covers it.
      - Twelve Liberty views, every mode at every corner, each in a session
        of its own; the derate is left to the chip's timing and said so.
      - ``make views-check`` (both grades), integration notes
+   * - E1
+     - high
+     - Driven from the ports, ``CNT_LOCK_RETRY`` saturates at the earliest
+       6.4 x 10\ :sup:`9` cycles after reset, far beyond a bench run. The
+       bench may not reach inside the design to preload the counter, every
+       run is repeated on both netlists, and 11 of the 12 runs allowed are
+       taken.
+     - The existing runs check ``VERSION`` and the new reset values. The
+       saturation is proved at unit level on the counter itself
+       (``eco/retry_counter.sby``), and the same proof must fail on release
+       1.2's RTL, which wraps.
+     - ``make eco1-counter-proof`` and ``make eco1-counter-proof-base``,
+       run by ``make ci`` and ``make signoff``
+   * - E2
+     - high
+     - Changing ``rtl/`` in place changes what the base is synthesized from,
+       so release 1.2 could no longer be rebuilt as it was released.
+     - The change is a patch in ``eco/``, applied to a copy of the sources.
+       The revision is a stage on the routed database of the rebuilt base,
+       with a sign-off configuration of its own for each grade and locked
+       limits.
+     - the frozen check of sign-off in ``marlin_cas_eco1`` and
+       ``marlin_cas_1g2_eco1``, against the rebuilt base
+   * - E3
+     - medium
+     - Spare flops marked dont-touch are sinks that the clock tree builder
+       refuses, so the tree cannot be built.
+     - Spare gates are kept, spare flops are left to the tree, and the
+       spares are counted after every stage.
+     - the spare count report of every stage
+   * - E4
+     - medium
+     - Choosing DRC seeds by predicting which windows sign-off draws depends
+       on the inside of the sign-off command. In a metal change the router
+       also moves wires next to the changed nets, so the area that changes
+       is not known beforehand.
+     - Seeds are taken in order from 1 up to a stated budget, and the
+       windows never read are listed. The revision holds the wires of every
+       net it does not change, so only the windows of the changed nets can
+       differ from the base.
+     - the DRC window records of each release layout (runs)
+   * - E5
+     - low
+     - The reason given for saturation, a wrap in about a second, does not
+       hold. Each engine has one acquire outstanding and gets an answer only
+       every few cycles, so the counter cannot rise that fast.
+     - The interface specification derives the highest retry rate, one
+       denial per engine every 6 cycles, and the wrap time at that rate:
+       5.86 s at 1.1 GHz and 5.37 s at 1.2 GHz.
+     - the change record in the interface specification, section Release
+       1.3, metal revision 1

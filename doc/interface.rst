@@ -371,7 +371,8 @@ Throughput
 With a memory that answers every read and write 16 cycles after its
 handshake, an uncontended four-target request occupies an engine for about
 100 core cycles, and eight engines complete one such request at least every
-13 cycles.
+13 cycles. The block is built with four engines, which completed one such
+request every 23.27 cycles in the throughput run of sign-off run s7.
 
 APB registers
 -------------
@@ -391,8 +392,8 @@ a read-only register, sets ``apb_pslverr``, reads as 0 and changes nothing.
    * - 0x000
      - ``VERSION``
      - RO
-     - 0x4341_0100
-     - block version
+     - 0x4341_0100 (release 1.2), 0x4341_0101 (release 1.3)
+     - block version, 7:0 metal revision
    * - 0x004
      - ``ENGINE_EN``
      - RW
@@ -401,7 +402,7 @@ a read-only register, sets ``apb_pslverr``, reads as 0 and changes nothing.
    * - 0x008
      - ``LOCK_TIMEOUT``
      - RW
-     - 1024
+     - 1024 (release 1.2), 4096 (release 1.3)
      - 15:0 lock timeout in core cycles
    * - 0x00C
      - ``STATUS``
@@ -449,9 +450,11 @@ a read-only register, sets ``apb_pslverr``, reads as 0 and changes nothing.
      - ``CNT_LOCK_RETRY``
      - RO
      - 0
-     - denied lock requests
+     - denied lock requests; wraps in release 1.2, saturates in release 1.3
 
-The counters count in the core domain, 32 bits each, and wrap. They read as
+The counters count in the core domain, 32 bits each, and wrap, but for
+``CNT_LOCK_RETRY`` in release 1.3, which saturates (section Release 1.3,
+metal revision 1). They read as
 the values copied by the last completed ``SNAPSHOT`` request, so all of them
 are taken at one core cycle. A write to ``ENGINE_EN`` or ``LOCK_TIMEOUT``
 takes effect in the core within 16 core cycles after the APB transfer. A
@@ -657,3 +660,127 @@ Test modes
 In ``scan_mode`` the reset synchronizers pass ``rst_n`` and ``presetn``
 straight through, clock gates are enabled by ``scan_en``, and ``scan_out``
 carries the 32 chain outputs. The chain definition is written by the flow.
+
+Release 1.3, metal revision 1
+-----------------------------
+
+Release 1.3 is the first metal-only revision of release 1.2. Ports, formats,
+timing and all other registers are as in release 1.2. Release 1.2 is still
+delivered, so the register table gives both values where they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.2
+     - release 1.3
+   * - ``VERSION`` (0x000)
+     - 0x4341_0100
+     - 0x4341_0101
+   * - ``LOCK_TIMEOUT`` (0x008), reset value
+     - 1024
+     - 4096
+   * - ``CNT_LOCK_RETRY`` (0x038)
+     - wraps from 0xFFFF_FFFF to 0
+     - saturates at 0xFFFF_FFFF
+
+``VERSION``
+~~~~~~~~~~~
+
+Bits 7:0 give the metal revision, 0 for release 1.2 and earlier and 1 for
+release 1.3. Software and the tester read it to tell the two releases apart,
+because the reset value of ``LOCK_TIMEOUT`` and the retry counter differ
+between them.
+
+``LOCK_TIMEOUT``
+~~~~~~~~~~~~~~~~
+
+``presetn`` loads 4096 into the register, and the core copy takes it within
+16 core cycles after ``rst_n`` as before. The field stays 16 bits wide, and
+a written value acts as in release 1.2.
+
+The default of 1,024 cycles was sized with the testbench's memory, which
+answers 16 cycles after each handshake. A transaction holds its locks across
+one read and one write round trip, so an uncontended eight-target
+transaction holds them for about 78 + 2L cycles with a memory latency of L
+cycles (110 cycles at L = 16, estimate). A default of 1,024 cycles lets a
+waiter outlast nine such holders only while L is below 18 cycles. Beyond
+that, contention ends in ``LOCK_TIMEOUT`` completions that software must
+send again. With 4,096 cycles (3.72 us at 909 ps) the same holds up to
+about L = 188 cycles. Note that with the default a crosswise alias (section
+Locks) now takes up to 4,096 cycles to resolve.
+
+``CNT_LOCK_RETRY``
+~~~~~~~~~~~~~~~~~~
+
+In every cycle the counter adds the number of engines whose lock request was
+denied, up to ``NUM_ENGINES``. When the sum would pass 0xFFFF_FFFF, the
+counter takes 0xFFFF_FFFF, whatever the increment, and holds it until the
+counters are cleared by ``rst_n`` or at the end of a BIST run. ``SNAPSHOT``
+copies it as before. The other counters still wrap.
+
+The highest retry rate follows from the acquire pipeline. An engine has at
+most one acquire outstanding and sends the next request only after the
+answer has reached it. The fastest loop is a request that the crossbar
+passes at once to a bank with no other request in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - step
+   * - 0
+     - engine, crossbar
+     - request register, bank arbiter, bank ready
+   * - 1
+     - bank
+     - input register
+   * - 2
+     - bank
+     - SRAM read
+   * - 3
+     - bank
+     - check; a denied acquire writes nothing, so it never stalls the bank
+   * - 4
+     - bank
+     - response register
+   * - 5
+     - crossbar, engine
+     - crossbar's response register; the engine sees the denial and loads
+       the request again
+   * - 6
+     - engine
+     - request register: the retry
+
+One engine therefore gets at most one denial every 6 cycles, and the counter
+rises by at most ``NUM_ENGINES`` / 6 a cycle. With the 4 engines built that
+is 4 / 6 = 0.67 a cycle. The rate is reached when every engine waits for an
+entry that another one holds, each at a bank of its own, as two crosswise
+aliases on four engines do until the lock timeout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - period (ps)
+     - denials a second, at most
+     - shortest time to wrap 2\ :sup:`32`
+   * - 1.1 GHz
+     - 909
+     - 733 million
+     - 2\ :sup:`32` x 6 / 4 = 6,442,450,944 cycles, 5.86 s
+   * - 1.2 GHz
+     - 833
+     - 800 million
+     - 6,442,450,944 cycles, 5.37 s
+
+A counter that wraps in under six seconds can read as a small count after a
+long stretch of contention, which is the case it is there to show. A
+saturated count cannot be mistaken, and below 0xFFFF_FFFF it is exact. The
+completion counters count at most half as fast. Every request passes the
+dispatcher, which takes a context at most every 3 cycles, so together they
+take at least 3 x 2\ :sup:`32` cycles to wrap (11.7 s at 909 ps, 10.7 s at
+833 ps), and about 25 hours at the engines' measured rate of 23.27 cycles a
+completion at 909 ps. Differences between snapshots taken less than 10 s apart unwrap
+them, so they keep wrapping.

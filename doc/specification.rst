@@ -10,7 +10,10 @@ every current value equals its expected value.
 We build it as one flat level in ASAP7 at 1.1 GHz, and as a second speed
 grade at 1.2 GHz (see Speed grades), with about 85,000 placed
 instances (estimate) and 17 SRAM macros. The engine count ``NUM_ENGINES`` sets
-both size and throughput. It is 8, and the design accepts 4 to 9.
+both size and throughput. The plan is 8, and the design accepts 4 to 9. The
+block is built with 4, the count that trial synthesis chose (runs record
+Trial synthesis and the engine count), and section Throughput gives what
+that configuration measures.
 
 Formats, status codes, registers, the TAP and the reset rules are given in the
 interface specification and are not repeated here. Figures that rest on the
@@ -214,8 +217,15 @@ to 100 cycles. Eight engines then complete one transaction every 100 / 8 =
 ``txn_interval_cycles * engines <= 104``. At 100 cycles the margin is 4%, and
 at 83 cycles it is 20%.
 
+The block is built with four engines. Its throughput run in sign-off run s7
+(release 1.0, 1.1 GHz) measured 23.27 cycles between completions, so a
+transaction spends 23.27 x 4 = 93.1 cycles in an engine, within the 85 to 100
+cycles planned and 10% inside the goal of 104. Eight engines at that figure
+would complete one transaction every 11.6 cycles.
+
 The shared resources are far from full at that rate, so the engines set the
-throughput. In 13 cycles each of them can serve 13 transfers.
+throughput. In 13 cycles each of them can serve 13 transfers, and the built
+block leaves them 23 cycles for the same work.
 
 .. list-table::
    :header-rows: 1
@@ -554,6 +564,168 @@ only.
 
 The stream pins are in bit order. The east edge is the densest, and its 702
 pins take about one M4 track in six.
+
+Spare cells
+-----------
+
+From release 1.2 the base layout of both grades carries spare cells, so that
+a later change can be made on the metal layers alone. The plan below is set
+by rule before any change is known, and both grades follow it.
+
+Each spare stands in a cluster of 16 cells, 3.4 um wide over two abutting
+rows. Every cluster holds the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``
+     - 2
+     - with NAND2 and NOR2, any function
+   * - ``BUFx2``
+     - 1
+     - a longer wire or a larger fan-out
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any function, with the inverters
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a carry or a majority in one level
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - parity and compare
+   * - ``AO22x1``
+     - 2
+     - a 2:1 select, or AND2 or OR2 in one stage
+   * - ``SDFHx1``
+     - 1
+     - a register, as a scan flop like every other
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - hold the spare inputs low, and give constants to a change
+
+The revision flow may also use a cell for another function, which widens
+what a cluster can build: an AOI21 with two inputs joined is a NOR2, an
+OAI21 with two inputs joined is a NAND2, and an XNOR2 with one input low is
+an inverter.
+
+All spares are LVT. LVT is the flavour of the flops and ties and of the
+faster part of the logic, while most of the logic is RVT (in the 1.1 GHz
+grade 23,500 of the 80,345 cells are LVT, 54,435 RVT and 2,410 SLVT). A
+spare gate usually adds a detour to the path that it joins, so it takes
+LVT, the faster of the two flavours that do not count against the SLVT
+limit.
+
+Clusters are spread by two rules.
+
+- One cluster stands on every 20 um square of a grid over the core's rows
+  that has a free place for it.
+- A square that holds at least 40 control registers after global placement
+  (a dense square) gets four clusters instead, on a 10 um grid. Control
+  registers are those of the APB registers, the dispatcher and the engines,
+  leaving out each engine's sorted array and its target and data words.
+
+The 20 um pitch is our choice. It keeps the nearest spare within about one
+gate delay of wire from any logic at these clocks, and no timing run
+derived it. Metal changes fall most often in control and configuration
+logic, and the APB counters and registers hold many registers in a small
+area, so one change there can need more gates than one cluster holds. The
+settings ``spare_pitch`` and ``spare_dense_registers`` of the layout hold
+both figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - clusters
+     - 105
+     - 107
+   * - clusters in dense squares
+     - 50, in 13 squares
+     - 52, in 13 squares
+   * - cells
+     - 1,680 (2.1% of 80,345)
+     - 1,712 (2.1% of 79,955)
+   * - spare flops on ``clk``, on ``pclk``
+     - 103, 2
+     - 107, 0
+   * - farthest free point of the rows from a cluster centre (Manhattan)
+     - 20.0 um
+     - 20.0 um
+
+In the 1.1 GHz grade two of the 52 places in dense squares found no free
+span, which leaves 50 dense clusters.
+
+The spare-cell stage (``make layout-spares``) runs after global placement.
+It puts each cluster at its grid point, on the nearest span of two abutting
+rows that is free over the cluster's width, clear of the macros, their
+halos and the channels. The detailed placement that follows legalizes the
+clusters with every other cell.
+
+- Gates keep dont-touch through every repair. All their inputs are on the
+  cluster's low tie, and their outputs are open.
+- Spare flops are not dont-touch, because the clock tree builder stops on a
+  dont-touch sink. The tree therefore clocks them in the base, and a
+  revision that uses one adds no sink to it. Each spare flop takes the
+  clock of most registers in its square, captures the low tie and joins
+  the scan chains.
+
+After every stage (``spares``, ``stitch``, ``place``, ``cts``,
+``global_route``, ``route``, ``final``) the flow writes
+``spares_STAGE.json`` into the layout folder. It counts the spares by
+master, the gates that are still tied, open and kept, and the flops on a
+clock net. The 1.1 GHz grade reads 1,680 cells at every stage, 1,365 gates
+tied, open and kept, and 105 flops clocked, and the 1.2 GHz grade reads
+1,712, 1,391 and 107. These counts are reports and do not stop the flow.
+The placement picture draws the spares in a colour of their own.
+
+Scan chains and test coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are stitched into the 32 chains with every other flop, and
+the chains stay balanced. The 1.1 GHz grade has 16,727 flops on its chains,
+522 to 523 a chain, at most 0.14% from the mean against the limit of 2%.
+The 1.2 GHz grade has 16,729, also 522 to 523 a chain (0.15%).
+
+The spares change test coverage in three ways.
+
+- The chain flush tests the shift path of every spare flop, as of any other
+  flop.
+- A spare flop's D input is tied low, so capture always loads 0. Only a
+  stuck-at-1 on D can be seen.
+- The spare gates have their inputs tied and their outputs open, so none of
+  their faults can be tested, by construction.
+
+We estimated the share from the final netlist of each grade by counting
+signal pins. A cluster's gates have 42 pins (two to four inputs and one
+output each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - signal pins of the standard cells
+     - 340,278
+     - 339,827
+   * - pins of the spare gates
+     - 4,410 (1.30%)
+     - 4,494 (1.32%)
+   * - with stuck-at-0 on each spare flop's D and each low tie, and both
+       faults of each open high tie
+     - 1.36%
+     - 1.39%
+
+The figures count two stuck-at faults on every pin, without fault
+collapsing, and leave out the 2,036 pins of the SRAM macros. They are
+estimates. The project has no ATPG run, and this is a pin count, not a fault
+simulation. A gate that a revision takes into use becomes functional logic
+and can then be tested.
 
 Clock tree
 ----------
