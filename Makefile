@@ -112,7 +112,7 @@ else
 # A revision keeps its base's floorplan, cells and chains, which the frozen
 # check holds it to; its own tests of the change stand in the patch's folder.
 OWN_CHECKS = layout-targets layout-targets-bad layout-spare-check scan-shift scan-shift-bad bist-sim bist-sim-bad \
-  views-check views-check-bad xcheck assert-check $(REVISION)-checks
+  views-check views-check-bad xcheck assert-check equivalence-synth $(REVISION)-checks
 endif
 
 # make signoff signs off the base and then every revision of the grade; with
@@ -196,8 +196,16 @@ ci-revision:
 	$(MAKE) layout-final layout-clock-report
 	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending
 	$(MAKE) layout-targets layout-spare-check
-	$(MAKE) equivalence
+	$(MAKE) equivalence-revision
 	$(MAKE) scan-shift bist-sim
 	$(MAKE) layout-gds views views-check
 
-.PHONY: ci ci-flow ci-flow-1g1 ci-flow-1g2 ci-revision
+# A revision's layout netlist is its base's with the patch on spare cells,
+# and the checker finds no pairing of it with the patched RTL. It is proved
+# in two steps: the revision's synthesis against the patched RTL, and the
+# layout netlist against that synthesis by sign-off's own equivalence check.
+equivalence-revision: macro-views
+	$(MAKE) equivalence-synth
+	signoff run $(SIGNOFF_CONFIG) --only equiv -j 4 --out $(BUILD)/signoff/$(NAME).equiv
+
+.PHONY: ci ci-flow ci-flow-1g1 ci-flow-1g2 ci-revision equivalence-revision
