@@ -35,3 +35,39 @@ marlin_cas_1g2,setup_slack_ns,0.028966
 marlin_cas_1g2,synth_cells,68019
 marlin_cas_1g2,timed_endpoints,140183
 marlin_cas_1g2,wire_length_um,642729
+marlin_cas_1g2_eco1,bench_engines,4
+marlin_cas_1g2_eco1,bench_txn_interval_cycles,23.09
+marlin_cas_1g2_eco1,bench_workload_end_ns,2780.1
+marlin_cas_1g2_eco1,bench_workload_start_ns,382.8
+marlin_cas_1g2_eco1,cell_area_um2,12314.6
+marlin_cas_1g2_eco1,core_area_um2,26224.3
+marlin_cas_1g2_eco1,die_area_um2,32189.6
+marlin_cas_1g2_eco1,engine_txn_cycles,92.36
+marlin_cas_1g2_eco1,excepted_endpoints,1464
+marlin_cas_1g2_eco1,exceptions,23
+marlin_cas_1g2_eco1,hold_slack_ns,0.006148
+marlin_cas_1g2_eco1,max_delays_ns,0.833
+marlin_cas_1g2_eco1,period_ns,0.833
+marlin_cas_1g2_eco1,power_mw,76.7159
+marlin_cas_1g2_eco1,setup_slack_ns,0.028528
+marlin_cas_1g2_eco1,synth_cells,68067
+marlin_cas_1g2_eco1,timed_endpoints,140183
+marlin_cas_1g2_eco1,wire_length_um,644400
+marlin_cas_eco1,bench_engines,4
+marlin_cas_eco1,bench_txn_interval_cycles,23.27
+marlin_cas_eco1,bench_workload_end_ns,2798.4
+marlin_cas_eco1,bench_workload_start_ns,410.4
+marlin_cas_eco1,cell_area_um2,12295.8
+marlin_cas_eco1,core_area_um2,26224.3
+marlin_cas_eco1,die_area_um2,32189.6
+marlin_cas_eco1,engine_txn_cycles,93.08
+marlin_cas_eco1,excepted_endpoints,1464
+marlin_cas_eco1,exceptions,23
+marlin_cas_eco1,hold_slack_ns,0.009304
+marlin_cas_eco1,max_delays_ns,0.909
+marlin_cas_eco1,period_ns,0.909
+marlin_cas_eco1,power_mw,70.279
+marlin_cas_eco1,setup_slack_ns,0.048514
+marlin_cas_eco1,synth_cells,67897
+marlin_cas_eco1,timed_endpoints,140175
+marlin_cas_eco1,wire_length_um,637517
