@@ -160,8 +160,57 @@ and taps and 7,831 um2 of macros.
      - not read
      - `Speed grades`_
 
+   * - l1
+     - 4
+     - detailed routing, fill, GDS of the 1.1 GHz base with 1,680 spare
+       cells (commit 2a7880d; one synthesis recipe for both grades)
+     - 79,936 placed, 80,345 cells routed (SLVT 3.00%)
+     - +62.1
+     - 0
+     - +9.3 at FF
+     - 0
+     - 0
+     - 20,202
+     - `Spare cells and metal revision 1`_
+   * - l2
+     - 4
+     - the same for the 1.2 GHz base, 1,712 spare cells
+     - 80,354 placed, 79,955 cells routed (SLVT 1.78%)
+     - +22.9
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0
+     - 20,220
+     - `Spare cells and metal revision 1`_
+   * - m1
+     - 4
+     - metal revision 1 on l1: 111 spares connected, 218 nets routed again
+       with every other wire held (attempt 3)
+     - the same cells as l1
+     - +31.0
+     - 0
+     - +8.8 at FF
+     - 0
+     - 0
+     - 20,202
+     - `Spare cells and metal revision 1`_
+   * - m2
+     - 4
+     - metal revision 1 on l2: 111 spares, 220 nets routed again (attempt 3;
+       attempt 1 left three router violations, attempt 2 +2.4 ps)
+     - the same cells as l2
+     - +21.0
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0
+     - 20,220
+     - `Spare cells and metal revision 1`_
+
 .. _Trial synthesis and the engine count: trial_synthesis.rst
 .. _Speed grades: grades.rst
+.. _Spare cells and metal revision 1: eco.rst
 .. _First route: first_route.rst
 .. _Second whole sign-off run: second_signoff.rst
 .. _Closure and release: closure.rst
