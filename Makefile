@@ -157,7 +157,7 @@ grade-table:
 # and early sign-off on its DEF; each routed netlist is proved against the
 # RTL, and the project's own checks run on it. Each revision is then made on
 # its grade's routed base, proved against the patched RTL and checked the
-# same way. The 1.2 GHz grade's views check compares its LEF with the
+# same way, one after the other, since both read the one patched copy. The 1.2 GHz grade's views check compares its LEF with the
 # 1.1 GHz grade's, so it runs once both are written.
 PLACED_DEF = $(LAYOUT_DIR)/marlin_cas_placed.def
 
@@ -171,6 +171,9 @@ ci:
 	for revision in $(REVISIONS); do $(MAKE) $$revision-checks || exit 1; done
 	$(MAKE) -j2 ci-flow-1g1 ci-flow-1g2
 	$(MAKE) views-check views-check-bad GRADE=1g2
+	for revision in $(REVISIONS); do \
+	  $(MAKE) ci-revision GRADE= REVISION=$$revision && $(MAKE) ci-revision GRADE=1g2 REVISION=$$revision || exit 1; \
+	done
 
 ci-flow-1g1:
 	$(MAKE) ci-flow GRADE=
@@ -189,7 +192,6 @@ ci-flow:
 	$(MAKE) scan-shift scan-shift-bad bist-sim bist-sim-bad
 	$(MAKE) layout-gds views
 	$(if $(GRADE),,$(MAKE) views-check views-check-bad)
-	for revision in $(REVISIONS); do $(MAKE) ci-revision REVISION=$$revision || exit 1; done
 
 ci-revision:
 	$(MAKE) synth
