@@ -157,8 +157,9 @@ grade-table:
 # and early sign-off on its DEF; each routed netlist is proved against the
 # RTL, and the project's own checks run on it. Each revision is then made on
 # its grade's routed base, proved against the patched RTL and checked the
-# same way, one after the other, since both read the one patched copy. The 1.2 GHz grade's views check compares its LEF with the
-# 1.1 GHz grade's, so it runs once both are written.
+# same way, one after the other, since both read the one patched copy. The
+# 1.2 GHz grade's views check compares its LEF with the 1.1 GHz grade's, so
+# it runs once both are written.
 PLACED_DEF = $(LAYOUT_DIR)/marlin_cas_placed.def
 
 ci:
