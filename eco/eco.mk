@@ -8,6 +8,7 @@ ECO1_PATCHES = eco/rtl.patch eco/tb.patch
 ECO1_APPLIED = $(ECO1_SRC)/applied.sha256
 ECO1_DESIGN = eco/design_eco1.json
 
+ECO1_BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
 ECO1_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["bench"]["files"]))')
 ECO1_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(ECO1_DESIGN)"))["bench"]["plusargs"]))')
@@ -62,8 +63,8 @@ ECO1_BENCH_BASE_DIR = $(ECO1_DIR)/bench_base
 $(ECO1_BENCH_DIR)/$(BENCH_TOP): $(ECO1_APPLIED) $(SIM_MODELS) model/ref/marlin_ref_pkg.sv
 	@$(call eco1_bench_build,$(ECO1_RTL_FILES),$(ECO1_BENCH_DIR))
 
-$(ECO1_BENCH_BASE_DIR)/$(BENCH_TOP): $(ECO1_APPLIED) $(RTL_FILES) $(SIM_MODELS) model/ref/marlin_ref_pkg.sv
-	@$(call eco1_bench_build,$(RTL_FILES),$(ECO1_BENCH_BASE_DIR))
+$(ECO1_BENCH_BASE_DIR)/$(BENCH_TOP): $(ECO1_APPLIED) $(ECO1_BASE_RTL_FILES) $(SIM_MODELS) model/ref/marlin_ref_pkg.sv
+	@$(call eco1_bench_build,$(ECO1_BASE_RTL_FILES),$(ECO1_BENCH_BASE_DIR))
 
 eco1-bench: $(ECO1_BENCH_DIR)/$(BENCH_TOP)
 	@$(call eco1_bench_runs,$<,$(ECO1_BENCH_DIR)); \
@@ -135,3 +136,12 @@ eco1-counter-proof-base: $(ECO1_FORMAL_FILES) rtl/apb_regs.sv rtl/marlin_pkg.sv 
 eco1-checks: eco1-counter-proof eco1-counter-proof-base eco1-bench eco1-bench-base
 
 .PHONY: eco1-sources eco1-bench eco1-bench-base eco1-counter-proof eco1-counter-proof-base eco1-checks
+
+# The revision's own RTL checks take the patched copy's benches
+ifeq ($(REVISION),eco1)
+XCHECK_BENCH = $(ECO1_SRC)/tb/control_x_tb.sv
+XCHECK_DIR = $(ECO1_DIR)/xcheck
+BENCH_FILES = $(ECO1_BENCH_FILES)
+ASSERT_DIR = $(ECO1_DIR)/asserts
+xcheck assert-check: $(ECO1_APPLIED)
+endif

@@ -94,3 +94,14 @@
      send_mixed(30);
      wait_idle(20000, "after all resets");
      check_counters("after all resets", retries);
+--- a/tb/control_x_tb.sv
++++ b/tb/control_x_tb.sv
+@@ -21,7 +21,7 @@
+   localparam logic [11:0] REG_VERSION = 12'h000;
+   localparam logic [11:0] REG_LOCK_TIMEOUT = 12'h008;
+   localparam logic [11:0] REG_UNMAPPED = 12'h0fc;
+-  localparam logic [31:0] VERSION = 32'h4341_0100;
++  localparam logic [31:0] VERSION = 32'h4341_0101;
+   localparam logic [31:0] LOCK_TIMEOUT = 32'h0000_0200;
+   localparam logic [31:0] IDCODE = 32'h0ca5_0001;
+   localparam logic [31:0] TRANSACTION_ID = 32'h0000_0c5a;

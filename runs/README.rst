@@ -352,6 +352,29 @@ Sign-off runs
      - the same, with the macro views written: SIGNOFF PASS, 29 passed
        (lock and record among them); the same figures as s7
      - `Speed grades`_
+   * - b1, b2
+     - l1, l2
+     - ``--record``: 27 passed each, ``lock`` failed (the commit lacked the
+       revisions' locked limits); figures recorded
+     - `Spare cells and metal revision 1`_
+   * - v1, v2
+     - m1, m2
+     - ``--record``: SIGNOFF PASS, 29 passed each, frozen against the base
+     - `Spare cells and metal revision 1`_
+   * - s13, s14
+     - l1, l2
+     - release 1.2, f552de6: SIGNOFF PASS, 29 passed each; own checks pass
+     - `Spare cells and metal revision 1`_
+   * - s15, s16
+     - m1, m2
+     - release 1.3, 0200dfd: SIGNOFF PASS, 30 passed each; three own checks
+       failed on faults of their wiring, fixed after the release
+     - `Spare cells and metal revision 1`_
+   * - DRC runs of releases 1.2 and 1.3
+     - l1, l2, m1, m2
+     - seeds in turn, 0 violations each; windows read 197, 150, 151 and 152
+       of 336; not every window with changed nets read
+     - `Spare cells and metal revision 1`_
    * - 25 DRC runs, 1.1 GHz
      - r6
      - ``--only drc`` with 25 chosen seeds: pass, 0 violations each; with

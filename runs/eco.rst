@@ -195,9 +195,101 @@ Proof of the revision
 Sign-off runs
 -------------
 
-SEE_SIGNOFF_RUNS
+Every run below is the whole sign-off of one configuration. b1 and b2 ran
+``--record`` on a clean checkout of 2a7880d; v1 and v2 ran ``--record`` on
+the working build of the revisions. The release runs ran ``make
+signoff-level SIGNOFF_FLAGS=--release`` from clean checkouts beside the
+lock, four threads each, side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration, commit
+     - verdict
+   * - x1, x2
+     - both bases, 2a7880d, ``--release --record``
+     - SIGNOFF ERROR: a release run compares with the record and may not
+       write it. Rerun as b1 and b2
+   * - b1, b2
+     - ``marlin_cas``, ``marlin_cas_1g2``, 2a7880d, ``--record``
+     - SIGNOFF FAIL, 27 passed: only ``lock`` failed, since that commit did
+       not yet hold the revisions' locked limits; figures recorded
+   * - v0
+     - ``marlin_cas_eco1``, ``--record``
+     - stopped by the machine's memory (three sign-off runs beside an
+       equivalence job); ``frozen`` had failed on every changed layer,
+       since ``layers`` named M1 to M7, which it holds. Fixed in the
+       configurations
+   * - f1, f2
+     - ``marlin_cas_eco1``, ``--only frozen`` and ``--only equiv``
+     - PASS, 11 of 11 and 6 of 6
+   * - v1, v2
+     - ``marlin_cas_eco1``, ``marlin_cas_1g2_eco1``, ``--record``
+     - SIGNOFF PASS, 29 passed each; figures recorded
+   * - s13
+     - ``marlin_cas``, f552de6, release
+     - **SIGNOFF PASS**, 29 passed; own checks pass, bad cases fail
+   * - s14
+     - ``marlin_cas_1g2``, f552de6, release (its first start was stopped by
+       the machine's memory during the clock tree step, beside three other
+       runs, and was restarted)
+     - **SIGNOFF PASS**, 29 passed; own checks pass, bad cases fail
+   * - s15
+     - ``marlin_cas_eco1``, 0200dfd, release
+     - **SIGNOFF PASS**, 30 passed (``frozen`` among them). Own checks: three
+       failed on faults of their wiring. The control-output check and the
+       assertion check ran release 1.2's benches on the patched RTL, which
+       read the new ``VERSION``; the revised bench's failing case ran on the
+       patched RTL where it must run on the frozen one, so every run passed
+       there. All other own checks passed, the views check with the LEF
+       equal to the base's
+   * - s16
+     - ``marlin_cas_1g2_eco1``, 0200dfd, release
+     - **SIGNOFF PASS**, 30 passed; the same three own-check faults as s15
+
+After the release the revision's own checks take the patched copy's benches
+and the frozen RTL (``eco/eco.mk``, ``eco/tb.patch`` now also patches the
+control-output bench). Rerun in the working build on the same sources, they
+then passed: the control-output check, the assertion check, and the revised
+bench on the frozen RTL, which fails every run with exactly the changed
+checks' errors.
 
 DRC windows
 -----------
 
-SEE_DRC
+Each DRC run reads 68 of the 336 windows of about 10 um. The default draw
+(seed 0) of each whole run was followed by ``--only drc`` runs with seeds
+taken in turn from 1, one at a time beside the release runs. A watchdog
+stopped the seeded runs whenever free memory fell under 5 GB, to protect the
+release runs; it stopped seed 1 of both revisions. Every run found 0
+violations. ``runs/drc_windows_r12.txt`` lists each run's windows, the
+distinct total and the windows never read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - runs
+     - windows read of 336
+     - windows with changed nets read
+   * - 1.1 GHz base
+     - b1, seeds 1 to 4
+     - 197
+     -
+   * - 1.2 GHz base
+     - b2, seeds 1 and 2
+     - 150
+     -
+   * - 1.1 GHz revision
+     - v1, seeds 2 and 3
+     - 151
+     - 6 of 17; not read: 6,0 8,0 9,0 6,1 7,1 8,1 6,2 7,2 9,2 7,3 8,3
+   * - 1.2 GHz revision
+     - v2, seeds 2 and 3
+     - 152
+     - 11 of 26; not read: 8,0 9,0 6,1 7,1 8,1 5,2 6,2 7,2 5,3 6,3 7,3 8,3
+       5,5 6,5 4,8
+
+The budget of ten seeds a layout was not reached: the time and memory went
+to the release runs. The windows not read are open.

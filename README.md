@@ -23,15 +23,20 @@ grades.**
 
 | release | configuration | release run, from a clean checkout beside the lock | verdict |
 |---|---|---|---|
-| 1.2 | `signoff/marlin_cas.toml` (1.1 GHz) | s13: `make signoff-level SIGNOFF_FLAGS=--release` on f552de6: synthesis, layout, views, the whole `signoff run --release`, own checks | SEE_S13 |
-| 1.2 | `signoff/marlin_cas_1g2.toml` (1.2 GHz) | s14: the same with `GRADE=1g2` | SEE_S14 |
-| 1.3 | `signoff/marlin_cas_eco1.toml` (1.1 GHz) | s15: `make signoff-level REVISION=eco1 SIGNOFF_FLAGS=--release` on 0200dfd: the base rebuilt, the patched RTL synthesized, the revision stage, views, `signoff run --release` with `frozen` against the rebuilt base, own checks | SEE_S15 |
-| 1.3 | `signoff/marlin_cas_1g2_eco1.toml` (1.2 GHz) | s16: the same with `GRADE=1g2` | SEE_S16 |
+| 1.2 | `signoff/marlin_cas.toml` (1.1 GHz) | s13: `make signoff-level SIGNOFF_FLAGS=--release` on f552de6: synthesis, layout, views, the whole `signoff run --release`, own checks | **SIGNOFF PASS**, 29 passed (lock and record among them); own checks pass, bad cases fail |
+| 1.2 | `signoff/marlin_cas_1g2.toml` (1.2 GHz) | s14: the same with `GRADE=1g2` | **SIGNOFF PASS**, 29 passed; own checks pass, bad cases fail |
+| 1.3 | `signoff/marlin_cas_eco1.toml` (1.1 GHz) | s15: `make signoff-level REVISION=eco1 SIGNOFF_FLAGS=--release` on 0200dfd: the base rebuilt, the patched RTL synthesized, the revision stage, views, `signoff run --release` with `frozen` against the rebuilt base, own checks | **SIGNOFF PASS**, 30 passed (frozen, lock and record among them). Three of the revision's own checks failed on wiring faults of the checks (below), fixed after the release; rerun on the same sources, they pass |
+| 1.3 | `signoff/marlin_cas_1g2_eco1.toml` (1.2 GHz) | s16: the same with `GRADE=1g2` | **SIGNOFF PASS**, 30 passed; the same three own-check faults as s15 |
 
 The figures were recorded by runs b1 and b2 (the bases) and v1 and v2 (the
 revisions), each `--record`; the release runs compared them. Commit 0200dfd
-holds the same base files as f552de6, and later commits change documents,
-records and pictures only. Nothing stands in `signoff/pending`. What remains
+holds the same base files as f552de6. Later commits change documents,
+records, pictures, the order of CI steps and the wiring of the revision's
+own checks: in s15 and s16 the control-output check and the assertion check
+ran the release 1.2 benches on the patched RTL (which read the old
+`VERSION`), and the revised bench's failing case ran on the patched RTL
+instead of the frozen one. The checks now take the patched copy's benches
+and the frozen RTL; rerun on the same sources, they pass. Nothing stands in `signoff/pending`. What remains
 open is not a sign-off miss and is listed under "Open". The runs are
 recorded in `runs/eco.rst`.
 
@@ -131,7 +136,12 @@ are estimates.
 
 None of these is a sign-off miss; each is written down with its reason.
 
-- DRC windows: SEE_DRC_OPEN Markers in the rules that stock blocks break
+- DRC windows: every run found 0 violations, but not every window was
+  read. The seeded runs were cut short by the time and memory left beside
+  the release runs: the 1.1 GHz base 197 of 336 windows (b1 and seeds 1 to
+  4), the 1.2 GHz base 150 (b2, seeds 1 and 2), the revisions 151 and 152;
+  of the windows that hold wires of changed nets, 6 of 17 and 11 of 26 were
+  read. `runs/drc_windows_r12.txt` lists the windows read and never read. Markers in the rules that stock blocks break
   too (67,247 in b1, 70,062 in b2) are counted by sign-off and not judged.
 - The Liberty views carry sign-off's derate in their checks but not in
   their delay arcs, and leave out the clock-crossing `set_max_delay`
