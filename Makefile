@@ -32,6 +32,29 @@ DESIGN_FILE = eco/design$(if $(GRADE),_$(GRADE))_$(REVISION).json
 else
 DESIGN_FILE = design.json
 endif
+
+# DERIVATIVE
+# DERIVATIVE=e8 selects the eight-engine derivative (e8/), built in two
+# levels: LEVEL=engine for the hardened engine, LEVEL=top (the default) for
+# the top that places it eight times. It has the 1.1 GHz grade only.
+DERIVATIVES = e8
+DERIVATIVE ?=
+LEVEL ?= top
+ifneq ($(DERIVATIVE),)
+ifneq ($(GRADE)$(REVISION),)
+$(error DERIVATIVE=$(DERIVATIVE) has no grade or revision)
+endif
+ifeq ($(LEVEL),engine)
+TOP = engine
+NAME := $(BASE_NAME)_$(DERIVATIVE)_engine
+DESIGN_FILE = $(DERIVATIVE)/design_$(DERIVATIVE)_engine.json
+else ifeq ($(LEVEL),top)
+NAME := $(BASE_NAME)_$(DERIVATIVE)
+DESIGN_FILE = $(DERIVATIVE)/design_$(DERIVATIVE).json
+else
+$(error LEVEL is '$(LEVEL)': the levels are top and engine)
+endif
+endif
 GRADE_BUILD = $(BUILD)/$(NAME)
 
 # KIT
@@ -65,6 +88,9 @@ include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 -include flow/views.mk
 -include flow/eco.mk
 -include eco/eco.mk
+-include e8/e8.mk
+-include flow/engine.mk
+-include flow/e8.mk
 
 # A revision's synthesis reads the patched copy
 ifneq ($(REVISION),)

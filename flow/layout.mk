@@ -44,8 +44,9 @@ layout-gds: $(LAYOUT_DIR)/final.gds
 layout-clock-report: $(LAYOUT_DIR)/clock.json
 
 # STAGES OF THE BASE
-# A metal revision makes its layout from its base instead (flow/eco.mk).
-ifeq ($(REVISION),)
+# A metal revision makes its layout from its base instead (flow/eco.mk), and
+# each level of a derivative has stages of its own (flow/engine.mk, flow/e8.mk).
+ifeq ($(REVISION)$(DERIVATIVE),)
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SETTINGS) flow/floorplan.py flow/pins.py flow/floorplan.tcl
