@@ -977,3 +977,792 @@ These points were settled during the design, beyond the plan.
 - An engine waits for the acknowledgement of every release before it queues
   the completion, so a completion on the stream means that the request holds
   no lock.
+
+Eight-engine derivative
+-----------------------
+
+The derivative ``marlin_cas_e8`` is the block with ``NUM_ENGINES`` = 8, the
+count that the throughput plan assumes. It carries release 1.3's function
+and every target of the 1.1 GHz grade except the instance count. Its RTL is the base with metal
+revision 1's patch and one patch of its own, which sets the engine count,
+drops the unused ``ENGINE_ID`` and gives the engine its scan ports
+(``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``, with top ``scan_in[4e+3:4e]``
+driving engine e).
+
+Sizes
+~~~~~
+
+Trial synthesis at eight engines (runs record Trial synthesis and the engine
+count, run t1) gave more cells than one sign-off level fits on our machine
+(about 110,000), so the derivative is built in two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - engine
+     - about 12,400 synthesized cells, 14,300 placed instances
+     - difference between runs t1, t2 and t3, per engine
+   * - block at eight engines
+     - 119,470 synthesized cells, 134,323 placed instances
+     - run t1
+   * - core
+     - 178.8 x 238.4 um (42,630 um²)
+     - run t1, 4:3 at 63% starting utilization
+   * - engine box
+     - about 2,800 um²
+     - about 2,000 um² of cells and taps (t1 less t2, over four) at about 70%
+   * - eight engine boxes
+     - about 22,400 um²
+     - 8 x 2,800
+   * - macros
+     - 7,831 um²
+     - the 17 macros of the base
+   * - left for the top's own logic and channels
+     - about 12,400 um²
+     - 42,630 - 22,400 - 7,831, for about 5,000 um² of top cells
+   * - top
+     - about 35,000 placed instances
+     - the plan's estimate, with the clock tree, repair buffers and spares
+
+Levels
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - routing
+   * - partition ``engine``
+     - one engine with its four scan segments and spare cells, hardened once
+     - signals on M1 to M5, supply pins on M6
+   * - top ``marlin_cas_e8``
+     - every other unit, the 17 macros, eight ``engine`` instances
+     - signals on M1 to M7, crossing the engines on M6 and M7; M8 and M9
+       power only
+
+Every engine output leaves a register (checked below on the flat netlist),
+and the inputs have the budgets given in Engine port budgets. The engine has
+one ``clk`` pin, and its tree has a latency target. The top drives each
+engine pin from a tap that leads the top's leaves by that latency, so
+engine flops, top flops and macro pins are balanced. The insertion delay is
+counted flat, from the ``clk`` port to the deepest engine flop, and stays
+within 380 ps at SS. Each of the 32 chains starts at its engine segment
+(segment c mod 4 of engine c / 4) and continues through the top's flops.
+The static-drop limit of 2.4% at the workload's power is shared as 2.1% for
+the top and 0.3% for the engine.
+
+Shared resources at eight engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight engines at about 100 cycles a transaction give one uncontended
+four-target transaction every 13 cycles, so every unit that the engines
+share must carry that rate. The table gives what one transaction uses, the
+demand at one transaction every 13 cycles, and what the RTL carries. The
+capacities follow from the RTL: one grant a cycle at each arbiter, one
+register stage at each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - use by one transaction
+     - demand a cycle
+     - capacity a cycle
+     - occupancy
+   * - request stream and ingress
+     - 3 flits
+     - 0.23
+     - 1 flit
+     - 23%
+   * - dispatcher
+     - 1 start
+     - 0.077
+     - 0.33 (header read, wait, start)
+     - 23%
+   * - context macros (single port)
+     - 2 ingress writes, 2 engine reads of a target pair
+     - 0.31
+     - 1 access, ingress writes first
+     - 31%
+   * - header store (two ports)
+     - 1 write, 1 read
+     - 0.077 each
+     - 1 write and 1 read
+     - 8%
+   * - lock crossbar
+     - 4 acquires and 4 releases
+     - 0.62 requests
+     - 1 request a bank, 8 in all
+     - 8%
+   * - each lock bank
+     - 1 request on average (8 over 8 hashed banks)
+     - 0.077
+     - 0.5, since every uncontended request writes
+     - 15%
+   * - memory read (AR, R)
+     - 4 reads
+     - 0.31
+     - 1 read (AR register, R input register)
+     - 31%
+   * - memory write (AW, W, B)
+     - 4 writes, AW and W taken together
+     - 0.31
+     - 1 write
+     - 31%
+   * - read data broadcast
+     - 4 beats of 64 bits, to 8 engines and the snapshot store
+     - 0.31
+     - 1 beat
+     - 31%
+   * - snapshot store (two ports)
+     - 4 writes, one for each read beat
+     - 0.31
+     - 1 write and 1 read
+     - 31% of the write port
+   * - completion queue and stream
+     - 1 write, 1 beat
+     - 0.077
+     - 1 write and 1 beat
+     - 8%
+
+The occupancies leave the engines to set the throughput, as in the base.
+
+- Memory port. The read and write arbiters grant one engine a cycle, and
+  the AR, AW and W registers load every cycle while the fabric is ready, so
+  the port carries one read and one write a cycle. A back-pressured channel
+  fills a skid register and stops its arbiter. Each engine has an 8-entry
+  tag FIFO, and a four-target transaction has at most 4 reads outstanding.
+- Context read port. The six macros share one port, and an ingress write
+  takes it first. An engine's read that meets a write waits a cycle, which
+  at 31% occupancy is rare and costs no throughput.
+- Lock banks. A bank serves requests that write one every two cycles (see
+  Lock acquire latency), and every uncontended acquire and release writes.
+  An engine has one lock request at a time, so the crossbar sees at most 8
+  requests in a cycle.
+- Snapshot store. Every read beat is written at {engine[3:0], target[2:0]},
+  so eight engines use 64 of its 128 words. Reads come only from a restore
+  after a write error.
+- Completion queue. The arbiter takes one of nine sources (eight engines and
+  the dispatcher) a cycle.
+
+A bench trial of the derivative's RTL gave ``txn_interval_cycles`` 11.89 on
+the throughput run with eight engines, which is 11.89 x 8 = 95.1 engine
+cycles a transaction, 8.6% inside the goal of 104. At that rate the memory
+channels and the context port run at 4 / 11.89 = 34%.
+
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+The budgets come from the routed flat layout of the 1.1 GHz grade with
+four engines, timed in the functional mode with the functional
+constraints and the parasitics extracted at the end of the layout flow.
+Setup is taken at SS and hold at SS and FF. Every figure counts from the mean clock arrival at
+the registers (208.2 ps at SS), as the block's own port budgets do, and
+leaves out the clock uncertainty. Since the top drives each engine's clock
+from a tap that balances it with the top's leaves, the engine's mean
+arrival equals the top's, and the figures carry over to the partition.
+
+In the flat netlist only the registers keep their hierarchical names, so
+the boundary is found from the connections. A combinational cell belongs to
+engine e when every register that it reaches is one of engine e's, and an
+input comes from the engine, or it is a repeater, or its inputs all come
+from registers. The top's shared logic and repeaters then hand over to a
+tree of the engine's own at one point for each port, as at the pin of the
+hardened engine. A gate that reads another engine's register directly
+belongs to an arbiter and stays in the top. The wire that crosses the
+boundary is counted with the top.
+
+- Input: outside is the latest arrival at the engine's first cell, and
+  inside is the time from there to the engine's register, setup included.
+- Output: inside is the arrival at the engine register's output pin, which
+  includes that register's clock offset from the mean. Outside is the time
+  from there to the top's register, setup and the capture clock's offset
+  included.
+
+Every net that leaves an engine is driven by one of the RTL's output
+registers (231 nets an engine), and the generator stops on any other
+driver. Only the constant outputs leave no register: ``ar_addr[2:0]``,
+``w_addr[2:0]`` and the three spare bits of ``cpl`` are tied to 0.
+
+The derivative's die is 238.4 / 202.2 = 1.18 times the base's in each
+direction, and the top's logic grows where it serves every engine. A budget
+is the flat outside part with three additions, rounded up to 5 ps:
+
+- the distance part of the worst outside path (repeaters and wires) scaled
+  by 1.18;
+- 25 ps, one gate level, where the top's side grows with the engine count:
+  the six ready arbiters (twice the requesters), the broadcasts (twice the
+  loads), and every output, each of which feeds an arbiter, a select over
+  the engines or the crossbar;
+- 20 ps of margin for the engine's clock tap against the top's leaves and
+  for the boundary rule, which can place one gate on either side.
+
+``rst_n`` is the exception. The flat reset tree is shared with the top's
+own flops, so its latest branch into an engine (605 ps) says nothing of an
+engine pin that the top feeds from a branch of its own. Its budget is set
+from the engine side instead: the engine keeps its flat inside part
+(491 ps) and the 20 ps margin, and the top must reach every engine's reset
+pin within 370 ps.
+
+The hold budget of an input is its earliest flat arrival at either corner
+less 20 ps. That of an output is the earliest arrival at the register's
+output pin that the top's paths allow, negated, less 20 ps. Both are
+rounded down to 5 ps and written with ``-min``. The flat timing script
+``flow/engine_budgets.tcl`` measures every boundary point, and
+``flow/engine_budgets.py`` finds the boundary and writes the budgets into
+``constraints/engine/ports.sdc``. The table lists them with the flat
+figures. Left in the engine is 909 - 27.3 - budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - port
+     - dir
+     - outside (ps)
+     - inside (ps)
+     - slack (ps)
+     - budget (ps)
+     - left in the engine (ps)
+     - hold budget (ps)
+   * - reset
+     - ``rst_n``
+     - in
+     - 605
+     - 491
+     - 119
+     - 370
+     - 512
+     - 25
+   * - dispatch
+     - ``start_ctx``
+     - in
+     - 184
+     - 67
+     - 643
+     - 245
+     - 637
+     - 25
+   * - dispatch
+     - ``start_header``
+     - in
+     - 496
+     - 151
+     - 235
+     - 595
+     - 287
+     - 10
+   * - dispatch
+     - ``start_valid``
+     - in
+     - 178
+     - 557
+     - 147
+     - 200
+     - 682
+     - 0
+   * - dispatch
+     - ``idle``
+     - out
+     - 585
+     - 170
+     - 189
+     - 660
+     - 222
+     - 10
+   * - context read
+     - ``ctx_rd_data_valid``
+     - in
+     - 130
+     - 576
+     - 179
+     - 155
+     - 727
+     - 5
+   * - context read
+     - ``ctx_rd_even``
+     - in
+     - 515
+     - 354
+     - 177
+     - 630
+     - 252
+     - 5
+   * - context read
+     - ``ctx_rd_odd``
+     - in
+     - 451
+     - 256
+     - 318
+     - 560
+     - 322
+     - 5
+   * - context read
+     - ``ctx_rd_ready``
+     - in
+     - 528
+     - 157
+     - 206
+     - 620
+     - 262
+     - 30
+   * - context read
+     - ``ctx_rd_entry``
+     - out
+     - 352
+     - 162
+     - 433
+     - 425
+     - 457
+     - -5
+   * - context read
+     - ``ctx_rd_valid``
+     - out
+     - 598
+     - 98
+     - 186
+     - 660
+     - 222
+     - 30
+   * - locks
+     - ``lock_req_ready``
+     - in
+     - 504
+     - 405
+     - 109
+     - 555
+     - 327
+     - 15
+   * - locks
+     - ``lock_rsp``
+     - in
+     - 111
+     - 690
+     - 85
+     - 135
+     - 747
+     - 0
+   * - locks
+     - ``lock_rsp_valid``
+     - in
+     - 105
+     - 601
+     - 179
+     - 125
+     - 757
+     - 0
+   * - locks
+     - ``lock_req``
+     - out
+     - 674
+     - 167
+     - 114
+     - 760
+     - 122
+     - 0
+   * - locks
+     - ``lock_req_valid``
+     - out
+     - 672
+     - 160
+     - 109
+     - 755
+     - 127
+     - 30
+   * - memory read
+     - ``ar_ready``
+     - in
+     - 372
+     - 404
+     - 155
+     - 435
+     - 447
+     - 30
+   * - memory read
+     - ``r_data``
+     - in
+     - 442
+     - 122
+     - 338
+     - 545
+     - 337
+     - 25
+   * - memory read
+     - ``r_error``
+     - in
+     - 314
+     - 103
+     - 464
+     - 395
+     - 487
+     - 55
+   * - memory read
+     - ``r_target``
+     - in
+     - 308
+     - 99
+     - 476
+     - 395
+     - 487
+     - 50
+   * - memory read
+     - ``r_valid``
+     - in
+     - 148
+     - 400
+     - 392
+     - 175
+     - 707
+     - 0
+   * - memory read
+     - ``ar_addr``
+     - out
+     - 440
+     - 168
+     - 293
+     - 520
+     - 362
+     - 0
+   * - memory read
+     - ``ar_target``
+     - out
+     - 280
+     - 147
+     - 472
+     - 360
+     - 522
+     - 5
+   * - memory read
+     - ``ar_valid``
+     - out
+     - 588
+     - 105
+     - 191
+     - 665
+     - 217
+     - 30
+   * - memory write
+     - ``b_error``
+     - in
+     - 270
+     - 419
+     - 207
+     - 350
+     - 532
+     - 30
+   * - memory write
+     - ``b_target``
+     - in
+     - 495
+     - 290
+     - 154
+     - 600
+     - 282
+     - 25
+   * - memory write
+     - ``b_valid``
+     - in
+     - 104
+     - 516
+     - 266
+     - 125
+     - 757
+     - 0
+   * - memory write
+     - ``w_ready``
+     - in
+     - 354
+     - 392
+     - 165
+     - 415
+     - 467
+     - 35
+   * - memory write
+     - ``w_addr``
+     - out
+     - 440
+     - 168
+     - 293
+     - 520
+     - 362
+     - 0
+   * - memory write
+     - ``w_data``
+     - out
+     - 339
+     - 158
+     - 403
+     - 390
+     - 492
+     - 0
+   * - memory write
+     - ``w_target``
+     - out
+     - 280
+     - 147
+     - 472
+     - 360
+     - 522
+     - 5
+   * - memory write
+     - ``w_valid``
+     - out
+     - 577
+     - 160
+     - 156
+     - 650
+     - 232
+     - 40
+   * - snapshot read
+     - ``snap_rd_data``
+     - in
+     - 305
+     - 223
+     - 378
+     - 380
+     - 502
+     - 5
+   * - snapshot read
+     - ``snap_rd_data_valid``
+     - in
+     - 104
+     - 582
+     - 196
+     - 125
+     - 757
+     - 0
+   * - snapshot read
+     - ``snap_rd_ready``
+     - in
+     - 485
+     - 189
+     - 210
+     - 555
+     - 327
+     - 20
+   * - snapshot read
+     - ``snap_rd_target``
+     - out
+     - 243
+     - 94
+     - 547
+     - 305
+     - 577
+     - 0
+   * - snapshot read
+     - ``snap_rd_valid``
+     - out
+     - 570
+     - 116
+     - 207
+     - 650
+     - 232
+     - 20
+   * - completion
+     - ``cpl_ready``
+     - in
+     - 440
+     - 411
+     - 131
+     - 520
+     - 362
+     - 40
+   * - completion
+     - ``cpl``
+     - out
+     - 332
+     - 165
+     - 400
+     - 410
+     - 472
+     - -15
+   * - completion
+     - ``cpl_ctx``
+     - out
+     - 201
+     - 109
+     - 582
+     - 260
+     - 622
+     - -5
+   * - completion
+     - ``cpl_valid``
+     - out
+     - 649
+     - 104
+     - 131
+     - 715
+     - 167
+     - 15
+   * - configuration
+     - ``lock_timeout``
+     - in
+     - 477
+     - 156
+     - 306
+     - 555
+     - 327
+     - 25
+   * - configuration
+     - ``lock_retry``
+     - out
+     - 438
+     - 132
+     - 326
+     - 525
+     - 357
+     - 25
+
+Six ports get less in the engine than their flat inside part. The flat
+figures are worst cases over all bits of a port, and the worst outside and
+worst inside need not fall on one bit, so each shortfall is what the
+partition must win back on some bit, by placing its input and output
+registers at their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - flat inside (ps)
+     - left (ps)
+     - short by (ps)
+   * - ``ctx_rd_even``
+     - 354
+     - 252
+     - 102
+   * - ``lock_req_ready``
+     - 405
+     - 327
+     - 78
+   * - ``cpl_ready``
+     - 411
+     - 362
+     - 49
+   * - ``lock_req``
+     - 167
+     - 122
+     - 45
+   * - ``lock_req_valid``
+     - 160
+     - 127
+     - 33
+   * - ``b_target``
+     - 291
+     - 282
+     - 9
+
+For ``lock_req`` and ``lock_req_valid`` the flat inside part is a clock
+offset of 15 to 27 ps and a slow clock-to-output, since each register
+drives the crossbar's bank compare and the engine's own logic on one net.
+In the partition the register drives its pin, and the top buffers the
+crossbar's load. The others need the engine's inside paths shorter than
+the flat placement left them.
+
+One-cycle loops
+~~~~~~~~~~~~~~~
+
+Six ready inputs close a loop through the top within one cycle. The valid
+of an engine (with ``lock_req`` for the crossbar's bank select) enters an
+arbiter in the top, whose grant returns as the ready of every engine,
+including the one that launched it. Each pair of engines is such a path,
+16 pairs in the base and 64 in the derivative. We budget both ends. The
+valid's output budget covers the top and the capturing engine, and the
+ready's input budget covers the launching engine and the top. The table
+gives the worst pair of each loop in the flat layout (launch from the mean
+clock arrival to the valid register's output pin, top to the ready's
+engine cell, capture from there to the register, setup included). The
+last column is the flat slack less 18% of the top part, one gate level
+(25 ps) and the 20 ps margin, an estimate for eight engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ready
+     - registers at the far end
+     - engine pairs
+     - worst pair
+     - launch (ps)
+     - top (ps)
+     - capture (ps)
+     - slack (ps)
+     - slack grown (ps)
+   * - ``ctx_rd_ready``
+     - ``ctx_rd_valid``
+     - 16
+     - 0 to 1
+     - 95.1
+     - 418.0
+     - 147.8
+     - 220.8
+     - 101
+   * - ``lock_req_ready``
+     - ``lock_req_valid``, ``lock_req``
+     - 16
+     - 0 to 3
+     - 148.8
+     - 298.0
+     - 326.0
+     - 109.0
+     - 11
+   * - ``ar_ready``
+     - ``ar_valid``
+     - 16
+     - 2 to 3
+     - 102.5
+     - 176.0
+     - 404.4
+     - 198.9
+     - 122
+   * - ``w_ready``
+     - ``w_valid``
+     - 16
+     - 0 to 3
+     - 159.8
+     - 178.7
+     - 378.4
+     - 164.7
+     - 88
+   * - ``snap_rd_ready``
+     - ``snap_rd_valid``
+     - 16
+     - 0 to 2
+     - 104.0
+     - 381.0
+     - 186.3
+     - 210.4
+     - 97
+   * - ``cpl_ready``
+     - ``cpl_valid``
+     - 16
+     - 1 to 3
+     - 101.4
+     - 238.2
+     - 411.0
+     - 131.1
+     - 43
+
+The lock loop is the tightest, at 109 ps in the flat layout and about
+11 ps after growth (estimate). It cannot be registered, because the
+acquire already reaches its grant by cycle 7 at worst, the limit (see Lock
+acquire latency), and a register stage on the request or the ready would
+add a cycle. The derivative's floorplan must therefore keep the crossbar band
+next to the engines' lock request pins, and the partition must place its
+``lock_req`` and ``lock_req_valid`` registers at those pins.
+
+In the flat netlist 107 further nets leave an engine output register
+through a top repeater and come back into the same engine (``lock_req``,
+``snap_rd_target``, the valids). They carry no top logic and are internal
+to the hardened engine, so they are no ports.
+
+The measurement leaves these out:
+
+- the scan modes and the BIST mode, and the scan ports, which the base
+  engine does not have;
+- the partition's own parasitics and clock, since the engine is not yet
+  placed, so every growth figure above is an estimate;
+- sign-off's extraction, because the base's sign-off parasitics were not
+  kept, so the router's own extraction was used at both corners.
