@@ -1,0 +1,175 @@
+include = "signoff/marlin_cas_e8.limits.toml"
+design = "e8/design_e8.json"
+patience = 2                   # eight engines in the RTL that the bench and mutants run
+
+[files]
+synth = "build/marlin_cas_e8/synth/marlin_cas.v"
+def = "build/marlin_cas_e8/layout/final.def"
+gds = "build/marlin_cas_e8/layout/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+# MACROS
+# The kit's models of the register files have other ports than their views,
+# so every macro takes our own model. The views are the kit's timing without
+# its placeholder power (make macro-views), since [power.macro_mw] gives
+# each macro the power that the requirements fix.
+[[macro]]
+name = "fakeram7_256x34"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
+lib = "build/marlin_cas_e8/macro_views/fakeram7_256x34.lib"
+model = ["model/macros/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "build/marlin_cas_e8/macro_views/fakeram_256x64.lib"
+model = ["model/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "build/marlin_cas_e8/macro_views/fakeregfile_64x64.lib"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "build/marlin_cas_e8/macro_views/fakeregfile_128x64.lib"
+model = ["model/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = "build/marlin_cas_e8/macro_views/fakeregfile_32x46.lib"
+model = ["model/macros/fakeregfile_32x46.v"]
+
+# ENGINE PARTITION
+# The engine's RTL stays among the top's files, and its [[macro]] entry
+# with the partition's LEF, GDS and Liberty goes here once the partition's
+# flow writes them.
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "asserted at any time and released through the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "scan_mode passes the resets straight to the logic, and the tester changes them only between patterns"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "bist"]
+reason = "the TAP reset of IEEE 1149.1 clears the TAP flops directly; trst_n is released with tap_tms high, where every TAP flop already loads its reset value"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["*_sync.meta_q*"]
+reason = "handshake requests and acknowledges and status bits, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_hold_q"]
+to = ["u_apb_regs.core_cfg_q"]
+reason = "configuration mailbox: the APB side holds the copy from its request until the acknowledge, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_bank_q"]
+to = ["u_apb_regs.apb_bank_q"]
+reason = "counter snapshot: the core bank holds still from its acknowledge until the next request, and the APB side copies it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.request_select_q"]
+to = ["u_mbist.select_q", "u_mbist.last_q", "u_mbist.state_q", "u_mbist.done_q"]
+reason = "BIST select: the TAP holds the macro number with its start request, and the sequencer takes it only on the synchronized request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the chains through the engines' segments and the top's flops, and the scan_mode gate on scan_out are added by the layout flow after placement"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between clk and pclk"
+
+# PORTS WITHOUT LOGIC
+[[allow]]
+what = "constant_output"
+names = [
+  "mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]",
+  "mem_awaddr[0]", "mem_awaddr[1]", "mem_awaddr[2]", "mem_awaddr[3]", "mem_awaddr[4]",
+  "rsp_tdata[46]", "rsp_tdata[47]", "rsp_tdata[48]", "rsp_tdata[49]", "rsp_tdata[50]",
+  "rsp_tdata[51]", "rsp_tdata[52]", "rsp_tdata[53]", "rsp_tdata[54]", "rsp_tdata[55]",
+  "rsp_tdata[56]", "rsp_tdata[57]", "rsp_tdata[58]", "rsp_tdata[59]", "rsp_tdata[60]",
+  "rsp_tdata[61]", "rsp_tdata[62]", "rsp_tdata[63]"
+]
+reason = "every access is one aligned 32-byte beat, so address bits 4:0 are 0, and completion word bits 63:46 are 0 by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+  "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+  "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "req_tdata[384]", "req_tdata[385]",
+  "req_tdata[386]", "req_tdata[387]", "req_tdata[388]", "req_tdata[389]", "req_tdata[390]",
+  "req_tdata[391]", "req_tdata[392]", "req_tdata[393]", "req_tdata[394]", "req_tdata[395]",
+  "req_tdata[396]", "req_tdata[397]", "req_tdata[398]", "req_tdata[399]", "req_tdata[400]",
+  "req_tdata[401]", "req_tdata[402]", "req_tdata[403]", "req_tdata[404]", "req_tdata[405]",
+  "req_tdata[406]", "req_tdata[407]", "req_tdata[408]", "req_tdata[409]", "req_tdata[410]",
+  "req_tdata[411]", "req_tdata[412]", "req_tdata[413]", "req_tdata[414]", "req_tdata[415]",
+  "req_tdata[416]", "req_tdata[417]", "req_tdata[418]", "req_tdata[419]", "req_tdata[420]",
+  "req_tdata[421]", "req_tdata[422]", "req_tdata[423]", "req_tdata[424]", "req_tdata[425]",
+  "req_tdata[426]", "req_tdata[427]", "req_tdata[428]", "req_tdata[429]", "req_tdata[430]",
+  "req_tdata[431]", "req_tdata[432]", "req_tdata[433]", "req_tdata[434]", "req_tdata[435]",
+  "req_tdata[436]", "req_tdata[437]", "req_tdata[438]", "req_tdata[439]", "req_tdata[440]",
+  "req_tdata[441]", "req_tdata[442]", "req_tdata[443]", "req_tdata[444]", "req_tdata[445]",
+  "req_tdata[446]", "req_tdata[447]", "req_tdata[448]", "req_tdata[449]", "req_tdata[450]",
+  "req_tdata[451]", "req_tdata[452]", "req_tdata[453]", "req_tdata[454]", "req_tdata[455]",
+  "req_tdata[456]", "req_tdata[457]", "req_tdata[458]", "req_tdata[459]", "req_tdata[460]",
+  "req_tdata[461]", "req_tdata[462]", "req_tdata[463]", "req_tdata[464]", "req_tdata[465]",
+  "req_tdata[466]", "req_tdata[467]", "req_tdata[468]", "req_tdata[469]", "req_tdata[470]",
+  "req_tdata[471]", "req_tdata[472]", "req_tdata[473]", "req_tdata[474]", "req_tdata[475]",
+  "req_tdata[476]", "req_tdata[477]", "req_tdata[478]", "req_tdata[479]", "req_tdata[480]",
+  "req_tdata[481]", "req_tdata[482]", "req_tdata[483]", "req_tdata[484]", "req_tdata[485]",
+  "req_tdata[486]", "req_tdata[487]", "req_tdata[488]", "req_tdata[489]", "req_tdata[490]",
+  "req_tdata[491]", "req_tdata[492]", "req_tdata[493]", "req_tdata[494]", "req_tdata[495]",
+  "req_tdata[496]", "req_tdata[497]", "req_tdata[498]", "req_tdata[499]", "req_tdata[500]",
+  "req_tdata[501]", "req_tdata[502]", "req_tdata[503]", "req_tdata[504]", "req_tdata[505]",
+  "req_tdata[506]", "req_tdata[507]", "req_tdata[508]", "req_tdata[509]", "req_tdata[510]",
+  "req_tdata[511]"
+]
+reason = "APB registers are word aligned with 16 writable bits at most, and request flits carry no field above bit 383"
