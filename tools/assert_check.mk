@@ -65,7 +65,7 @@ assert-check-bad-%: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tb/make_assert_bad
 	if [ "$(filter $(ASSERT_BAD_$*_SOURCE),$(RTL_FILES))" != "$(ASSERT_BAD_$*_SOURCE)" ]; then \
 	  echo "assert-check-bad-$*: $(ASSERT_BAD_$*_SOURCE) is not in the RTL files"; exit 1; \
 	fi; \
-	python3 tb/make_assert_bad.py --case $* --rtl rtl --out $$dir/rtl || exit 1; \
+	python3 tb/make_assert_bad.py --case $* --rtl $(patsubst %/,%,$(dir $(ASSERT_BAD_$*_SOURCE))) --out $$dir/rtl || exit 1; \
 	$(call assert_build,$(patsubst $(ASSERT_BAD_$*_SOURCE),$$dir/rtl/$(notdir $(ASSERT_BAD_$*_SOURCE)),$(RTL_FILES)),$$dir/build); \
 	log=$$dir/$(ASSERT_BAD_$*_RUN).log; \
 	if ( $(call assert_run,$$dir/build,$(ASSERT_BAD_$*_RUN),$$log) ); then \

@@ -13,13 +13,15 @@ SYNTH_DONT_USE ?=
 SYNTH_EFFORT ?= high
 SYNTH_FREE_CROSSINGS ?= 1
 SYNTH_SDC = constraints/func.sdc
+# Modules kept as black boxes, such as a hardened partition at the level above it
+SYNTH_BLACKBOX ?=
 SYNTH_INPUTS = $(RTL_FILES) design.json $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk tools/tools.mk
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; echo $(SYNTH_LOGIC_VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_FREE_CROSSINGS) $(CLK_PERIOD_PS); sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ $(SYNTH) --version; echo $(SYNTH_LOGIC_VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_FREE_CROSSINGS) $(CLK_PERIOD_PS) $(SYNTH_BLACKBOX); sha256sum $(SYNTH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -27,6 +29,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_FREE_CROSSINGS=$(SYNTH_FREE_CROSSINGS) \
+	SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
 	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/summary.txt

@@ -19,7 +19,17 @@ if {$::env(SYNTH_DONT_USE) ne ""} {
 }
 
 # DESIGN
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# A hardened partition stays an instance of its module, and the level above
+# is built around it.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+  set boxes $::env(SYNTH_BLACKBOX)
+}
+set box_options {}
+foreach box $boxes {
+  lappend box_options -blackbox $box
+}
+read_rtl -top $top {*}$box_options {*}$::env(SYNTH_RTL)
 
 # Registers keep their names, values and polarity, so that the RTL check of
 # sign-off and the equivalence check pair them with the source.
@@ -59,9 +69,16 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 
 set counts [dict create cells 0 flops 0 latches 0 macros 0 buffers 0 clock_gates 0 lvt 0 slvt 0 rvt 0]
+if {[llength $boxes]} {
+  dict set counts blackboxes 0
+}
 set area 0.0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
+  if {$master in $boxes} {
+    dict incr counts blackboxes
+    continue
+  }
   set area [expr {$area + [get_property $cell area]}]
   dict incr counts cells
   switch -glob $master {
