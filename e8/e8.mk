@@ -133,5 +133,7 @@ XCHECK_DIR = $(E8_DIR)/xcheck
 XCHECK_BAD_SOURCE = $(E8_SRC)/rtl/mem_port.sv
 BENCH_FILES = $(E8_BENCH_FILES)
 ASSERT_DIR = $(E8_DIR)/asserts
-xcheck xcheck-bad assert-check: $(E8_APPLIED)
+ASSERT_BAD_acquire_SOURCE = $(E8_SRC)/rtl/lock_bank.sv
+ASSERT_BAD_insertion_SOURCE = $(E8_SRC)/rtl/engine.sv
+xcheck xcheck-bad assert-check assert-check-bad: $(E8_APPLIED)
 endif

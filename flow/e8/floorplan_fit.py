@@ -1,0 +1,647 @@
+import argparse
+import json
+import math
+import os
+import re
+import sys
+import tomllib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from layout_data import (kit_lefs, matches, natural_key, read_lef, read_netlist, read_settings,  # noqa: E402
+                         settings_float, tcl_list)
+
+SETTINGS = "flow/e8/settings.tcl"
+ENGINE_SETTINGS = "flow/engine/settings.tcl"
+ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
+M4_PITCH = 0.048
+# Pins of a macro or an engine lie 12 nm off a 48 nm grid from its lower left
+# corner, as the M4 and M5 tracks do from the die's. A copy flipped about an
+# axis keeps them on the tracks only with its far edge 24 nm off that grid.
+FLIPPED_OFFSET = 0.024
+
+# Routing layers of the kit: pitch, width and least spacing
+LAYERS = {
+    "M2": (0.036, 0.018, 0.018),
+    "M3": (0.036, 0.018, 0.018),
+    "M4": (0.048, 0.024, 0.040),
+    "M5": (0.048, 0.024, 0.040),
+    "M6": (0.064, 0.032, 0.040),
+    "M7": (0.064, 0.032, 0.040),
+}
+HORIZONTAL = ("M2", "M4", "M6")
+VERTICAL = ("M3", "M5", "M7")
+CELL_LAYER_SHARE = 0.5                 # of M2 and M3 where standard cells stand
+
+FLIPS = {"R0": (False, False), "MY": (True, False), "MX": (False, True), "R180": (True, True)}
+OPPOSITE = {"west": "east", "east": "west", "north": "south", "south": "north"}
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def snap_down(value, step, offset=0.0):
+    return math.floor((value - offset) / step + 1e-9) * step + offset
+
+
+def excluded(name, patterns):
+    return any(re.search(pattern, name) for pattern in patterns)
+
+
+def instance_edge(edge, orient):
+    flip_x, flip_y = FLIPS[orient]
+    if flip_x and edge in ("west", "east") or flip_y and edge in ("north", "south"):
+        return OPPOSITE[edge]
+    return edge
+
+
+def on_track(origin, size, flipped, step=M4_PITCH):
+    # Lower left corner of a box whose pins must stay on the tracks, at or below origin
+    if not flipped:
+        return snap_down(origin, step)
+    return snap_down(origin + size, step, FLIPPED_OFFSET) - size
+
+
+def free_share(strap, layer):
+    # Share of a layer's tracks that a VDD and VSS strap pair leaves free
+    pitch, width, spacing = LAYERS[layer]
+    span = 2 * strap["width"] + strap["spacing"] + 2 * spacing + width
+    return 1.0 - span / strap["pitch"]
+
+
+def strap(settings, name):
+    words = settings["_tcl"].splitlist(settings[name])
+    return {key: float(value) for key, value in zip(words[0::2], words[1::2])}
+
+
+def tracks(length, layer):
+    return int(length / LAYERS[layer][0] + 1e-9)
+
+
+def swapped_area(instances, masters, settings, skip=()):
+    swap_words = tcl_list(settings, "scan_swap")
+    swap = dict(zip(swap_words[0::2], swap_words[1::2]))
+    exclude = tcl_list(settings, "scan_exclude")
+    areas = {}
+    for master_name, name in instances:
+        if master_name in skip:
+            continue
+        master = masters.get(master_name)
+        if master is None:
+            sys.exit(f"error: no LEF for {master_name} ({name})")
+        base, _, flavor = master_name.partition("_ASAP7_75t_")
+        if base in swap and not excluded(name, exclude):
+            master = masters[f"{swap[base]}_ASAP7_75t_{flavor}"]
+        areas[name] = master["width"] * master["height"]
+    return areas
+
+
+def tap_area(settings, masters, width, height):
+    tap = masters[tcl_list(settings, "tap_master")[0]]
+    rows = round(height / ROW_HEIGHT)
+    return rows * (2 + width / (2 * settings_float(settings, "tap_distance"))) * tap["width"] * tap["height"]
+
+
+def engine_connections(path, master_name):
+    # Pin bits of every engine instance and the top's net on each
+    header = re.compile(rf"^\s*{master_name}\s+(\\\S+|\w+)\s*\(")
+    pin = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+    connections = {}
+    name = None
+    text = []
+    for line in open(path):
+        if name is None:
+            match = header.match(line)
+            if match:
+                name = match.group(1).lstrip("\\")
+                text = []
+            continue
+        text.append(line)
+        if line.strip().endswith(");"):
+            bits = {}
+            for port, nets in pin.findall(" ".join(text)):
+                words = [word.strip() for word in nets.strip("{} ").split(",") if word.strip()]
+                for index, net in enumerate(reversed(words)):
+                    bits[(port, index)] = net
+            connections[name] = bits
+            name = None
+    return connections
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="the top's netlist, the engines as black boxes")
+    parser.add_argument("--engine-netlist", required=True)
+    parser.add_argument("--pin-plan", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(SETTINGS)
+    engine_settings = read_settings(ENGINE_SETTINGS)
+    masters = read_lef(kit_lefs(settings))
+    macro_masters = set(tcl_list(settings, "macro_masters"))
+    engine_master = settings["engine_master"]
+    die_limit = next(goal["max"] for goal in tomllib.load(open(args.limits, "rb"))["goal"]
+                     if goal["figure"] == "die_area_um2")
+    pin_plan = json.load(open(args.pin_plan))
+
+    # TOP CELLS AFTER SCAN SWAP
+    ports, instances = read_netlist(args.netlist)
+    engines = sorted((name for master_name, name in instances if master_name == engine_master), key=natural_key)
+    macros = [(master_name, name) for master_name, name in instances if master_name in macro_masters]
+    top_areas = swapped_area(instances, masters, settings, skip=macro_masters | {engine_master})
+    top_area = sum(top_areas.values())
+    macro_area = sum(masters[m]["width"] * masters[m]["height"] for m, _ in macros)
+    if not engines:
+        sys.exit(f"error: no instance of {engine_master} in {args.netlist}")
+
+    # ENGINE BOX
+    # Sized as the partition sizes it: cells after scan swap and taps at its
+    # utilization, the pin plan's aspect, and its die margin all round.
+    _, engine_instances = read_netlist(args.engine_netlist)
+    engine_cells = sum(swapped_area(engine_instances, masters, engine_settings).values())
+    aspect = float(pin_plan["aspect"])
+    engine_utilization = settings_float(engine_settings, "core_utilization") / 100.0
+    engine_taps = 0.0
+    for _ in range(3):
+        engine_core = (engine_cells + engine_taps) / engine_utilization
+        core_width = snap_up(math.sqrt(engine_core / aspect), SITE_WIDTH)
+        core_height = snap_up(core_width * aspect, ROW_HEIGHT)
+        engine_taps = tap_area(engine_settings, masters, core_width, core_height)
+    engine_margin = settings_float(engine_settings, "core_margin")
+    box_width = round(core_width + 2 * engine_margin, 3)
+    box_height = round(core_height + 2 * engine_margin, 3)
+
+    # INTERFACE GROUPS
+    # Bits of each group, and those that one top net carries to every engine
+    engine_ports, _ = read_netlist(args.engine_netlist)
+    group_words = tcl_list(engine_settings, "pin_groups")
+    group_patterns = dict(zip(group_words[0::2], (settings["_tcl"].splitlist(w) for w in group_words[1::2])))
+    connections = engine_connections(args.netlist, engine_master)
+    groups = {}
+    for group, patterns in group_patterns.items():
+        entry = {"in": 0, "out": 0, "shared": 0, "own": 0}
+        for port in engine_ports:
+            if not any(matches(port["name"], pattern) for pattern in patterns):
+                continue
+            for index in range(port["width"]):
+                entry["in" if port["direction"] == "input" else "out"] += 1
+                nets = {connections[engine].get((port["name"], index)) for engine in engines}
+                entry["shared" if len(engines) > 1 and len(nets) == 1 else "own"] += 1
+        groups[group] = entry
+    faces = {group: (edge["edge"] if isinstance(edge, dict) else edge) for group, edge in pin_plan["groups"].items()}
+    orients = (pin_plan["copies"]["west_column"], pin_plan["copies"]["east_column"])
+    partners = dict(zip(tcl_list(settings, "group_partners")[0::2], tcl_list(settings, "group_partners")[1::2]))
+
+    # UNIT AREAS BY REGION
+    region_words = tcl_list(settings, "unit_regions")
+    region_patterns = list(zip(region_words[0::2], region_words[1::2]))
+    named = {}
+    for name, area in top_areas.items():
+        for pattern, region in region_patterns:
+            if re.search(pattern, name):
+                named[region] = named.get(region, 0.0) + area
+                break
+    share = top_area / sum(named.values())
+    region_logic = {region: area * share for region, area in named.items()}
+
+    # OUTLINE BY THE BASE'S RULE
+    utilization = settings_float(settings, "core_utilization") / 100.0
+    aspect_core = settings_float(settings, "core_aspect")
+    margin = settings_float(settings, "core_margin")
+    cells = top_area + len(engines) * engine_cells
+    taps = 0.0
+    for _ in range(3):
+        rule_area = (cells + taps + macro_area) / utilization
+        rule_width = snap_up(math.sqrt(rule_area / aspect_core), SITE_WIDTH)
+        rule_height = snap_up(rule_width * aspect_core, ROW_HEIGHT)
+        taps = tap_area(settings, masters, rule_width, rule_height)
+
+    # MACRO ROLES
+    roles = [settings["_tcl"].splitlist(role) for role in tcl_list(settings, "macro_roles")]
+    role_groups = {}
+    for master_name, pattern, place, orient in roles:
+        role_groups.setdefault((master_name, pattern), []).append((place, orient))
+    assigned = {}
+    taken = set()
+    for (master_name, pattern), role_places in role_groups.items():
+        found = sorted((n for m, n in macros if m == master_name and matches(n, pattern) and n not in taken),
+                       key=natural_key)
+        taken.update(found)
+        count = math.ceil(len(found) / len(role_places)) if found else 0
+        for index, (place, orient) in enumerate(role_places):
+            for name in found[index * count:(index + 1) * count]:
+                assigned.setdefault(place, []).append((name, master_name, orient))
+    unplaced = [n for _, n in macros if n not in taken]
+    if unplaced:
+        sys.exit(f"error: macros with no role: {unplaced}")
+
+    # FIT
+    width = rule_width
+    while True:
+        height = snap_up(width * aspect_core, ROW_HEIGHT)
+        die_area = (width + 2 * margin) * (height + 2 * margin)
+        plan = fit(settings, masters, assigned, engines, (box_width, box_height), orients, groups, faces, partners,
+                   region_logic, ports, width, height, margin)
+        if not plan["failures"] or die_area > die_limit:
+            break
+        width = round(width + SITE_WIDTH, 3)
+    if die_area > die_limit:
+        plan["failures"].append(f"no plan fits a die within {die_limit} um2")
+    taps = tap_area(settings, masters, width, height)
+
+    # OUTPUTS
+    plan.update({
+        "die_limit_um2": die_limit, "die_area_um2": round(die_area, 1),
+        "rule_core": [round(rule_width, 3), round(rule_height, 3)],
+        "rule_die_area_um2": round((rule_width + 2 * margin) * (rule_height + 2 * margin), 1),
+        "cell_area": round(cells, 1), "top_cell_area": round(top_area, 1), "tap_area": round(taps, 1),
+        "macro_area": round(macro_area, 1),
+        "utilization_pct": round(100 * (cells + taps + macro_area) / (width * height), 2),
+        "engine": {"cell_area": round(engine_cells, 1), "core": [round(core_width, 3), round(core_height, 3)],
+                   "box": [box_width, box_height], "box_area": round(box_width * box_height, 1),
+                   "utilization_pct": round(100 * (engine_cells + engine_taps) / (core_width * core_height), 2),
+                   "aspect": aspect},
+        "groups": {group: entry | {"edge": faces[group]} for group, entry in groups.items()},
+    })
+    with open(args.json, "w") as output:
+        json.dump(plan, output, indent=1)
+    write_tcl(args.tcl, plan)
+    report(plan)
+    if plan["failures"]:
+        sys.exit(1)
+
+
+def fit(settings, masters, assigned, engines, box, orients, groups, faces, partners, region_logic, ports, width,
+        height, margin):
+    failures = []
+    core = (margin, margin, round(margin + width, 3), round(margin + height, 3))
+    die = (0.0, 0.0, round(width + 2 * margin, 3), round(height + 2 * margin, 3))
+    channel = settings_float(settings, "macro_channel")
+    port_strip = settings_float(settings, "port_strip")
+    east_end = core[2] - port_strip
+    places = []
+    channels = []
+
+    def add(name, master_name, orient, x, y):
+        size = masters[master_name]
+        placed = (round(x, 3), round(y, 3), round(x + size["width"], 3), round(y + size["height"], 3))
+        places.append({"name": name, "master": master_name, "orient": orient, "box": placed})
+        if orient in ("R0", "MX"):
+            channels.append((round(placed[0] - channel, 3), placed[1], placed[0], placed[3]))
+        else:
+            channels.append((placed[2], placed[1], round(placed[2] + channel, 3), placed[3]))
+        return placed
+
+    # NORTH ROW
+    # Flush with the north edge from the port strip westward; the north-west
+    # corner that it leaves holds ingress.
+    cursor = east_end
+    north_bottom = core[3]
+    for name, master_name, orient in reversed(assigned.get("north", [])):
+        size = masters[master_name]
+        top = snap_down(core[3], M4_PITCH, FLIPPED_OFFSET) if orient == "MX" else core[3]
+        placed = add(name, master_name, orient, cursor - size["width"], top - size["height"])
+        cursor = placed[0] - channel
+        north_bottom = min(north_bottom, placed[1])
+    north_west_end = cursor
+
+    # SOUTH ROW
+    cursor = core[0]
+    south_top = core[1]
+    for name, master_name, orient in assigned.get("south_west", []):
+        placed = add(name, master_name, orient, cursor, core[1])
+        cursor = placed[2] + channel
+        south_top = max(south_top, placed[3])
+    south_west_end = cursor
+    cursor = east_end
+    for name, master_name, orient in reversed(assigned.get("south_east", [])):
+        size = masters[master_name]
+        placed = add(name, master_name, orient, cursor - size["width"], core[1])
+        cursor = placed[0] - channel
+        south_top = max(south_top, placed[3])
+    south_east_start = cursor
+    if north_west_end < core[0]:
+        failures.append(f"north row is {core[0] - north_west_end:.1f} um wider than the core")
+    if south_west_end > south_east_start:
+        failures.append(f"south row is {south_west_end - south_east_start:.1f} um wider than the core")
+
+    # ENGINE BLOCK
+    # Two columns around the memory spine, each copy turned as the pin plan
+    # says. Rows run from the north down.
+    box_width, box_height = box
+    columns = int(settings_float(settings, "engine_columns"))
+    rows = math.ceil(len(engines) / columns)
+    gap = settings_float(settings, "engine_row_gap")
+    bands = settings_float(settings, "context_band") + settings_float(settings, "crossbar_band")
+    spare_height = north_bottom - south_top - bands - rows * box_height - (rows - 1) * gap
+    west_min = settings_float(settings, "west_column")
+    spine_min = settings_float(settings, "memory_spine")
+    spare_width = east_end - core[0] - west_min - spine_min - columns * box_width
+    if spare_height < 0:
+        failures.append(f"engine rows are {-spare_height:.1f} um taller than the room between the macro rows")
+    if spare_width < 0:
+        failures.append(f"engine columns are {-spare_width:.1f} um wider than the room beside the columns")
+    context_band = settings_float(settings, "context_band") + max(0.0, spare_height) / 2
+    west_column = west_min + max(0.0, spare_width) / 2
+    top = north_bottom - context_band
+    engine_places = []
+    x_west = core[0] + west_column
+    x_east = x_west + box_width + spine_min + max(0.0, spare_width) / 2
+    for index, name in enumerate(engines):
+        row, column = divmod(index, columns)
+        orient = orients[column % 2]
+        flip_x, flip_y = FLIPS[orient]
+        x = on_track(x_west if column == 0 else x_east, box_width, flip_x)
+        y = on_track(top - (row + 1) * box_height - row * gap, box_height, flip_y)
+        engine_places.append({"name": name, "orient": orient, "row": row, "column": column,
+                              "box": (round(x, 3), round(y, 3), round(x + box_width, 3), round(y + box_height, 3))})
+    block_top = max(p["box"][3] for p in engine_places)
+    block_bottom = min(p["box"][1] for p in engine_places)
+    west_right = min(p["box"][0] for p in engine_places if p["column"] == 0)
+    spine = (max(p["box"][2] for p in engine_places if p["column"] == 0), block_bottom,
+             min(p["box"][0] for p in engine_places if p["column"] == 1), block_top)
+    crossbar_band = block_bottom - south_top
+
+    # SNAPSHOT
+    # Beside the south-east lock banks, near the foot of the spine. The
+    # crossbar's traffic then passes the spine's foot among cells, where all
+    # the horizontal layers are free, and not over the macro.
+    for name, master_name, orient in assigned.get("south_middle", []):
+        size = masters[master_name]
+        low = south_west_end + (channel if orient in ("R0", "MX") else 0.0)
+        high = south_east_start - size["width"] - (0.0 if orient in ("R0", "MX") else channel)
+        if low > high:
+            failures.append(f"{name} does not fit the gap between the lock bank groups")
+        add(name, master_name, orient, snap_down(high, SITE_WIDTH), core[1])
+
+    # REGIONS OF THE TOP'S LOGIC
+    def area(boxes):
+        return sum(max(0.0, b[2] - b[0]) * max(0.0, b[3] - b[1]) for b in boxes)
+
+    def overlap(a, b):
+        return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+    blocked = [p["box"] for p in places] + channels
+    regions = {
+        "north_west": [(core[0], block_bottom, west_right, block_top), (core[0], block_top, east_end, north_bottom),
+                       (core[0], north_bottom, north_west_end, core[3])],
+        "memory": [spine, (east_end, core[1], core[2], core[3])],
+        "south": [(core[0], south_top, east_end, block_bottom), (south_west_end, core[1], south_east_start, south_top)],
+    }
+    # A macro shorter than its row leaves room for its own unit's cells
+    region_words = tcl_list(settings, "unit_regions")
+    for place, pin_channel in zip(places, channels):
+        x0, x1 = min(place["box"][0], pin_channel[0]), max(place["box"][2], pin_channel[2])
+        region = next((r for pattern, r in zip(region_words[0::2], region_words[1::2])
+                       if re.search(pattern, place["name"])), None)
+        if place["box"][1] > north_bottom + 1e-6:
+            room = (x0, north_bottom, x1, place["box"][1])
+        elif place["box"][3] < south_top - 1e-6:
+            room = (x0, place["box"][3], x1, south_top)
+        else:
+            continue
+        if region and not any(overlap(room, b) for boxes in regions.values() for b in boxes):
+            regions[region].append(room)
+    density_limit = settings_float(settings, "logic_density")
+    region_report = {}
+    for region, boxes in regions.items():
+        free = area(boxes) - sum(overlap(a, b) for a in boxes for b in blocked)
+        logic = region_logic.get(region, 0.0)
+        density = 100 * logic / free if free > 0 else float("inf")
+        region_report[region] = {"boxes": boxes, "free_area": round(free, 1), "logic_area": round(logic, 1),
+                                 "density_pct": round(density, 1)}
+        if density > density_limit:
+            failures.append(f"{region} logic at {density:.0f}% of its free area")
+
+    # TRACKS OVER THE ENGINES
+    # The engine's M6 straps and the top's M7 straps leave the rest of those
+    # layers to the top's buses, which cross the engines without repeaters.
+    m6_free = free_share(strap(settings, "m6_strap"), "M6")
+    m7_free = free_share(strap(settings, "m7_strap"), "M7")
+    layer_limit = settings_float(settings, "layer_limit")
+    loads = {}
+    by_column = {}
+    for place in engine_places:
+        by_column.setdefault(place["column"], []).append(place)
+    for place in engine_places:
+        vertical = {}
+        for other in by_column[place["column"]]:
+            for group, entry in groups.items():
+                edge = instance_edge(faces[group], other["orient"])
+                partner = partners[group]
+                if partner not in ("north", "south"):
+                    continue
+                away = edge != partner
+                crosses = (other["row"] > place["row"]) if partner == "north" else (other["row"] < place["row"])
+                if other is place and away or other is not place and crosses:
+                    vertical.setdefault(group, {"own": 0, "shared": 0})
+                    vertical[group]["own"] += entry["own"]
+                    vertical[group]["shared"] = entry["shared"]
+        m7_demand = sum(v["own"] + v["shared"] for v in vertical.values())
+        m7_tracks = int(tracks(place["box"][2] - place["box"][0], "M7") * m7_free)
+        loads[place["name"]] = {"M7": [m7_demand, m7_tracks], "M6": [0, int(tracks(box_height, "M6") * m6_free)],
+                                "M7_groups": {g: v["own"] + v["shared"] for g, v in vertical.items()}}
+
+    # The memory port's registers stand beside their pins in the port strip;
+    # the wires from the spine cross the east column on M6 at each pin's height.
+    edges = tcl_list(settings, "pin_edges")
+    east_patterns = settings["_tcl"].splitlist(dict(zip(edges[0::2], edges[1::2]))["east"])
+    east_bits = []
+    for pattern in east_patterns:
+        for port in ports:
+            if matches(port["name"], pattern) and port["name"] not in {b[0] for b in east_bits}:
+                east_bits.extend((port["name"], i) for i in range(port["width"]))
+    pitch = (core[3] - core[1]) / max(1, len(east_bits))
+    east_heights = [core[3] - (index + 0.5) * pitch for index in range(len(east_bits))]
+    for place in engine_places:
+        if place["column"] == columns - 1:
+            crossing = sum(1 for y in east_heights if place["box"][1] <= y <= place["box"][3])
+            loads[place["name"]]["M6"][0] += crossing
+    for name, load in loads.items():
+        for layer in ("M6", "M7"):
+            demand, free = load[layer]
+            load[f"{layer}_pct"] = round(100 * demand / free, 1)
+            if 100 * demand / free > layer_limit:
+                failures.append(f"{layer} over {name} at {100 * demand / free:.0f}%")
+
+    # PINS ALONG THE ENGINE'S EDGES
+    edge_pins = {}
+    for group, entry in groups.items():
+        edge_pins[faces[group]] = edge_pins.get(faces[group], 0) + entry["in"] + entry["out"]
+    pin_report = {}
+    for edge, count in edge_pins.items():
+        length = box_height if edge in ("west", "east") else box_width
+        layer = "M4" if edge in ("west", "east") else "M5"
+        pin_report[edge] = {"pins": count, "tracks": tracks(length, layer),
+                            "tracks_per_pin": round(tracks(length, layer) / count, 2)}
+
+    # MEMORY SPINE AND ROW CUTS
+    # Requests climb or fall from each engine's row to the pins of their
+    # channel; read data and snapshot data come from the R pins and the
+    # snapshot store to every row. Each net is counted where it crosses the
+    # middle of a row. The spine's own tracks cannot carry them all, so each
+    # cut across the core is counted whole: these nets and the buses over the
+    # row's engines, against every vertical track on the line (M7 between the
+    # straps over the engines; among cells also M5 and half of M3).
+    channel_heights = {}
+    for (name, _), y in zip(east_bits, east_heights):
+        key = re.match(r"mem_(aw|w|b|ar|r)", name).group(1)
+        channel_heights.setdefault(key, []).append(y)
+    centre = {key: sum(ys) / len(ys) for key, ys in channel_heights.items()}
+    snapshot_masters = [m for _, m, _ in assigned.get("south_middle", [])]
+    snapshot_box = next((p["box"] for p in places if p["master"] in snapshot_masters), (0, core[1], 0, core[1]))
+    snapshot_y = (snapshot_box[1] + snapshot_box[3]) / 2
+    sources = {
+        "memory_write": {"out": (centre["aw"] + centre["w"]) / 2, "in": centre["b"]},
+        "memory_read": {"out": centre["ar"], "in": centre["r"]},
+        "snapshot_read": {"out": snapshot_y, "in": snapshot_y},
+    }
+    m5_free = free_share(strap(settings, "m5_strap"), "M5")
+    cells_per_um = CELL_LAYER_SHARE / LAYERS["M3"][0] + m5_free / LAYERS["M5"][0] + m7_free / LAYERS["M7"][0]
+    spine_width = spine[2] - spine[0]
+    spine_tracks = int(spine_width * cells_per_um)
+    heights = [(p["box"][1] + p["box"][3]) / 2 for p in engine_places]
+    spine_report = []
+    for row in range(rows):
+        row_places = [p for p in engine_places if p["row"] == row]
+        cut = sum(p["box"][1] + p["box"][3] for p in row_places) / (2 * len(row_places))
+        demand = 0.0
+        for group, ends in sources.items():
+            entry = groups[group]
+            for direction in ("out", "in"):
+                end = ends[direction]
+                part = entry[direction] / max(1, entry["in"] + entry["out"])
+                demand += entry["own"] * part * sum(1 for y in heights if min(y, end) < cut < max(y, end))
+                above = any(y > cut for y in heights) or end > cut
+                below = any(y < cut for y in heights) or end < cut
+                demand += entry["shared"] * part if above and below else 0.0
+        engine_width = sum(p["box"][2] - p["box"][0] for p in row_places)
+        line = int(engine_width / LAYERS["M7"][0] * m7_free + (core[2] - core[0] - engine_width) * cells_per_um)
+        total = demand + sum(loads[p["name"]]["M7"][0] for p in row_places)
+        spine_report.append({"row": row, "y": round(cut, 2), "spine_demand": round(demand),
+                             "spine_tracks": spine_tracks, "spine_pct": round(100 * demand / spine_tracks, 1),
+                             "cut_demand": round(total), "cut_tracks": line, "cut_pct": round(100 * total / line, 1)})
+        if 100 * total / line > layer_limit:
+            failures.append(f"row {row} cut at {100 * total / line:.0f}% of its vertical tracks")
+
+    # BANDS
+    # The context broadcast runs from its registers under the north row to
+    # the heads of both columns. Lock requests reach both bank groups, and the
+    # east column's completions the queue in the south-west. Both cross the
+    # line between the columns, counted against the horizontal tracks on it:
+    # over macros only M6, in macro channels every layer, among cells half of
+    # M2 and all of M4 and M6 between the straps.
+    per_um = {
+        "macro": m6_free / LAYERS["M6"][0],
+        "channel": 1 / LAYERS["M2"][0] + 1 / LAYERS["M4"][0] + m6_free / LAYERS["M6"][0],
+        "cells": CELL_LAYER_SHARE / LAYERS["M2"][0] + 1 / LAYERS["M4"][0] + m6_free / LAYERS["M6"][0],
+    }
+
+    def line_tracks(x, low, high):
+        covered = {"macro": [], "channel": []}
+        for kind, boxes in (("macro", [p["box"] for p in places]), ("channel", channels)):
+            for b in boxes:
+                if b[0] <= x < b[2] and b[1] < high and b[3] > low:
+                    covered[kind].append((max(low, b[1]), min(high, b[3])))
+        lengths = {kind: sum(h - l for l, h in spans) for kind, spans in covered.items()}
+        lengths["cells"] = high - low - lengths["macro"] - lengths["channel"]
+        return int(sum(per_um[kind] * length for kind, length in lengths.items()))
+
+    middle = (spine[0] + spine[2]) / 2
+    column_engines = len(engines) / columns
+    context_demand = (groups["context_read"]["shared"] + groups["dispatch"]["shared"]
+                      + column_engines * (groups["context_read"]["own"] + groups["dispatch"]["own"]))
+    context_tracks = line_tracks(middle, block_top, core[3])
+    crossbar_demand = (len(engines) * groups["locks"]["own"] + groups["locks"]["shared"]
+                       + column_engines * groups["completion"]["own"]
+                       + groups["configuration"]["shared"] + column_engines * groups["configuration"]["own"])
+    crossbar_tracks = line_tracks(middle, core[1], block_bottom)
+    band_report = {
+        "context": {"height": round(north_bottom - block_top, 2), "demand": round(context_demand),
+                    "tracks": context_tracks, "pct": round(100 * context_demand / context_tracks, 1)},
+        "crossbar": {"height": round(crossbar_band, 2), "demand": round(crossbar_demand),
+                     "tracks": crossbar_tracks, "pct": round(100 * crossbar_demand / crossbar_tracks, 1)},
+    }
+    for name, entry in band_report.items():
+        if entry["pct"] > layer_limit:
+            failures.append(f"{name} band at {entry['pct']:.0f}% of its tracks")
+
+    # GROUPS THAT FACE AWAY FROM THEIR UNIT
+    for place in engine_places:
+        for group in groups:
+            edge = instance_edge(faces[group], place["orient"])
+            partner = partners[group]
+            if partner == "spine":
+                partner = "east" if place["column"] == 0 else "west"
+            if edge != partner:
+                failures.append(f"{group} of {place['name']} faces {edge}, its unit {partner}")
+
+    return {"die": die, "core": core, "failures": failures, "macros": places, "channels": channels,
+            "engines": engine_places, "spine": spine,
+            "columns": {"west": round(west_right - core[0], 2), "spine": round(spine_width, 2),
+                        "port_strip": port_strip, "north_west_corner": round(north_west_end - core[0], 2)},
+            "bands": {"context": round(north_bottom - block_top, 2), "crossbar": round(crossbar_band, 2),
+                      "row_gap": gap},
+            "slot": [round(box_width + spare_width / columns, 2), round(box_height + spare_height / rows, 2)],
+            "regions": region_report, "loads": loads, "spine_cuts": spine_report, "band_loads": band_report,
+            "edge_pins": pin_report}
+
+
+def write_tcl(path, plan):
+    with open(path, "w") as output:
+        output.write(f"set die_box {{{' '.join(f'{v:.3f}' for v in plan['die'])}}}\n")
+        output.write(f"set core_box {{{' '.join(f'{v:.3f}' for v in plan['core'])}}}\n")
+        output.write("set macro_places {\n")
+        for place in plan["macros"]:
+            output.write(f"  {{{{{place['name']}}} {place['orient']} {place['box'][0]:.3f} {place['box'][1]:.3f}}}\n")
+        output.write("}\nset engine_places {\n")
+        for place in plan["engines"]:
+            output.write(f"  {{{{{place['name']}}} {place['orient']} {place['box'][0]:.3f} {place['box'][1]:.3f}}}\n")
+        output.write("}\nset channel_boxes {\n")
+        for box in plan["channels"]:
+            output.write(f"  {{{' '.join(f'{v:.3f}' for v in box)}}}\n")
+        output.write("}\n")
+
+
+def report(plan):
+    core = plan["core"]
+    engine = plan["engine"]
+    print(f"rule: core {plan['rule_core'][0]:.3f} x {plan['rule_core'][1]:.3f} um, "
+          f"die {plan['rule_die_area_um2']:.0f} um2")
+    print(f"fit:  core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, die {plan['die'][2]:.3f} x "
+          f"{plan['die'][3]:.3f} um ({plan['die_area_um2']:.0f} um2, limit {plan['die_limit_um2']}), "
+          f"starting utilization {plan['utilization_pct']}%")
+    print(f"cells {plan['cell_area']:.0f} um2 (top {plan['top_cell_area']:.0f}, "
+          f"engine {engine['cell_area']:.0f} each), taps {plan['tap_area']:.0f}, macros {plan['macro_area']:.0f}")
+    print(f"engine box {engine['box'][0]:.3f} x {engine['box'][1]:.3f} um ({engine['box_area']:.0f} um2, "
+          f"core at {engine['utilization_pct']}%), slot {plan['slot'][0]} x {plan['slot'][1]} um")
+    columns = plan["columns"]
+    print(f"columns: west {columns['west']}, spine {columns['spine']}, port strip {columns['port_strip']}, "
+          f"north-west corner {columns['north_west_corner']}; bands: context {plan['bands']['context']}, "
+          f"crossbar {plan['bands']['crossbar']}, between rows {plan['bands']['row_gap']} um")
+    for region, entry in plan["regions"].items():
+        print(f"  region {region:8s} logic {entry['logic_area']:7.0f} um2 in {entry['free_area']:7.0f} um2 "
+              f"({entry['density_pct']}%)")
+    for name, load in plan["loads"].items():
+        print(f"  {name:22s} M6 {load['M6'][0]:4d}/{load['M6'][1]:4d} ({load['M6_pct']:5.1f}%)  "
+              f"M7 {load['M7'][0]:4d}/{load['M7'][1]:4d} ({load['M7_pct']:5.1f}%)")
+    for cut in plan["spine_cuts"]:
+        print(f"  row {cut['row']}: memory spine {cut['spine_demand']} nets on {cut['spine_tracks']} tracks "
+              f"({cut['spine_pct']}%), cut across the core {cut['cut_demand']} on {cut['cut_tracks']} "
+              f"({cut['cut_pct']}%)")
+    for name, band in plan["band_loads"].items():
+        print(f"  {name} band {band['height']} um: {band['demand']} nets across, {band['tracks']} tracks "
+              f"({band['pct']}%)")
+    for edge, entry in plan["edge_pins"].items():
+        print(f"  engine {edge:5s} edge: {entry['pins']} pins on {entry['tracks']} tracks "
+              f"({entry['tracks_per_pin']} a pin)")
+    for failure in plan["failures"]:
+        print(f"FAIL {failure}")
+
+
+if __name__ == "__main__":
+    main()
