@@ -91,6 +91,7 @@ include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
 -include e8/e8.mk
 -include flow/engine.mk
 -include flow/e8.mk
+-include flow/hier.mk
 
 # A revision's synthesis reads the patched copy
 ifneq ($(REVISION),)
