@@ -370,6 +370,11 @@ Sign-off runs
      - release 1.3, 0200dfd: SIGNOFF PASS, 30 passed each; three own checks
        failed on faults of their wiring, fixed after the release
      - `Spare cells and metal revision 1`_
+   * - s17, s18
+     - m1, m2
+     - release 1.3.1, 1ea393a: SIGNOFF PASS, 30 passed each; every own
+       check passes
+     - `Spare cells and metal revision 1`_
    * - DRC runs of releases 1.2 and 1.3
      - l1, l2, m1, m2
      - seeds in turn, 0 violations each; windows read 197, 150, 151 and 152

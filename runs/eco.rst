@@ -247,6 +247,14 @@ lock, four threads each, side by side.
    * - s16
      - ``marlin_cas_1g2_eco1``, 0200dfd, release
      - **SIGNOFF PASS**, 30 passed; the same three own-check faults as s15
+   * - s17
+     - ``marlin_cas_eco1``, 1ea393a, release 1.3.1
+     - **SIGNOFF PASS**, 30 passed (``frozen`` among them); every own check
+       passes and every bad case fails, the three rewired ones included
+   * - s18
+     - ``marlin_cas_1g2_eco1``, 1ea393a, release 1.3.1
+     - **SIGNOFF PASS**, 30 passed; every own check passes and every bad
+       case fails
 
 After the release the revision's own checks take the patched copy's benches
 and the frozen RTL (``eco/eco.mk``, ``eco/tb.patch`` now also patches the
@@ -254,6 +262,39 @@ control-output bench). Rerun in the working build on the same sources, they
 then passed: the control-output check, the assertion check, and the revised
 bench on the frozen RTL, which fails every run with exactly the changed
 checks' errors.
+
+Release 1.3.1 repeats the release runs on commit 1ea393a, which holds the
+rewired checks and the derivative's locked limits, each from a clean
+checkout beside the lock with the base rebuilt. The figures are those of v1
+and v2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup, SS (ps)
+     - hold, FF (ps)
+     - IR drop
+     - power (estimate)
+     - mutants, all / control
+   * - s17, 1.1 GHz
+     - +48.5
+     - +9.3
+     - 1.63%
+     - 70.3 mW
+     - 90% / 95%
+   * - s18, 1.2 GHz
+     - +28.5
+     - +6.1
+     - 1.79%
+     - 76.7 mW
+     - 90% / 100%
+
+The own checks that failed in s15 and s16 now give, in both runs::
+
+    CONTROL X PASS
+    eco1-counter-proof-base: the frozen RTL fails the proof, as it wraps
+    eco1-bench-base: every run fails on the frozen RTL, on the changed checks alone
 
 DRC windows
 -----------

@@ -18,27 +18,27 @@ coloured by unit, spare cells in their own colour and macros named; the
 routed 1.1 GHz layout (right).
 
 **Signed off: release 1.2 (the base with spare cells) at commit f552de6, and
-release 1.3 (metal revision 1 of that base) at commit 0200dfd, for both
-grades.**
+release 1.3.1 (metal revision 1 of that base, with its own checks as they
+now stand) at commit 1ea393a, for both grades.**
 
 | release | configuration | release run, from a clean checkout beside the lock | verdict |
 |---|---|---|---|
 | 1.2 | `signoff/marlin_cas.toml` (1.1 GHz) | s13: `make signoff-level SIGNOFF_FLAGS=--release` on f552de6: synthesis, layout, views, the whole `signoff run --release`, own checks | **SIGNOFF PASS**, 29 passed (lock and record among them); own checks pass, bad cases fail |
 | 1.2 | `signoff/marlin_cas_1g2.toml` (1.2 GHz) | s14: the same with `GRADE=1g2` | **SIGNOFF PASS**, 29 passed; own checks pass, bad cases fail |
-| 1.3 | `signoff/marlin_cas_eco1.toml` (1.1 GHz) | s15: `make signoff-level REVISION=eco1 SIGNOFF_FLAGS=--release` on 0200dfd: the base rebuilt, the patched RTL synthesized, the revision stage, views, `signoff run --release` with `frozen` against the rebuilt base, own checks | **SIGNOFF PASS**, 30 passed (frozen, lock and record among them). Three of the revision's own checks failed on wiring faults of the checks (below), fixed after the release; rerun on the same sources, they pass |
-| 1.3 | `signoff/marlin_cas_1g2_eco1.toml` (1.2 GHz) | s16: the same with `GRADE=1g2` | **SIGNOFF PASS**, 30 passed; the same three own-check faults as s15 |
+| 1.3.1 | `signoff/marlin_cas_eco1.toml` (1.1 GHz) | s17: `make signoff-level REVISION=eco1 SIGNOFF_FLAGS=--release` on 1ea393a: the base rebuilt, the patched RTL synthesized, the revision stage, views, `signoff run --release` with `frozen` against the rebuilt base, own checks | **SIGNOFF PASS**, 30 passed (frozen, lock and record among them); every own check passes, bad cases fail |
+| 1.3.1 | `signoff/marlin_cas_1g2_eco1.toml` (1.2 GHz) | s18: the same with `GRADE=1g2` | **SIGNOFF PASS**, 30 passed; every own check passes, bad cases fail |
 
-The figures were recorded by runs b1 and b2 (the bases) and v1 and v2 (the
-revisions), each `--record`; the release runs compared them. Commit 0200dfd
-holds the same base files as f552de6. Later commits change documents,
-records, pictures, the order of CI steps and the wiring of the revision's
-own checks: in s15 and s16 the control-output check and the assertion check
-ran the release 1.2 benches on the patched RTL (which read the old
-`VERSION`), and the revised bench's failing case ran on the patched RTL
-instead of the frozen one. The checks now take the patched copy's benches
-and the frozen RTL; rerun on the same sources, they pass. Nothing stands in `signoff/pending`. What remains
-open is not a sign-off miss and is listed under "Open". The runs are
-recorded in `runs/eco.rst`.
+Release 1.3.1 is release 1.3's layout and function. Release 1.3 (commit
+0200dfd, runs s15 and s16) also ended SIGNOFF PASS, but three of the
+revision's own checks failed there on their own wiring: the control-output
+check and the assertion check ran release 1.2's benches on the patched RTL,
+and the revised bench's failing case ran on the patched RTL instead of the
+frozen one. Commit 17acd37 fixed the wiring (`eco/eco.mk`, `eco/tb.patch`),
+and 1ea393a adds the derivative's locked limits, which the lock check
+needs. s17 and s18 ran every check on those sources, and their figures equal
+those recorded by runs v1 and v2 (`--record`). Nothing stands in `signoff/pending`. What remains open is not a
+sign-off miss and is listed under "Open". The runs are recorded in
+`runs/eco.rst`.
 
 ## Release 1.3: metal revision 1
 
