@@ -131,7 +131,10 @@ signoff-early: $(EARLY_DATABASE) macro-views
 # hand-off views, sign-off, the project's own checks of what sign-off does
 # not measure, and the hold-buffer and worst-path reports on sign-off's own
 # parasitics. Every part runs even if sign-off fails.
-ifeq ($(REVISION),)
+ifneq ($(DERIVATIVE),)
+# Each level of a derivative names its own checks and reports in its make
+# file (flow/engine.mk, flow/e8.mk).
+else ifeq ($(REVISION),)
 OWN_CHECKS = layout-check layout-check-bad layout-targets layout-targets-bad layout-clock-report-bad \
   layout-spare-check layout-spare-check-bad scan-shift scan-shift-bad bist-sim bist-sim-bad xcheck xcheck-bad views-check views-check-bad \
   assert-check assert-check-bad
@@ -143,8 +146,15 @@ OWN_CHECKS = layout-targets layout-targets-bad layout-spare-check scan-shift sca
 endif
 
 # make signoff signs off the base and then every revision of the grade; with
-# REVISION given, only that revision.
-ifeq ($(REVISION),)
+# REVISION given, only that revision. With DERIVATIVE given, it signs off
+# the derivative's engine and then its top, whose levels check reads the
+# engine's run.
+ifneq ($(DERIVATIVE),)
+signoff:
+	$(MAKE) signoff-level LEVEL=engine; status=$$?; \
+	$(MAKE) signoff-level LEVEL=top || status=1; \
+	exit $$status
+else ifeq ($(REVISION),)
 signoff:
 	$(MAKE) signoff-level; status=$$?; \
 	for revision in $(REVISIONS); do $(MAKE) signoff-level REVISION=$$revision || status=1; done; \
@@ -153,12 +163,15 @@ else
 signoff: signoff-level
 endif
 
+LEVEL_REPORTS ?= layout-clock-report views
+LEVEL_PATH_REPORTS ?= layout-hold-report layout-worst-paths
+
 signoff-level: macro-views
 	$(MAKE) synth
-	$(MAKE) layout-gds layout-clock-report views
+	$(MAKE) layout-gds $(LEVEL_REPORTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(NAME); status=$$?; \
 	  $(MAKE) -k own-checks || status=1; \
-	  $(MAKE) layout-hold-report layout-worst-paths WORST_PATHS_SPEF=$(BUILD)/signoff/$(NAME)/parasitics/SS.spef || status=1; \
+	  $(if $(LEVEL_PATH_REPORTS),$(MAKE) $(LEVEL_PATH_REPORTS) WORST_PATHS_SPEF=$(BUILD)/signoff/$(NAME)/parasitics/SS.spef || status=1;) \
 	  exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -187,7 +200,7 @@ grade-table:
 # same way, one after the other, since both read the one patched copy. The
 # 1.2 GHz grade's views check compares its LEF with the 1.1 GHz grade's, so
 # it runs once both are written.
-PLACED_DEF = $(LAYOUT_DIR)/marlin_cas_placed.def
+PLACED_DEF ?= $(LAYOUT_DIR)/marlin_cas_placed.def
 
 ci:
 	$(MAKE) signoff-design GRADE=

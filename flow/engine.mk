@@ -16,6 +16,14 @@ ENGINE_SDC := $(wildcard constraints/engine/*.sdc)
 ENGINE_SETTINGS := flow/engine/settings.tcl $(LAYOUT_SETTINGS)
 ENGINE_PIN_PLAN ?= flow/engine/pin_plan.json
 ENGINE_PLACED_DEF = $(LAYOUT_DIR)/engine_placed.def
+PLACED_DEF = $(ENGINE_PLACED_DEF)
+
+# SIGN-OFF OF THE LEVEL
+# The engine's clock report and views are its own, and its checks across
+# the levels run with the top's.
+LEVEL_REPORTS = engine-clock-report engine-views
+LEVEL_PATH_REPORTS =
+OWN_CHECKS = engine-clock-report-bad layout-spare-check layout-spare-check-bad hier-equivalence-engine hier-equivalence-bad
 
 # FLOORPLAN
 ENGINE_FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(ENGINE_PIN_PLAN) $(ENGINE_SETTINGS) flow/engine/floorplan.py \
