@@ -53,6 +53,22 @@ marlin_cas_1g2_eco1,setup_slack_ns,0.028528
 marlin_cas_1g2_eco1,synth_cells,68067
 marlin_cas_1g2_eco1,timed_endpoints,140183
 marlin_cas_1g2_eco1,wire_length_um,644400
+marlin_cas_e8_engine,bench_engines,8
+marlin_cas_e8_engine,bench_txn_interval_cycles,11.89
+marlin_cas_e8_engine,bench_workload_end_ns,2786.5
+marlin_cas_e8_engine,bench_workload_start_ns,488.6
+marlin_cas_e8_engine,cell_area_um2,1993.07
+marlin_cas_e8_engine,core_area_um2,2623.35
+marlin_cas_e8_engine,die_area_um2,2868.06
+marlin_cas_e8_engine,excepted_endpoints,0
+marlin_cas_e8_engine,exceptions,4
+marlin_cas_e8_engine,hold_slack_ns,0.013933
+marlin_cas_e8_engine,period_ns,0.909
+marlin_cas_e8_engine,power_mw,5.03292
+marlin_cas_e8_engine,setup_slack_ns,0.017353
+marlin_cas_e8_engine,synth_cells,11463
+marlin_cas_e8_engine,timed_endpoints,21220
+marlin_cas_e8_engine,wire_length_um,83680.4
 marlin_cas_eco1,bench_engines,4
 marlin_cas_eco1,bench_txn_interval_cycles,23.27
 marlin_cas_eco1,bench_workload_end_ns,2798.4
