@@ -7,9 +7,12 @@ review. Rows S1 to S5 are from a second review of the interface
 specification and the decisions taken since. Rows T1 to T3 are review
 findings on release 1.0, taken up in release 1.1. Rows E1 to E5 are review
 findings on the plan for the spare cells and metal revision 1, taken up in
-releases 1.2 and 1.3. Each fix is in the specification, the interface
-specification or the notes Metal revision 1, and each row names the run or
-check that covers it.
+releases 1.2 and 1.3. Rows D1 to D5 are review findings on the plan for the
+eight-engine derivative, taken up in its specification (section
+Eight-engine derivative) and its flow before its layout. The other fixes
+are in the specification, the interface specification or the notes Metal
+revision 1. Each row names the run or check that covers it, and says so
+where that run has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +213,71 @@ check that covers it.
        5.86 s at 1.1 GHz and 5.37 s at 1.2 GHz.
      - the change record in the interface specification, section Release
        1.3, metal revision 1
+   * - D1
+     - high
+     - Two rows of four engines of 40 x 63 um between the base's macro rows
+       do not fit. An engine is about 2,000 um² of cells and taps, so such a
+       box starts at 79%. Four boxes take 160 of the core's 178.8 um beside
+       the base's side columns and the macros next to the rows, and the rows
+       leave about 8 um of height.
+     - The engine box is sized from its own placed area at 70%, and the
+       engines stand in two columns of four around a memory spine, the east
+       column mirrored. The floorplan fit chooses the outline before the
+       layout. As built the box is 79.272 x 36.180 um at 69.25%, and the die
+       183.492 x 243.270 um (44,638 um², limit 46,000) at 62.83%.
+     - ``make e8-floorplan-fit`` and ``e8-floorplan-fit-bad`` (run fit-e8).
+       The check of the placed top against its floorplan has not run yet,
+       since the top is not yet through its layout
+   * - D2
+     - medium
+     - The buses to the memory port and the snapshot store (about 200 nets
+       an engine, 136 of them broadcast) cross the engines of a row on one
+       horizontal layer: about 748 nets on about 846 free M6 tracks (88%),
+       with no room for repeaters. The 426-bit context broadcast takes about
+       80% of M7 over an engine.
+     - Each engine's memory pins face the spine, and the fit counts every
+       bus against the tracks over each engine and across each row, at most
+       70%. As built M7 over an engine reaches 64.7% and M6 22.0%, and the
+       worst cut across the core 65.3%. The spine's own tracks carry less
+       than half of its vertical nets, and the rest cross the engines on
+       M7 within those figures.
+     - global routing of the top with no overflow, and its congestion
+       picture. Not reached yet: the three attempts so far stopped at
+       global routing with 10, 36 and 20 overflowed edges, in the gap
+       between the second and third engine rows (runs record Eight-engine
+       derivative)
+   * - D3
+     - medium
+     - The base's clock script hangs every block's clock pin on a leaf
+       through one buffer. The engine's own tree then adds its latency, so
+       engine flops are clocked about 85 ps after the top's. The context
+       read registers' paths into the engines miss hold, and every path from
+       an engine into top logic loses that much setup.
+     - The engine's tree has a latency target of 110 ps (routed: 113.3 ps
+       mean, skew 8.4 ps at SS), and each engine's ``clk`` pin hangs on a tap
+       of the top's tree that leads the top's registers by that latency. At
+       the top's clock tree stage, on placement parasitics, the worst
+       engine's lead missed by 9.0, 8.6 and 16.0 ps in the three attempts so
+       far, against 10 ps allowed.
+     - ``make engine-clock-report`` and its bad case on the partition; the
+       flat timing and clock checks across both levels (``make
+       hier-flat-timing hier-clock``), which are written and fail on their
+       bad cases on a stand-in but have not run on the two levels yet
+   * - D4
+     - medium
+     - In the top's RTL the engines' scan inputs are undriven, while in the
+       netlist each is driven by a top flop after stitching, so the
+       equivalence checks of the top find 32 differing points.
+     - Every chain starts at its engine segment. Top ``scan_in[c]`` drives
+       segment c mod 4 of engine c / 4 in the RTL and in the netlist.
+     - sign-off ``equiv`` of the top and ``make hier-equivalence-top``, not
+       run yet. On the engine's own level ``equiv`` passes (run e1) and
+       ``make hier-equivalence-engine`` passes with its bad case failing
+   * - D5
+     - low
+     - The flat run checked hold only at FF. Hold across the boundary is
+       worst at SS when an engine is clocked late.
+     - The flat run checks setup and hold at SS and at FF in every mode.
+     - ``make hier-flat-timing``, written and seen failing on its bad case
+       on the base's flat layout as a stand-in; not run on the two levels
+       yet

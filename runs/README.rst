@@ -208,12 +208,62 @@ and taps and 7,831 um2 of macros.
      - 20,220
      - `Spare cells and metal revision 1`_
 
+   * - t-e8
+     - 8
+     - synthesis only: flat, the top with the engines as black boxes, and
+       the engine
+     - not placed; 119,153 cells flat, 26,725 top and 11,463 engine
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not placed
+     - `Eight-engine derivative`_
+   * - fit-e8
+     - 8
+     - floorplan fit of the top (``make e8-floorplan-fit``): die 183.492 x
+       243.270 um at 62.83%, two columns of four engines around a memory
+       spine; its bad case fails
+     - not placed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18,926 of cells (both levels), 144 of taps, 7,831 of macros
+     - `Eight-engine derivative`_
+   * - n1
+     - 1, partition
+     - detailed routing, fill, GDS of the engine, M5 straps at 5.4 um
+       (the builds that h1 to h4 read)
+     - not kept
+     - +21.5 (sign-off h1)
+     - 0
+     - +13.1 at FF (sign-off h1)
+     - not kept
+     - not kept
+     - not kept
+     - `Eight-engine derivative`_
+   * - n2
+     - 1, partition
+     - detailed routing, fill, GDS of the engine, M5 straps at 2.7 um
+     - 14,044 before fill, 13,600 cells
+     - +3.9
+     - 0
+     - +13.6 at FF
+     - 0
+     - 0
+     - 1,993 of cells (sign-off h5), no macros
+     - `Eight-engine derivative`_
+
 .. _Trial synthesis and the engine count: trial_synthesis.rst
 .. _Speed grades: grades.rst
 .. _Spare cells and metal revision 1: eco.rst
 .. _First route: first_route.rst
 .. _Second whole sign-off run: second_signoff.rst
 .. _Closure and release: closure.rst
+.. _Eight-engine derivative: e8.rst
 
 Function runs
 -------------
@@ -246,6 +296,14 @@ Function runs
      - mutants 27 of 30 over all modules (bar 26), 19 of 20 in control
        logic (bar 14); the pending row removed
      - survivors 5, 12, 27 and 107 in `Mutants of the first bench`_
+   * - fn-e8
+     - sign-off lock, design, bench, coverage and mutants on the
+       derivative's top with eight engines (``make signoff-design
+       DERIVATIVE=e8``)
+     - pass, 11 of 11 bench runs; coverage lines 99.83%, branches 99.67%;
+       mutants 26 of 30 (bar 26), 17 of 20 in control logic (bar 14)
+     - txn_interval_cycles 11.89, engines 8 (95.1 against 104);
+       `Eight-engine derivative`_
 
 .. _Mutants of the first bench: mutants.rst
 
@@ -390,5 +448,47 @@ Sign-off runs
      - ``--only drc`` with 24 chosen seeds: pass, 0 violations each; with
        s9, 336 of 336 windows read
      - `Speed grades`_
+   * - h1
+     - n1
+     - engine partition, ``--only`` the timing checks: pass, setup +21.5 ps,
+       hold +13.1 ps
+     - `Eight-engine derivative`_
+   * - h2
+     - n1
+     - engine partition, ``--only equiv,rtl,structure`` after the scan
+       segment fix: pass
+     - `Eight-engine derivative`_
+   * - h3
+     - n1
+     - engine partition, whole run: bench, gatesim, coverage, mutants, power
+       and ir failed, since the configuration lacked the macros' models that
+       the top's bench needs; report overwritten by e1
+     - `Eight-engine derivative`_
+   * - h4
+     - n1
+     - engine partition, ``--only bench,power,ir``: bench and power pass;
+       ir failed, VDD 0.379% and VSS 0.331% against 0.3%
+     - `Eight-engine derivative`_
+   * - h5
+     - n2
+     - engine partition, the layout, timing, power and IR checks: pass;
+       setup +17.4 ps, hold +13.9 ps, IR 0.217%, 5.03 mW
+     - `Eight-engine derivative`_
+   * - h6, h7
+     - n2
+     - engine partition, the remaining checks and then mutants: pass;
+       mutants 28 of 30, 19 of 20 in control logic
+     - `Eight-engine derivative`_
+   * - h8
+     - n2
+     - engine partition, ``--early`` on the placed DEF: pass
+     - `Eight-engine derivative`_
+   * - e1
+     - n2
+     - engine partition, ``make signoff-level DERIVATIVE=e8 LEVEL=engine
+       SIGNOFF_FLAGS=--record``: **SIGNOFF PASS**, 26 passed; setup +17.4 ps,
+       hold +13.9 ps, IR 0.217%, 5.03 mW; own checks pass, bad cases fail;
+       figures recorded
+     - `Eight-engine derivative`_
 
 .. _First whole sign-off run: whole_signoff_1.rst

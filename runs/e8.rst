@@ -1,0 +1,526 @@
+Eight-engine derivative
+=======================
+
+The derivative ``marlin_cas_e8`` has eight engines and is built in two
+levels (specification, section Eight-engine derivative). The engine is
+hardened once as the partition ``engine`` and placed eight times in the
+top. This record holds the trial synthesis and the outline (t-e8), the
+floorplan fit (fit-e8), the partition's layouts (n1, n2) and its sign-off
+runs (h1 to h8 and the record run e1), the top's function sign-off (fn-e8),
+and the top's layout as far as it had gone when this was written.
+
+Trial synthesis and the outline: t-e8
+-------------------------------------
+
+We synthesized the derivative's patched copy with the base's recipe at
+909 ps in three ways: flat, the top with the engine as a black box, and the
+engine alone. The trial calls the synthesis script directly and writes to
+``build/e8_trial/``. The top and the engine were then made again by the
+levels' own targets, the engine on its port budgets
+(``constraints/engine/ports.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - made by
+     - cells
+     - registers
+     - area, macros included (um²)
+   * - flat, eight engines
+     - trial
+     - 119,153
+     - 27,202
+     - 24,834
+   * - top, engines as black boxes
+     - ``make synth DERIVATIVE=e8``
+     - 26,725 and 8 black boxes
+     - 7,272
+     - 11,613
+   * - engine, no port budgets
+     - trial
+     - 11,325
+     - 2,492
+     - 1,611
+   * - engine on its port budgets
+     - ``make synth DERIVATIVE=e8 LEVEL=engine``
+     - 11,463
+     - 2,492
+     - 1,622
+
+Run t1 (runs record Trial synthesis and the engine count) had recorded
+119,470 cells and 27,193 registers on the RTL of its time. The flat
+netlist is still above the 110,000 cells at which one sign-off level fits
+our machine, so the derivative stays in two levels. The two levels together
+come to 26,725 + 8 x 11,463 = 118,429 cells.
+
+The outline follows the base's rule: a 4:3 core at 63% starting
+utilization, counting the cells of both levels after scan swap (the top's
+4,496 um² and 1,804 um² for each engine, 18,926 um² in all), the taps
+(144 um²) and the macros (7,831 um²). The rule gives a core of
+178.956 x 238.680 um. The floorplan fit widened it by four sites, to
+179.172 x 238.950 um, where the engine columns fit. The die is then
+183.492 x 243.270 um, 44,638 um² against the locked limit of 46,000 um²,
+at a starting utilization of 62.83%.
+
+Floorplan fit: fit-e8
+---------------------
+
+``make e8-floorplan-fit DERIVATIVE=e8`` places the macros and the eight
+engine boxes, sizes the channels and bands between them, and counts every
+bus between the engines and the top against the routing tracks that it
+crosses. It fails when a count passes its limit or when no die within the
+locked limit holds the plan. The limits are 70% of the free tracks of one
+layer over an engine and across each row, and 65% of a region's free area
+for the top's logic.
+
+- The engines stand in two columns of four around a vertical memory spine
+  8.28 um wide. The west column is placed as drawn (R0) and the east column
+  mirrored (MY), so the memory read, memory write and snapshot read pins of
+  every engine (346 pins on M4) face the spine. The memory port's registers
+  stand in a 4 um strip beside their pins on the east edge.
+- The dispatch and context read pins (439 on M5) are on each engine's north
+  edge. The first row faces the six context macros and the header store on
+  the north edge across a band of 3.49 um.
+- The lock, completion, configuration, clock, reset and scan pins (128 on
+  M5) are on the south edge. The last row faces the crossbar band
+  (3.46 um) and the lock banks on the south edge, with the completion queue
+  in the south-west corner and the snapshot store between the bank groups.
+- The ingress registers stand in a west column of 8.3 um beside the request
+  pins. The engine rows are 1.08 um apart.
+
+The fit's report (``build/marlin_cas_e8/layout/floorplan_fit.txt``)::
+
+    fit:  core 179.172 x 238.950 um, die 183.492 x 243.270 um (44638 um2, limit 46000), starting utilization 62.83%
+    engine box 79.272 x 36.180 um (2868 um2, core at 69.25%), slot 79.59 x 36.42 um
+      region south    logic    1539 um2 in    2368 um2 (65.0%)
+      g_engine[4].u_engine   M6    0/ 482 (  0.0%)  M7  676/1045 ( 64.7%)
+      g_engine[5].u_engine   M6  106/ 482 ( 22.0%)  M7  676/1045 ( 64.7%)
+      row 1: memory spine 812 nets on 383 tracks (212.1%), cut across the core 1972 on 3047 (64.7%)
+      row 2: memory spine 639 nets on 383 tracks (166.8%), cut across the core 1991 on 3047 (65.3%)
+      context band 3.49 um: 478 nets across, 2771 tracks (17.3%)
+      crossbar band 3.46 um: 604 nets across, 2185 tracks (27.6%)
+      engine east  edge: 346 pins on 753 tracks (2.18 a pin)
+
+The spine's own tracks cannot carry the vertical nets of the memory port
+and the snapshot store (up to 212% of them in row 1). The fit therefore
+counts each cut across the core whole, with the buses over the row's
+engines on M7, and the worst cut is at 65.3%. Engines 4 and 5, in the third
+row, carry the most on M7 (64.7%), since the lock, completion and
+configuration buses of the rows above and the context broadcast to the row
+below all cross them. M6 over the east column holds the wires from
+the spine to the memory port pins (22.0%). The top's logic in the south
+region, the crossbar band and the channel between the bank groups, takes
+65.0% of its free area, exactly the limit.
+
+The first fit sized the engine box from the netlist, and the fit now reads
+the box from the partition's abstract, which snaps to its own pin grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - box from the netlist
+     - box from the abstract
+   * - engine box
+     - 79.002 x 36.180 um
+     - 79.272 x 36.180 um
+   * - memory spine
+     - 8.58 um
+     - 8.28 um
+   * - worst M7 over an engine
+     - 64.9%
+     - 64.7%
+   * - worst cut across the core
+     - 65.0%
+     - 65.3%
+   * - spine's own tracks, worst row
+     - 204.6%
+     - 212.1%
+   * - die
+     - 44,638 um²
+     - 44,638 um²
+
+Plans that did not fit:
+
+- The plan's first floorplan, two rows of four engines of 40 x 63 um
+  between the base's macro rows, was worked by hand in the design review
+  (rows D1 and D2). Such a box starts at 79%, four of them take 160 of the
+  core's 178.8 um, and the rows leave about 8 um of height. Their memory
+  buses would cross a row's engines on M6 at about 88% of its free tracks.
+  The fit does not model this arrangement.
+- The fit's bad case (``make e8-floorplan-fit-bad``) turns the engine square
+  and its memory pins to the west edge. It fails as it must, and no die
+  within the limit holds it::
+
+    fit:  core 181.926 x 242.730 um, die 186.246 x 247.050 um (46012 um2, limit 46000), starting utilization 60.93%
+    FAIL engine rows are 63.3 um taller than the room between the macro rows
+    FAIL south logic at 82% of its free area
+    FAIL M7 over g_engine[4].u_engine at 96%
+    FAIL memory_read of g_engine[0].u_engine faces west, its unit east
+    FAIL no plan fits a die within 46000 um2
+
+Engine partition
+----------------
+
+Layout
+~~~~~~
+
+The partition's flow (``flow/engine.mk``, ``make ... DERIVATIVE=e8
+LEVEL=engine``) sizes the box from the engine's cells after scan swap and
+its taps at 70%, with the pin plan's aspect of 0.44, and gives a core of
+77.112 x 34.020 um and a die of 79.272 x 36.180 um (2,868 um²) at 69.25%.
+The 913 signal pins face the units that they join: 439 on the north edge
+and 128 on the south edge on M5, 346 on the east edge on M4. Signals route
+on M2 to M5, and the M6 straps of VDD and VSS are the supply pins. Each of
+the four scan segments holds 627 flops, the engine's 2,492 and 16 spare
+flops. The 226 spare cells stay tied, open and kept through every stage.
+
+The stage figures are the flow's own, at SS for setup and FF for hold, of
+layout n2 (the one signed off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - other figures
+   * - placement with repair
+     - +27.3
+     -
+     - 13,322 cells, 75.1% of the core
+   * - clock tree and repair
+     - +10.0
+     - +16.0
+     - 54 clock buffers, SLVT 5.4%
+   * - global routing and repair
+     - +10.1
+     - +16.0
+     - 0 overflowed edges, 13,600 cells, SLVT 6.9%, 76.5% of the core
+   * - detailed routing
+     -
+     -
+     - 0 router violations
+   * - final, extracted parasitics
+     - +3.9
+     - +13.6
+     - hold at SS +32.1 ps
+
+The clock tree has three levels of SLVT buffers from a root in the middle
+of the box, and is held to a latency target of 110 +/- 10 ps, which the
+top's taps lead by. ``make engine-clock-report`` on the routed database
+and its parasitics reads the same in every mode::
+
+    func     sinks  2508 (untimed 0)  insertion 117.6 ps  earliest 109.1  mean 113.3  skew 8.4 ps  target 110 +- 10 ps
+
+Its bad case, a target of 50 ps, fails as it must.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Layout n1 stands for the builds with the M5 straps at 5.4 um, which
+sign-off read in h1 to h4. Layout n2 has them at 2.7 um and is the one
+that e1 signs off. Every run below is ``signoff run
+signoff/marlin_cas_e8_engine.toml``, each subset with an ``--out`` folder
+of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - checks
+     - result
+   * - h1
+     - n1
+     - ``--only`` the timing checks
+     - pass; setup +21.5 ps at SS, hold +13.1 ps at FF
+   * - h2
+     - n1, after the scan fix
+     - ``--only equiv,rtl,structure``
+     - pass; 310 of 310 outputs and 2,507 of 2,507 registers proved equal
+       to the synthesis and to the RTL
+   * - h3
+     - n1
+     - whole run
+     - bench, gatesim, coverage, mutants, power and ir failed: the
+       configuration lacked the macros' models that the top's bench needs.
+       Its report was overwritten by e1, which writes to the same folder
+   * - h4
+     - n1
+     - ``--only bench,power,ir`` with the macros' models
+     - bench 11 of 11 runs, power 5.031 mW; ir failed (VDD 0.379%, VSS
+       0.331%, at most 0.3%)
+   * - h5
+     - n2
+     - ``--only`` equiv, rtl, placement, grid, routing, power, ir, slack,
+       clocks, electrical
+     - pass; setup +17.4 ps at SS, hold +13.9 ps at FF, IR VDD 0.191%, VSS
+       0.217%, power 5.033 mW, utilization 76.5%
+   * - h6
+     - n2
+     - ``--only`` the remaining checks but mutants
+     - pass; coverage 100% of lines and branches, gatesim 22 of 22, DRC
+       0 violations beyond the stock markers (18,310), LVS 7 of 7
+   * - h7
+     - n2
+     - ``--only mutants``
+     - pass; 28 of 30 (bar 26), 19 of 20 in control logic (bar 14)
+   * - h8
+     - n2, placed
+     - ``--early`` on the placed DEF
+     - pass
+   * - e1
+     - n2
+     - ``make signoff-level DERIVATIVE=e8 LEVEL=engine
+       SIGNOFF_FLAGS=--record``: the whole run and the project's own checks
+       of the level
+     - **SIGNOFF PASS**, 26 passed; frozen, macros, antenna, rebuilt,
+       levels, goals, faults and record do not apply. Every own check
+       passes and every bad case fails
+
+e1 ran in the working build on n2 as h5 to h7 had read it, and gave their
+figures again: setup +17.4 ps at SS, hold +13.9 ps at FF, IR drop 0.191%
+on VDD and 0.217% on VSS, 5.033 mW, coverage 100% of lines and branches,
+mutants 28 of 30 and 19 of 20 in control logic. Its figures are in
+``runs/signoff.csv``. The end of its log::
+
+    SIGNOFF PASS marlin_cas_e8_engine: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    engine-clock-report-bad: failed as expected
+    spare check: 7 stages met, 0 missed
+    layout-spare-check-bad: failed as expected
+    hier-equivalence-bad: the faulty netlist was found not equivalent, as expected
+
+The level's own checks are the clock report's bad case, the spare count
+after every stage and its bad case, and the equivalence of the routed
+netlist with the engine's RTL, which the equivalence checker proved, and
+its bad case (the D and SI nets of one flop swapped).
+
+Supply straps
+~~~~~~~~~~~~~
+
+The partition's share of the static drop is 0.3% at the workload's power.
+In h4 the drop peaked next to clock leaf buffers, which draw about 40 uA
+each from the M1 and M2 rails, with the M5 straps 5.4 um apart::
+
+    drop/VDD fail 0.37857 % (at most 0.3), 2.65 mV at clkbuf_leaf_2_clk (15.282, 5.13)
+    drop/VSS fail 0.33114 % (at most 0.3), 2.32 mV at clkbuf_leaf_8_clk (4.374, 17.28)
+
+We halved the M5 strap pitch to 2.7 um (``flow/engine/settings.tcl``),
+which keeps the old straps where they were and adds one between each pair.
+The drop fell well below the share, and timing and power hardly moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - n1, M5 at 5.4 um (h1, h4)
+     - n2, M5 at 2.7 um (h5)
+   * - IR drop, VDD
+     - 0.379% (2.65 mV)
+     - 0.191% (1.33 mV)
+   * - IR drop, VSS
+     - 0.331% (2.32 mV)
+     - 0.217% (1.52 mV)
+   * - power at TT on the workload
+     - 5.031 mW
+     - 5.033 mW
+   * - setup at SS, hold at FF
+     - +21.5 ps, +13.1 ps
+     - +17.4 ps, +13.9 ps
+
+At 1.25 times the workload's power the worse rail reads 0.27%. The top
+takes the other 2.1% of the block's budget.
+
+Scan segment ends after the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in the base, the segments are ordered again by clock leaf once the tree
+is built, and each segment's end then moves to its new last flop. In an
+early build the end was moved through a buffer between the old last flop
+and ``scan_out`` that also drove functional logic. That logic was then
+reconnected to the new last flop, and the equivalence check of the routed
+netlist failed. The report of that run was not kept.
+
+``flow/engine/scan_order.tcl`` now walks back from the port and cuts the
+segment at the pin nearest to the flop whose cells up to the port serve the
+port alone and invert an even number of times. Cells that also drive logic
+stay with the old flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first re-stitch
+     - after the fix
+   * - sign-off ``equiv`` and ``rtl``
+     - failed (report not kept)
+     - pass, 5 of 5 each, in h2, h5 and e1
+   * - the equivalence checker on the routed netlist (``make
+       hier-equivalence-engine``)
+     - not run
+     - proved equal in e1; its bad case, the D and SI nets of one flop
+       swapped, is found not equal
+
+Sign-off's ``equiv`` compares with ``scan_en`` at 0 and leaves
+``scan_out`` out, so the segments themselves are checked by the scan shift
+simulation through both levels, which has not run yet.
+
+Top: function sign-off, fn-e8
+-----------------------------
+
+``make signoff-design DERIVATIVE=e8`` runs sign-off's lock, design, bench,
+coverage and mutants on the top's RTL with eight engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 16 of 16 items, every run passes; ``txn_interval_cycles`` 11.89 with
+       8 engines, 95.1 engine cycles a transaction against at most 104
+   * - coverage
+     - lines 99.83%, branches 99.67%
+   * - mutants
+     - 26 of 30 (bar 26), 17 of 20 in control logic (bar 14)
+
+The surviving mutants are listed in the derivative's README (``e8/``).
+``make e8-bench`` and ``e8-proof`` gave the same throughput, and the
+retry counter's proof at eight increments a cycle passes while its bad case
+fails.
+
+Top layout
+----------
+
+The top's layout (``flow/e8.mk``) was being built while this was written.
+The floorplan, grid, scan swap, global placement, spare cells, chain
+stitch, placement and clock tree stages have run. Three attempts reached global
+routing and stopped there, as the flow does on overflow, before detailed
+routing. The figures are the flow's own, the clock figures on placement
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - attempt A
+     - attempt B
+     - attempt C
+   * - placement with repair, setup at SS
+     - +50.8 ps
+     - +57.5 ps
+     - +56.5 ps
+   * - clock tree and repair, setup at SS and hold at FF
+     - +9.0 ps, +10.1 ps
+     - +5.0 ps, +10.1 ps
+     - +25.7 ps, +10.1 ps
+   * - clock buffers
+     - 269
+     - 273
+     - 427
+   * - engine ``clk`` pins after the port
+     - 167.5 to 176.1 ps
+     - 167.2 to 177.1 ps
+     - 173.8 to 177.6 ps
+   * - worst error of an engine's lead (tolerance 10 ps)
+     - -9.0 ps
+     - -8.6 ps
+     - -16.0 ps
+   * - top's registers and macro pins, mean
+     - 280.4 ps
+     - 281.8 ps
+     - 274.9 ps
+   * - insertion delay to the latest sink, engines' registers included
+     - 300.3 ps
+     - 302.1 ps
+     - 295.2 ps
+   * - global routing and repair, setup at SS
+     - -154.3 ps (TNS -10,235 ps)
+     - -183.5 ps (TNS -5,480 ps)
+     - -84.8 ps (TNS -6,317 ps)
+   * - global routing and repair, hold at FF
+     - +10.5 ps
+     - +6.4 ps
+     - -7.6 ps (TNS -85.8 ps)
+   * - overflowed gcell edges
+     - 10
+     - 36
+     - 20
+   * - worst setup path
+     - engine 1's ``ar_valid`` through the read arbiter to
+       ``u_mem_port.ar_out_beat[7]``
+     - the reset from ``u_core_reset.timed_q`` to engine 4's ``rst_n``
+     - ``u_mem_port.write_count[13]`` to ``u_mem_port.mem_wdata[40]``
+
+Placement repair left every register in time in all three attempts, and
+the insertion delay stays far under 380 ps. In A and B the taps brought
+each engine's pin within the 10 ps that the engine's latency of 113.3 ps
+allows. In C the top's own registers came earlier, and every engine's pin
+was 12 to 16 ps late against them, which the flat timing must judge.
+
+In every attempt the overflow lies in the 1.08 um gap between the second
+and third engine rows, around the spine (attempt A, ``route.log``)::
+
+    after design repair: setup WNS -154.3 ps at SS
+    overflowing gcell edges: 10
+      3 edges in the 10 um square at (70, 120) um
+      3 edges in the 10 um square at (80, 120) um
+      2 edges in the 10 um square at (100, 120) um
+
+Setup fell by 110 to 190 ps from the clock tree stage once the nets were
+timed on their global routes. In attempt A the worst path spends 838 ps in
+the top after engine 1's ``ar_valid`` pin, where the specification budgets
+665 ps outside the engine for that port. In attempt B the reset leaves its
+synchronizer's register at 373 ps, clocked late, and reaches engine 4's pin
+at 958 ps, where the specification gives the top 370 ps from the mean
+clock arrival (282 ps).
+
+Not run yet on the top: detailed routing, fill and the final database, the
+top's GDS with the engines merged (``make e8-gds``), the clock report on
+extracted parasitics (``make e8-clock-report``), the hand-off views, and
+every sign-off check that needs a layout.
+
+Checks across the levels
+------------------------
+
+The project's own checks across both levels stand in ``flow/hier.mk``:
+flat timing at SS and FF in every mode, insertion delay and skew from the
+``clk`` port to every register of both levels, the SLVT share, utilization
+and chain lengths across the levels, scan shift and BIST on both netlists
+together, and the equivalence of each level. Each has a bad case. Until the
+top is routed they were run on the base's routed flat layout as a stand-in
+(``HIER_ENGINES=0``):
+
+- flat timing: 26 checks met at SS and FF, and with the bad case's short
+  period 12 met and 1 missed;
+- clock: insertion delay 244.8 ps, skew 28.0 ps, and the bad case's limit
+  of 100 ps fails;
+- targets: the bad case, every cell swapped to SLVT, fails on the SLVT
+  share and passes utilization (65.93%) and chain lengths;
+- scan shift: every chain of 522 to 523 flops shifts, and the bad case
+  (two flops swapped, one dropped, one scan input cut) fails on exactly
+  those three chains;
+- BIST: 17 of 17 macros pass, and the bad case's stuck bit fails lock
+  bank 6 alone, at address 200.
+
+On the real levels only the engine's equivalence has run (``make
+hier-equivalence-engine``, in e1): the routed netlist is proved equal to
+the engine's RTL, and the bad case is found not equal at ``ar_target[0]``.
+Flat timing, the clock check, the targets, scan shift, BIST and the top's
+equivalence need the routed top and have not run.
+
+Not run or open
+---------------
+
+- The top's layout past global routing, its sign-off, and every check
+  across the levels but the engine's equivalence.
+- The flat timing run, which covers the clock lead of every engine and
+  hold across the boundary at SS and FF (design review, rows D3 and D5).
+- The top's equivalence with the engines' scan inputs driven in the RTL
+  (design review, row D4).
+- The check of the placed top against its floorplan, and the derivative's
+  flows in CI.
+- Power of the whole derivative: only the partition's is measured
+  (5.03 mW, engine 0's activity in the top's workload run, estimate).
