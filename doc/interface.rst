@@ -781,6 +781,6 @@ saturated count cannot be mistaken, and below 0xFFFF_FFFF it is exact. The
 completion counters count at most half as fast. Every request passes the
 dispatcher, which takes a context at most every 3 cycles, so together they
 take at least 3 x 2\ :sup:`32` cycles to wrap (11.7 s at 909 ps, 10.7 s at
-833 ps), and about 25 hours at the engines' measured rate of 23.27 cycles a
+833 ps), and about 91 s at the engines' measured rate of 23.27 cycles a
 completion at 909 ps. Differences between snapshots taken less than 10 s apart unwrap
 them, so they keep wrapping.
