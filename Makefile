@@ -215,6 +215,7 @@ ci:
 	for revision in $(REVISIONS); do \
 	  $(MAKE) ci-revision GRADE= REVISION=$$revision && $(MAKE) ci-revision GRADE=1g2 REVISION=$$revision || exit 1; \
 	done
+	for derivative in $(DERIVATIVES); do $(MAKE) ci-derivative DERIVATIVE=$$derivative || exit 1; done
 
 ci-flow-1g1:
 	$(MAKE) ci-flow GRADE=
@@ -251,4 +252,23 @@ equivalence-revision: macro-views
 	$(MAKE) equivalence-synth
 	signoff run $(SIGNOFF_CONFIG) --only equiv -j 4 --out $(BUILD)/signoff/$(NAME).equiv
 
-.PHONY: ci ci-flow ci-flow-1g1 ci-flow-1g2 ci-revision equivalence-revision
+# A derivative's function checks at both levels, then each level's flow
+# through detailed routing, engine first, since the top reads its views.
+ci-derivative:
+	$(MAKE) signoff-design LEVEL=top
+	$(MAKE) signoff-design LEVEL=engine
+	$(MAKE) $(DERIVATIVE)-checks xcheck xcheck-bad assert-check assert-check-bad LEVEL=top
+	$(MAKE) ci-derivative-level LEVEL=engine
+	$(MAKE) ci-derivative-level LEVEL=top
+
+ci-derivative-level:
+	$(MAKE) synth
+	$(MAKE) layout-place
+	$(MAKE) signoff-early EARLY_DATABASE=$(PLACED_DEF)
+	$(MAKE) $(LEVEL_CI_ROUTE)
+	$(MAKE) $(LEVEL_CI_CHECKS)
+
+route-gate:
+	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending
+
+.PHONY: ci ci-flow ci-flow-1g1 ci-flow-1g2 ci-revision equivalence-revision ci-derivative ci-derivative-level route-gate

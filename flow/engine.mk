@@ -24,6 +24,9 @@ PLACED_DEF = $(ENGINE_PLACED_DEF)
 LEVEL_REPORTS = engine-clock-report engine-views
 LEVEL_PATH_REPORTS =
 OWN_CHECKS = engine-clock-report-bad layout-spare-check layout-spare-check-bad hier-equivalence-engine hier-equivalence-bad
+LEVEL_CI_ROUTE = layout-final $(LEVEL_REPORTS) route-gate
+LEVEL_CI_CHECKS = engine-clock-report-bad layout-spare-check layout-spare-check-bad layout-gds \
+  hier-equivalence-engine hier-equivalence-bad
 
 # FLOORPLAN
 ENGINE_FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(ENGINE_PIN_PLAN) $(ENGINE_SETTINGS) flow/engine/floorplan.py \

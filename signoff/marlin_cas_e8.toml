@@ -5,7 +5,7 @@ patience = 2                   # eight engines in the RTL that the bench and mut
 [files]
 synth = "build/marlin_cas_e8/synth/marlin_cas.v"
 def = "build/marlin_cas_e8/layout/final.def"
-gds = "build/marlin_cas_e8/layout/final.gds"
+gds = "build/marlin_cas_e8/layout/marlin_cas_e8.gds"   # the top with the engine's own GDS (make e8-gds)
 
 # MODES
 [[mode]]
@@ -64,9 +64,15 @@ lib = "build/marlin_cas_e8/macro_views/fakeregfile_32x46.lib"
 model = ["model/macros/fakeregfile_32x46.v"]
 
 # ENGINE PARTITION
-# The engine's RTL stays among the top's files, and its [[macro]] entry
-# with the partition's LEF, GDS and Liberty goes here once the partition's
-# flow writes them.
+# The engine's RTL stays among the top's files; the layout places the
+# partition's abstract. Its Liberty views of the four modes have the same
+# arcs (scan_en is free in all of them), so the functional view serves
+# every mode at each corner.
+[[macro]]
+name = "engine"
+lef = "build/marlin_cas_e8_engine/views/engine.lef"
+gds = "build/marlin_cas_e8_engine/views/engine.gds"
+lib = { slow = "build/marlin_cas_e8_engine/views/engine_func_ss.lib", typical = "build/marlin_cas_e8_engine/views/engine_func_tt.lib", fast = "build/marlin_cas_e8_engine/views/engine_func_ff.lib" }
 
 # RESETS
 [[crossing]]
@@ -173,3 +179,10 @@ names = [
   "req_tdata[511]"
 ]
 reason = "APB registers are word aligned with 16 writable bits at most, and request flits carry no field above bit 383"
+
+# SUPPLY
+# Feed points under the eight VDD and seven VSS bumps on the M9 straps
+# (make layout-bumps)
+[power]
+sources.VDD = [["M9", 29.950, 16.000], ["M9", 29.950, 18.000], ["M9", 29.950, 20.000], ["M9", 29.950, 22.000], ["M9", 29.950, 24.000], ["M9", 29.950, 26.000], ["M9", 29.950, 28.000], ["M9", 29.950, 30.000], ["M9", 29.950, 32.000], ["M9", 29.950, 34.000], ["M9", 23.700, 16.000], ["M9", 23.700, 18.000], ["M9", 23.700, 20.000], ["M9", 23.700, 22.000], ["M9", 23.700, 24.000], ["M9", 23.700, 26.000], ["M9", 23.700, 28.000], ["M9", 23.700, 30.000], ["M9", 23.700, 32.000], ["M9", 23.700, 34.000], ["M9", 17.450, 16.000], ["M9", 17.450, 18.000], ["M9", 17.450, 20.000], ["M9", 17.450, 22.000], ["M9", 17.450, 24.000], ["M9", 17.450, 26.000], ["M9", 17.450, 28.000], ["M9", 17.450, 30.000], ["M9", 17.450, 32.000], ["M9", 17.450, 34.000], ["M9", 29.950, 116.000], ["M9", 29.950, 118.000], ["M9", 29.950, 120.000], ["M9", 29.950, 122.000], ["M9", 29.950, 124.000], ["M9", 29.950, 126.000], ["M9", 29.950, 128.000], ["M9", 29.950, 130.000], ["M9", 29.950, 132.000], ["M9", 29.950, 134.000], ["M9", 23.700, 116.000], ["M9", 23.700, 118.000], ["M9", 23.700, 120.000], ["M9", 23.700, 122.000], ["M9", 23.700, 124.000], ["M9", 23.700, 126.000], ["M9", 23.700, 128.000], ["M9", 23.700, 130.000], ["M9", 23.700, 132.000], ["M9", 23.700, 134.000], ["M9", 17.450, 116.000], ["M9", 17.450, 118.000], ["M9", 17.450, 120.000], ["M9", 17.450, 122.000], ["M9", 17.450, 124.000], ["M9", 17.450, 126.000], ["M9", 17.450, 128.000], ["M9", 17.450, 130.000], ["M9", 17.450, 132.000], ["M9", 17.450, 134.000], ["M9", 29.950, 216.000], ["M9", 29.950, 218.000], ["M9", 29.950, 220.000], ["M9", 29.950, 222.000], ["M9", 29.950, 224.000], ["M9", 29.950, 226.000], ["M9", 29.950, 228.000], ["M9", 29.950, 230.000], ["M9", 29.950, 232.000], ["M9", 29.950, 234.000], ["M9", 23.700, 216.000], ["M9", 23.700, 218.000], ["M9", 23.700, 220.000], ["M9", 23.700, 222.000], ["M9", 23.700, 224.000], ["M9", 23.700, 226.000], ["M9", 23.700, 228.000], ["M9", 23.700, 230.000], ["M9", 23.700, 232.000], ["M9", 23.700, 234.000], ["M9", 17.450, 216.000], ["M9", 17.450, 218.000], ["M9", 17.450, 220.000], ["M9", 17.450, 222.000], ["M9", 17.450, 224.000], ["M9", 17.450, 226.000], ["M9", 17.450, 228.000], ["M9", 17.450, 230.000], ["M9", 17.450, 232.000], ["M9", 17.450, 234.000], ["M9", 79.950, 66.000], ["M9", 79.950, 68.000], ["M9", 79.950, 70.000], ["M9", 79.950, 72.000], ["M9", 79.950, 74.000], ["M9", 79.950, 76.000], ["M9", 79.950, 78.000], ["M9", 79.950, 80.000], ["M9", 79.950, 82.000], ["M9", 79.950, 84.000], ["M9", 73.700, 66.000], ["M9", 73.700, 68.000], ["M9", 73.700, 70.000], ["M9", 73.700, 72.000], ["M9", 73.700, 74.000], ["M9", 73.700, 76.000], ["M9", 73.700, 78.000], ["M9", 73.700, 80.000], ["M9", 73.700, 82.000], ["M9", 73.700, 84.000], ["M9", 67.450, 66.000], ["M9", 67.450, 68.000], ["M9", 67.450, 70.000], ["M9", 67.450, 72.000], ["M9", 67.450, 74.000], ["M9", 67.450, 76.000], ["M9", 67.450, 78.000], ["M9", 67.450, 80.000], ["M9", 67.450, 82.000], ["M9", 67.450, 84.000], ["M9", 79.950, 166.000], ["M9", 79.950, 168.000], ["M9", 79.950, 170.000], ["M9", 79.950, 172.000], ["M9", 79.950, 174.000], ["M9", 79.950, 176.000], ["M9", 79.950, 178.000], ["M9", 79.950, 180.000], ["M9", 79.950, 182.000], ["M9", 79.950, 184.000], ["M9", 73.700, 166.000], ["M9", 73.700, 168.000], ["M9", 73.700, 170.000], ["M9", 73.700, 172.000], ["M9", 73.700, 174.000], ["M9", 73.700, 176.000], ["M9", 73.700, 178.000], ["M9", 73.700, 180.000], ["M9", 73.700, 182.000], ["M9", 73.700, 184.000], ["M9", 67.450, 166.000], ["M9", 67.450, 168.000], ["M9", 67.450, 170.000], ["M9", 67.450, 172.000], ["M9", 67.450, 174.000], ["M9", 67.450, 176.000], ["M9", 67.450, 178.000], ["M9", 67.450, 180.000], ["M9", 67.450, 182.000], ["M9", 67.450, 184.000], ["M9", 129.950, 16.000], ["M9", 129.950, 18.000], ["M9", 129.950, 20.000], ["M9", 129.950, 22.000], ["M9", 129.950, 24.000], ["M9", 129.950, 26.000], ["M9", 129.950, 28.000], ["M9", 129.950, 30.000], ["M9", 129.950, 32.000], ["M9", 129.950, 34.000], ["M9", 123.700, 16.000], ["M9", 123.700, 18.000], ["M9", 123.700, 20.000], ["M9", 123.700, 22.000], ["M9", 123.700, 24.000], ["M9", 123.700, 26.000], ["M9", 123.700, 28.000], ["M9", 123.700, 30.000], ["M9", 123.700, 32.000], ["M9", 123.700, 34.000], ["M9", 117.450, 16.000], ["M9", 117.450, 18.000], ["M9", 117.450, 20.000], ["M9", 117.450, 22.000], ["M9", 117.450, 24.000], ["M9", 117.450, 26.000], ["M9", 117.450, 28.000], ["M9", 117.450, 30.000], ["M9", 117.450, 32.000], ["M9", 117.450, 34.000], ["M9", 129.950, 116.000], ["M9", 129.950, 118.000], ["M9", 129.950, 120.000], ["M9", 129.950, 122.000], ["M9", 129.950, 124.000], ["M9", 129.950, 126.000], ["M9", 129.950, 128.000], ["M9", 129.950, 130.000], ["M9", 129.950, 132.000], ["M9", 129.950, 134.000], ["M9", 123.700, 116.000], ["M9", 123.700, 118.000], ["M9", 123.700, 120.000], ["M9", 123.700, 122.000], ["M9", 123.700, 124.000], ["M9", 123.700, 126.000], ["M9", 123.700, 128.000], ["M9", 123.700, 130.000], ["M9", 123.700, 132.000], ["M9", 123.700, 134.000], ["M9", 117.450, 116.000], ["M9", 117.450, 118.000], ["M9", 117.450, 120.000], ["M9", 117.450, 122.000], ["M9", 117.450, 124.000], ["M9", 117.450, 126.000], ["M9", 117.450, 128.000], ["M9", 117.450, 130.000], ["M9", 117.450, 132.000], ["M9", 117.450, 134.000], ["M9", 129.950, 216.000], ["M9", 129.950, 218.000], ["M9", 129.950, 220.000], ["M9", 129.950, 222.000], ["M9", 129.950, 224.000], ["M9", 129.950, 226.000], ["M9", 129.950, 228.000], ["M9", 129.950, 230.000], ["M9", 129.950, 232.000], ["M9", 129.950, 234.000], ["M9", 123.700, 216.000], ["M9", 123.700, 218.000], ["M9", 123.700, 220.000], ["M9", 123.700, 222.000], ["M9", 123.700, 224.000], ["M9", 123.700, 226.000], ["M9", 123.700, 228.000], ["M9", 123.700, 230.000], ["M9", 123.700, 232.000], ["M9", 123.700, 234.000], ["M9", 117.450, 216.000], ["M9", 117.450, 218.000], ["M9", 117.450, 220.000], ["M9", 117.450, 222.000], ["M9", 117.450, 224.000], ["M9", 117.450, 226.000], ["M9", 117.450, 228.000], ["M9", 117.450, 230.000], ["M9", 117.450, 232.000], ["M9", 117.450, 234.000]]
+sources.VSS = [["M9", 32.550, 66.000], ["M9", 32.550, 68.000], ["M9", 32.550, 70.000], ["M9", 32.550, 72.000], ["M9", 32.550, 74.000], ["M9", 32.550, 76.000], ["M9", 32.550, 78.000], ["M9", 32.550, 80.000], ["M9", 32.550, 82.000], ["M9", 32.550, 84.000], ["M9", 26.300, 66.000], ["M9", 26.300, 68.000], ["M9", 26.300, 70.000], ["M9", 26.300, 72.000], ["M9", 26.300, 74.000], ["M9", 26.300, 76.000], ["M9", 26.300, 78.000], ["M9", 26.300, 80.000], ["M9", 26.300, 82.000], ["M9", 26.300, 84.000], ["M9", 20.050, 66.000], ["M9", 20.050, 68.000], ["M9", 20.050, 70.000], ["M9", 20.050, 72.000], ["M9", 20.050, 74.000], ["M9", 20.050, 76.000], ["M9", 20.050, 78.000], ["M9", 20.050, 80.000], ["M9", 20.050, 82.000], ["M9", 20.050, 84.000], ["M9", 32.550, 166.000], ["M9", 32.550, 168.000], ["M9", 32.550, 170.000], ["M9", 32.550, 172.000], ["M9", 32.550, 174.000], ["M9", 32.550, 176.000], ["M9", 32.550, 178.000], ["M9", 32.550, 180.000], ["M9", 32.550, 182.000], ["M9", 32.550, 184.000], ["M9", 26.300, 166.000], ["M9", 26.300, 168.000], ["M9", 26.300, 170.000], ["M9", 26.300, 172.000], ["M9", 26.300, 174.000], ["M9", 26.300, 176.000], ["M9", 26.300, 178.000], ["M9", 26.300, 180.000], ["M9", 26.300, 182.000], ["M9", 26.300, 184.000], ["M9", 20.050, 166.000], ["M9", 20.050, 168.000], ["M9", 20.050, 170.000], ["M9", 20.050, 172.000], ["M9", 20.050, 174.000], ["M9", 20.050, 176.000], ["M9", 20.050, 178.000], ["M9", 20.050, 180.000], ["M9", 20.050, 182.000], ["M9", 20.050, 184.000], ["M9", 82.550, 16.000], ["M9", 82.550, 18.000], ["M9", 82.550, 20.000], ["M9", 82.550, 22.000], ["M9", 82.550, 24.000], ["M9", 82.550, 26.000], ["M9", 82.550, 28.000], ["M9", 82.550, 30.000], ["M9", 82.550, 32.000], ["M9", 82.550, 34.000], ["M9", 76.300, 16.000], ["M9", 76.300, 18.000], ["M9", 76.300, 20.000], ["M9", 76.300, 22.000], ["M9", 76.300, 24.000], ["M9", 76.300, 26.000], ["M9", 76.300, 28.000], ["M9", 76.300, 30.000], ["M9", 76.300, 32.000], ["M9", 76.300, 34.000], ["M9", 70.050, 16.000], ["M9", 70.050, 18.000], ["M9", 70.050, 20.000], ["M9", 70.050, 22.000], ["M9", 70.050, 24.000], ["M9", 70.050, 26.000], ["M9", 70.050, 28.000], ["M9", 70.050, 30.000], ["M9", 70.050, 32.000], ["M9", 70.050, 34.000], ["M9", 82.550, 116.000], ["M9", 82.550, 118.000], ["M9", 82.550, 120.000], ["M9", 82.550, 122.000], ["M9", 82.550, 124.000], ["M9", 82.550, 126.000], ["M9", 82.550, 128.000], ["M9", 82.550, 130.000], ["M9", 82.550, 132.000], ["M9", 82.550, 134.000], ["M9", 76.300, 116.000], ["M9", 76.300, 118.000], ["M9", 76.300, 120.000], ["M9", 76.300, 122.000], ["M9", 76.300, 124.000], ["M9", 76.300, 126.000], ["M9", 76.300, 128.000], ["M9", 76.300, 130.000], ["M9", 76.300, 132.000], ["M9", 76.300, 134.000], ["M9", 70.050, 116.000], ["M9", 70.050, 118.000], ["M9", 70.050, 120.000], ["M9", 70.050, 122.000], ["M9", 70.050, 124.000], ["M9", 70.050, 126.000], ["M9", 70.050, 128.000], ["M9", 70.050, 130.000], ["M9", 70.050, 132.000], ["M9", 70.050, 134.000], ["M9", 82.550, 216.000], ["M9", 82.550, 218.000], ["M9", 82.550, 220.000], ["M9", 82.550, 222.000], ["M9", 82.550, 224.000], ["M9", 82.550, 226.000], ["M9", 82.550, 228.000], ["M9", 82.550, 230.000], ["M9", 82.550, 232.000], ["M9", 82.550, 234.000], ["M9", 76.300, 216.000], ["M9", 76.300, 218.000], ["M9", 76.300, 220.000], ["M9", 76.300, 222.000], ["M9", 76.300, 224.000], ["M9", 76.300, 226.000], ["M9", 76.300, 228.000], ["M9", 76.300, 230.000], ["M9", 76.300, 232.000], ["M9", 76.300, 234.000], ["M9", 70.050, 216.000], ["M9", 70.050, 218.000], ["M9", 70.050, 220.000], ["M9", 70.050, 222.000], ["M9", 70.050, 224.000], ["M9", 70.050, 226.000], ["M9", 70.050, 228.000], ["M9", 70.050, 230.000], ["M9", 70.050, 232.000], ["M9", 70.050, 234.000], ["M9", 132.550, 66.000], ["M9", 132.550, 68.000], ["M9", 132.550, 70.000], ["M9", 132.550, 72.000], ["M9", 132.550, 74.000], ["M9", 132.550, 76.000], ["M9", 132.550, 78.000], ["M9", 132.550, 80.000], ["M9", 132.550, 82.000], ["M9", 132.550, 84.000], ["M9", 126.300, 66.000], ["M9", 126.300, 68.000], ["M9", 126.300, 70.000], ["M9", 126.300, 72.000], ["M9", 126.300, 74.000], ["M9", 126.300, 76.000], ["M9", 126.300, 78.000], ["M9", 126.300, 80.000], ["M9", 126.300, 82.000], ["M9", 126.300, 84.000], ["M9", 120.050, 66.000], ["M9", 120.050, 68.000], ["M9", 120.050, 70.000], ["M9", 120.050, 72.000], ["M9", 120.050, 74.000], ["M9", 120.050, 76.000], ["M9", 120.050, 78.000], ["M9", 120.050, 80.000], ["M9", 120.050, 82.000], ["M9", 120.050, 84.000], ["M9", 132.550, 166.000], ["M9", 132.550, 168.000], ["M9", 132.550, 170.000], ["M9", 132.550, 172.000], ["M9", 132.550, 174.000], ["M9", 132.550, 176.000], ["M9", 132.550, 178.000], ["M9", 132.550, 180.000], ["M9", 132.550, 182.000], ["M9", 132.550, 184.000], ["M9", 126.300, 166.000], ["M9", 126.300, 168.000], ["M9", 126.300, 170.000], ["M9", 126.300, 172.000], ["M9", 126.300, 174.000], ["M9", 126.300, 176.000], ["M9", 126.300, 178.000], ["M9", 126.300, 180.000], ["M9", 126.300, 182.000], ["M9", 126.300, 184.000], ["M9", 120.050, 166.000], ["M9", 120.050, 168.000], ["M9", 120.050, 170.000], ["M9", 120.050, 172.000], ["M9", 120.050, 174.000], ["M9", 120.050, 176.000], ["M9", 120.050, 178.000], ["M9", 120.050, 180.000], ["M9", 120.050, 182.000], ["M9", 120.050, 184.000]]

@@ -52,6 +52,73 @@ foreach place $engine_places {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# GAPS BETWEEN ENGINE ROWS
+# The rows left between two engines of a column hold too few sites for the
+# logic that collects there, and their routing overflowed on global routes,
+# so each row is cut where it crosses such a gap, before the taps go in.
+set units [$block getDbUnitsPerMicron]
+set engine_boxes [lmap place $engine_places {
+  set box [[$block findInst [lindex $place 0]] getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set gaps {}
+foreach lower $engine_boxes {
+  foreach upper $engine_boxes {
+    lassign $lower x0 y0 x1 y1
+    lassign $upper u0 v0 u1 v1
+    if {$u0 == $x0 && $v0 > $y1 && $v0 - $y1 < 2 * $engine_row_gap * $units} {
+      lappend gaps [list $x0 $y1 $x1 $v0]
+    }
+  }
+}
+set cut_rows_count 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach gap $gaps {
+    lassign $gap x0 y0 x1 y1
+    if {[$box yMin] < $y0 || [$box yMax] > $y1} {
+      continue
+    }
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {$high <= $x0 || $low >= $x1} {
+        lappend kept $piece
+        continue
+      }
+      if {$low < $x0} {
+        lappend kept [list $low $x0]
+      }
+      if {$high > $x1} {
+        lappend kept [list $x1 $high]
+      }
+    }
+    set pieces $kept
+  }
+  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set origin [$box xMin]
+  odb::dbRow_destroy $row
+  incr cut_rows_count
+  set index 0
+  foreach piece $pieces {
+    lassign $piece low high
+    set first [expr {$origin + int(ceil(($low - $origin) / double($site_width))) * $site_width}]
+    set sites [expr {int(($high - $first) / $site_width)}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_gap[incr index] $site $first $y $orient HORIZONTAL $sites $site_width
+    }
+  }
+}
+puts "rows cut at the gaps between engine rows: $cut_rows_count in [llength $gaps] gaps"
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $engine_halo -halo_width_y $engine_halo

@@ -135,6 +135,7 @@ def main():
     parser.add_argument("--engine-netlist", required=True)
     parser.add_argument("--pin-plan", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--engine-lef", help="the partition's abstract; its size replaces the estimate")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
@@ -174,6 +175,20 @@ def main():
     engine_margin = settings_float(engine_settings, "core_margin")
     box_width = round(core_width + 2 * engine_margin, 3)
     box_height = round(core_height + 2 * engine_margin, 3)
+    estimate = [box_width, box_height]
+    abstract_path = None
+
+    # The partition's floorplan snaps its box to its own pin grid, so once its
+    # abstract exists the top is fitted to the abstract's size.
+    if args.engine_lef and os.path.exists(args.engine_lef):
+        abstract = read_lef([args.engine_lef]).get(engine_master)
+        if abstract is None:
+            sys.exit(f"error: no macro {engine_master} in {args.engine_lef}")
+        box_width, box_height = abstract["width"], abstract["height"]
+        core_width = box_width - 2 * engine_margin
+        core_height = box_height - 2 * engine_margin
+        engine_taps = tap_area(engine_settings, masters, core_width, core_height)
+        abstract_path = args.engine_lef
 
     # INTERFACE GROUPS
     # Bits of each group, and those that one top net carries to every engine
@@ -263,6 +278,7 @@ def main():
         "utilization_pct": round(100 * (cells + taps + macro_area) / (width * height), 2),
         "engine": {"cell_area": round(engine_cells, 1), "core": [round(core_width, 3), round(core_height, 3)],
                    "box": [box_width, box_height], "box_area": round(box_width * box_height, 1),
+                   "box_estimate": estimate, "abstract": abstract_path,
                    "utilization_pct": round(100 * (engine_cells + engine_taps) / (core_width * core_height), 2),
                    "aspect": aspect},
         "groups": {group: entry | {"edge": faces[group]} for group, entry in groups.items()},
@@ -619,6 +635,9 @@ def report(plan):
           f"engine {engine['cell_area']:.0f} each), taps {plan['tap_area']:.0f}, macros {plan['macro_area']:.0f}")
     print(f"engine box {engine['box'][0]:.3f} x {engine['box'][1]:.3f} um ({engine['box_area']:.0f} um2, "
           f"core at {engine['utilization_pct']}%), slot {plan['slot'][0]} x {plan['slot'][1]} um")
+    if engine.get("abstract"):
+        print(f"engine box from {engine['abstract']}; estimate {engine['box_estimate'][0]:.3f} x "
+              f"{engine['box_estimate'][1]:.3f} um")
     columns = plan["columns"]
     print(f"columns: west {columns['west']}, spine {columns['spine']}, port strip {columns['port_strip']}, "
           f"north-west corner {columns['north_west_corner']}; bands: context {plan['bands']['context']}, "

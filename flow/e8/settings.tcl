@@ -11,7 +11,10 @@ set engine_master engine
 # configuration's die limit.
 set engine_columns 2
 set engine_row_gap 1.08                ;# between engine rows, four rows for pin access
-set engine_halo 1.08                   ;# rows cut around each engine
+# Rows run up to the engines. The engine's pins are on M4 and M5 at its edge
+# and cells use M1 and M2 alone, so a halo would only take 1,100 um2 of rows
+# from the top's logic, which needs them for the buffers of its long nets.
+set engine_halo 0.0                    ;# rows cut around each engine
 set context_band 3.0                   ;# least height from the north row to the first engine row
 set crossbar_band 3.0                  ;# least height from the last engine row to the south row
 set west_column 8.0                    ;# least width of the ingress registers beside the request pins
@@ -62,3 +65,47 @@ set group_partners {
   locks            south
   clock_reset_scan south
 }
+
+# POWER GRID
+# The base's grid and bump pattern on the larger die: eight VDD and seven VSS
+# pads. The engine's M6 straps are its supply pins; the top's straps below
+# M7 stop at the engines, and the M7 straps cross them and land on those pins.
+set engine_supply_layer M6
+
+# ENGINE TIMING
+# The partition's Liberty view of each mode and corner, from E8_ENGINE_VIEWS
+proc engine_liberty {mode corner} {
+  return [file join $::env(E8_ENGINE_VIEWS) engine_${mode}_${corner}.lib]
+}
+
+# PLACEMENT
+# The top's long nets run over the engines, where M1 to M5 are closed, so
+# placement estimates take the M6 and M7 values for signal wires. Global
+# routing then times every net on the layers that it takes. With the kit's
+# own values placement buffered the long nets twice as heavily and global
+# routing overflowed more, not less.
+set signal_wire_layers {M6 M7}
+set broadcast_engines 4                ;# engines that a net must reach to get a planned tree
+set broadcast_root_buffer BUFx12f_ASAP7_75t_L
+set broadcast_column_buffer BUFx8_ASAP7_75t_L
+
+# CLOCK TREE
+# M6 and M7 are the only layers over the engines and the busiest of the top,
+# so the tree's nets above the leaves take M4 and M5 beside the engines too.
+set top_clock_layers M4-M7
+# Each engine's clk pin hangs on a tap of the top's tree that leads the top's
+# registers by the engine's own latency (the partition's clock report).
+# Cells of a tap's first buffer, with their delay at SS in ps; the others
+# are of the first cell named.
+set engine_tap_buffers {BUFx12f_ASAP7_75t_L 15 BUFx8_ASAP7_75t_L 17 BUFx6f_ASAP7_75t_L 19 BUFx4f_ASAP7_75t_L 23 BUFx3_ASAP7_75t_L 27 BUFx2_ASAP7_75t_L 32}
+set tap_wire_delay 0.35                ;# ps a um of the way from the tree to the pin at SS, repeaters included
+set tap_repeater_spacing 130.0         ;# um, longest wire between two buffers of a tap
+set tap_stages 3                       ;# buffers that a tap may have beyond its repeaters
+set tap_rounds 6                       ;# tries at each tap's arrival
+
+# MODES IN THE FLOW
+# The flow frees scan_en, so capture times exactly as shift, and bist as
+# func with one more register held by case analysis. Repair therefore runs
+# on func and shift at both corners, which halves the timer's memory, and
+# the final report and sign-off time all four modes.
+set flow_modes {func shift}
