@@ -18,6 +18,15 @@ ENGINE_PIN_PLAN ?= flow/engine/pin_plan.json
 ENGINE_PLACED_DEF = $(LAYOUT_DIR)/engine_placed.def
 PLACED_DEF = $(ENGINE_PLACED_DEF)
 
+# PICTURE
+# The routed engine without its supply straps
+ENGINE_PICTURE ?= doc/layout_e8_engine.png
+engine-picture: $(LAYOUT_DIR)/final.def flow/engine/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE=$(ENGINE_PICTURE) openroad -no_splash -exit -threads 4 \
+	  -log $(LAYOUT_DIR)/picture.log flow/engine/picture.tcl > /dev/null
+
+.PHONY: engine-picture
+
 # SIGN-OFF OF THE LEVEL
 # The engine's clock report and views are its own, and its checks across
 # the levels run with the top's.
