@@ -242,9 +242,13 @@ where that run has not been made yet.
        than half of its vertical nets, and the rest cross the engines on
        M7 within those figures.
      - global routing of the top with no overflow, and its congestion
-       picture. Not reached yet: the three attempts so far stopped at
-       global routing with 10, 36 and 20 overflowed edges, in the gap
-       between the second and third engine rows (runs record Eight-engine
+       picture. **Not met**: four attempts stopped at global routing with
+       10, 36, 20 and 14 overflowed edges. The congestion picture of attempt
+       D shows the spine and the inner halves of the engines beside it over
+       their tracks: the spine carries about half of the memory port's
+       vertical nets, and the rest overload M6 and M7 over the engines, which
+       the fit counted but did not fail on. Listed in ``signoff/pending``;
+       the next attempt needs another floorplan (runs record Eight-engine
        derivative)
    * - D3
      - medium
@@ -257,8 +261,8 @@ where that run has not been made yet.
        mean, skew 8.4 ps at SS), and each engine's ``clk`` pin hangs on a tap
        of the top's tree that leads the top's registers by that latency. At
        the top's clock tree stage, on placement parasitics, the worst
-       engine's lead missed by 9.0, 8.6 and 16.0 ps in the three attempts so
-       far, against 10 ps allowed.
+       engine's lead missed by 9.0, 8.6, 16.0 and 12.3 ps in four attempts,
+       against 10 ps allowed.
      - ``make engine-clock-report`` and its bad case on the partition; the
        flat timing and clock checks across both levels (``make
        hier-flat-timing hier-clock``), which are written and fail on their
@@ -270,9 +274,12 @@ where that run has not been made yet.
        equivalence checks of the top find 32 differing points.
      - Every chain starts at its engine segment. Top ``scan_in[c]`` drives
        segment c mod 4 of engine c / 4 in the RTL and in the netlist.
-     - sign-off ``equiv`` of the top and ``make hier-equivalence-top``, not
-       run yet. On the engine's own level ``equiv`` passes (run e1) and
-       ``make hier-equivalence-engine`` passes with its bad case failing
+     - ``make hier-equivalence-top`` on the top's placed netlist, chains
+       stitched, proves it equal to the RTL with the engines compared at
+       their pins (in CI). Sign-off's ``equiv`` of the top needs the routed
+       top and has not run. On the engine's own level ``equiv`` passes (run
+       e1) and ``make hier-equivalence-engine`` passes with its bad case
+       failing
    * - D5
      - low
      - The flat run checked hold only at FF. Hold across the boundary is

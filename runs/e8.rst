@@ -7,7 +7,7 @@ hardened once as the partition ``engine`` and placed eight times in the
 top. This record holds the trial synthesis and the outline (t-e8), the
 floorplan fit (fit-e8), the partition's layouts (n1, n2) and its sign-off
 runs (h1 to h8 and the record run e1), the top's function sign-off (fn-e8),
-and the top's layout as far as it had gone when this was written.
+and the top's layout attempts A to D, none of which routes.
 
 Trial synthesis and the outline: t-e8
 -------------------------------------
@@ -394,12 +394,12 @@ fails.
 Top layout
 ----------
 
-The top's layout (``flow/e8.mk``) was being built while this was written.
 The floorplan, grid, scan swap, global placement, spare cells, chain
-stitch, placement and clock tree stages have run. Three attempts reached global
-routing and stopped there, as the flow does on overflow, before detailed
-routing. The figures are the flow's own, the clock figures on placement
-parasitics.
+stitch, placement and clock tree stages run clean. Four attempts reached
+global routing and stopped there, as the flow does on overflow, before
+detailed routing. The figures are the flow's own, the clock figures on
+placement parasitics. Attempts A to C are in the table; attempt D is the
+committed flow and is described after it.
 
 .. list-table::
    :header-rows: 1
@@ -477,10 +477,75 @@ synchronizer's register at 373 ps, clocked late, and reaches engine 4's pin
 at 958 ps, where the specification gives the top 370 ps from the mean
 clock arrival (282 ps).
 
-Not run yet on the top: detailed routing, fill and the final database, the
-top's GDS with the engines merged (``make e8-gds``), the clock report on
-extracted parasitics (``make e8-clock-report``), the hand-off views, and
-every sign-off check that needs a layout.
+Attempt D took three changes, each from what C showed:
+
+- The router's repair buffered every net that crosses an engine against
+  crosstalk, which no limit asks for. One repair pass on global routes had
+  added 7,889 buffers and tripled the overflow. With that repair off (the
+  router's own setting, in ``tools/``), global placement grew the top's
+  cells by 8% in place of 35%.
+- The 709 nets that reach four or more engines (context reads, memory read
+  data, snapshot data) get a planned tree, one buffer at the driver and
+  one over each engine column, running straight down over the engines on
+  M7. This replaced about 4,500 placement buffers.
+- The halo around the engines went to 0 and the rows in the 1.1 um gaps
+  between engine rows were cut, since cells there had overflowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, attempt D
+     - figure
+   * - placement with repair
+     - 35,164 cells, setup +56.5 ps
+   * - clock tree and repair
+     - setup +31.7 ps, hold +10.1 ps, the top's skew 37.3 ps, insertion
+       300.8 ps to the latest engine register
+   * - engine clock taps
+     - within 8.7 ps while tuned, 12.3 ps late after hold repair (tolerance
+       10 ps)
+   * - global routing and repair
+     - 40,457 cells, 14 overflowed edges, setup -85.6 ps (TNS -1,194 ps),
+       hold +6.3 ps at FF
+   * - detailed routing, a trial past the gate
+     - 52,409 violations, nearly all on M6 and M7 between x = 80 and 100 um
+
+The congestion picture (``doc/congestion_e8.png``, ``make e8-pictures``)
+shows the cause. The memory spine between the engine columns is 8.3 um
+wide, and the fit's own count puts 773 to 812 vertical nets of the memory
+port there against 383 tracks of its own. The rest cross the engines
+beside the spine on M6 and M7, which then run at 125% and more over the
+inner half of engines 0 to 5. The worst setup path is the memory port's
+write and address arbitration over eight engines, whose routes zigzag
+along the spine.
+
+This is the case of review row D2, and the fit had reported the spine at
+about 200% of its tracks without failing on it. The outline at 63%
+starting utilization leaves no room to widen the spine: the die limit of
+46,000 um² would add at most 5.6 um of width, and the spine would need
+about twice its 8.3 um. The overflow and the setup miss stand in
+``signoff/pending`` (``e8_route_overflow``, ``e8_route_setup_wns_ss_ps_func``)
+with these figures, CI takes the top through global routing only, and the
+top has no sign-off run. The next attempt needs a floorplan change rather
+than flow settings. Two are open:
+
+- the east column unmirrored, so that its memory pins face the memory
+  port's registers at the east edge, with the port's arbiters split between
+  the spine and the east strip;
+- the engine's memory pins moved to the middle of its east edge and the
+  engine rows spread, so that each row's memory nets enter the spine over
+  a shorter span.
+
+Either changes the engine's pin plan and therefore the partition, which
+signed off as it stands (e1).
+
+Not run on the top: detailed routing to zero violations, fill and the
+final database, the top's GDS with the engines merged (``make e8-gds``;
+the merge itself was tried on the trial route and matched the engine's
+GDS cell for cell), the clock report on extracted parasitics (``make
+e8-clock-report``), the hand-off views, the IR drop of the top's share
+(2.1%), and every sign-off check that needs a layout. ``signoff run
+--early`` on the placed DEF passes its five checks.
 
 Checks across the levels
 ------------------------
@@ -505,11 +570,15 @@ top is routed they were run on the base's routed flat layout as a stand-in
 - BIST: 17 of 17 macros pass, and the bad case's stuck bit fails lock
   bank 6 alone, at address 200.
 
-On the real levels only the engine's equivalence has run (``make
+On the real levels the engine's equivalence has run (``make
 hier-equivalence-engine``, in e1): the routed netlist is proved equal to
 the engine's RTL, and the bad case is found not equal at ``ar_target[0]``.
-Flat timing, the clock check, the targets, scan shift, BIST and the top's
-equivalence need the routed top and have not run.
+The top's placed netlist, with its chains stitched into the engines'
+segments, is proved equal to the top's RTL with the engines as black boxes
+compared at their pins (``make hier-equivalence-top
+HIER_TOP_NETLIST=build/marlin_cas_e8/layout/marlin_cas_scan.v``, which CI
+runs). Flat timing, the clock check, the targets, scan shift and BIST need
+the routed top and have not run.
 
 Not run or open
 ---------------
@@ -518,9 +587,8 @@ Not run or open
   across the levels but the engine's equivalence.
 - The flat timing run, which covers the clock lead of every engine and
   hold across the boundary at SS and FF (design review, rows D3 and D5).
-- The top's equivalence with the engines' scan inputs driven in the RTL
-  (design review, row D4).
-- The check of the placed top against its floorplan, and the derivative's
-  flows in CI.
+- The top's equivalence on its routed netlist; the placed netlist is
+  proved (design review, row D4).
+- The check of the placed top against its floorplan.
 - Power of the whole derivative: only the partition's is measured
   (5.03 mW, engine 0's activity in the top's workload run, estimate).
