@@ -1,5 +1,7 @@
-LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
-LAYOUT_SDC ?= constraints/func.sdc
+# Set here and not taken from the environment: a make started by another
+# with other selectors (CI's grades and levels) inherits its exports.
+LAYOUT_NETLIST = $(SYNTH_NETLIST)
+LAYOUT_SDC = constraints/func.sdc
 LAYOUT_DIR ?= $(GRADE_BUILD)/layout
 LAYOUT_PICTURE ?= doc/layout.png
 export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_DIR

@@ -40,6 +40,32 @@ those recorded by runs v1 and v2 (`--record`). Nothing stands in `signoff/pendin
 sign-off miss and is listed under "Open". The runs are recorded in
 `runs/eco.rst`.
 
+## Eight-engine derivative (in progress, not signed off)
+
+`marlin_cas_e8` carries release 1.3's function with `NUM_ENGINES` = 8, for
+one four-target transaction every 13 cycles, and is built in two levels:
+the engine is hardened once as the partition `engine` and placed eight
+times (`e8/`, `DERIVATIVE=e8`, `LEVEL=engine` or `top`). The released
+configurations build exactly as before.
+
+<img src="doc/placement_e8.png" width="420" alt="placement of the derivative's top, cells coloured by unit, engines in two columns of four around the memory spine"> <img src="doc/congestion_e8.png" width="330" alt="use of routing tracks by the top's global routes: the memory spine and the inner halves of the engines beside it over their tracks"> <img src="doc/layout_e8_engine.png" width="300" alt="routed engine partition">
+
+The top's placement (left), its global routes' use of the tracks (middle)
+and the routed engine partition (right).
+
+| level | state | run |
+|---|---|---|
+| `marlin_cas_e8_engine` | **SIGNOFF PASS**, 26 passed, with `--record`: setup +17.4 ps, hold +13.9 ps, IR 0.22% (share 0.3%), 5.03 mW (estimate), 79.3 x 36.2 um at 69% start; own checks pass | e1 |
+| `marlin_cas_e8` | **not routed**: global routing overflows 14 edges in the memory spine, setup -85.6 ps on global routes; listed in `signoff/pending`; no sign-off run | attempt D |
+| bench on eight engines | every run passes; 11.89 cycles a transaction, 95.1 engine cycles (goal 104) | `make e8-bench` |
+
+The top's outline comes from the floorplan fit at 62.8% starting
+utilization (die 44,638 um², limit 46,000). Four layout attempts stopped at
+global routing: the memory port's nets need about twice the spine's tracks
+and overload M6 and M7 over the engines beside it (design review, row D2).
+The next attempt needs a floorplan change (`runs/e8.rst`). Release 1.4 is
+therefore not made.
+
 ## Release 1.3: metal revision 1
 
 Release 1.3 changes three registers (interface specification, section
@@ -134,15 +160,16 @@ are estimates.
 
 ## Open
 
-None of these is a sign-off miss; each is written down with its reason.
+None of the items for the released configurations is a sign-off miss;
+each is written down with its reason. The derivative's are listed after
+them.
 
 - DRC windows: every run found 0 violations, but not every window was
-  read. The seeded runs were cut short by the time and memory left beside
-  the release runs: the 1.1 GHz base 197 of 336 windows (b1 and seeds 1 to
-  4), the 1.2 GHz base 150 (b2, seeds 1 and 2), the revisions 151 and 152;
-  of the windows that hold wires of changed nets, 6 of 17 and 11 of 26 were
-  read. `runs/drc_windows_r12.txt` lists the windows read and never read. Markers in the rules that stock blocks break
-  too (67,247 in b1, 70,062 in b2) are counted by sign-off and not judged.
+  read. Seeds were taken in turn beside the release and derivative runs,
+  up to four at a time; `runs/drc_windows_r12.txt` lists each layout's
+  runs, the windows read, and the windows never read, which are open.
+  DRC_SUMMARY_LINE Markers in the rules that stock blocks break too
+  (67,247 in b1, 70,062 in b2) are counted by sign-off and not judged.
 - The Liberty views carry sign-off's derate in their checks but not in
   their delay arcs, and leave out the clock-crossing `set_max_delay`
   bounds; the integration notes give the derate that the chip applies and
@@ -165,6 +192,30 @@ None of these is a sign-off miss; each is written down with its reason.
   `clk` are not fixed at their cause: the first needs a minimum input delay
   agreed with the chip, the second a `pclk` tree balanced to the `clk` tree.
 
+Derivative `marlin_cas_e8`:
+
+- The top does not route (`signoff/pending`: `e8_route_overflow`,
+  `e8_route_setup_wns_ss_ps_func`). Four attempts stopped at global
+  routing; the memory spine needs about twice its tracks at 63% starting
+  utilization (`runs/e8.rst`). So the top has no detailed route, final
+  database, GDS, views, IR figure or sign-off run, and release 1.4 is not
+  made.
+- The checks across both levels (`make hier-checks`: flat timing at SS and
+  FF in every mode, insertion delay to the deepest engine flop, SLVT share,
+  utilization and chain lengths, scan shift and BIST on both netlists) are
+  written and fail on their bad cases, but ran only on stand-ins, since
+  they need the routed top. The top's placed netlist is proved equal to its
+  RTL; its routed netlist is not.
+- The engine clock taps at the top's clock tree stage came 12.3 ps late
+  after hold repair against a 10 ps tolerance (attempt D), which only the
+  flat timing can judge.
+- The derivative's bench draw of mutants passes at the bar (26 of 30), with
+  four survivors (a sorted-array compare bit, a crossbar backlog bit, a
+  stripe-fold bit, a memory-port write counter's top bit) listed in `e8/`
+  without a better test yet.
+- DRC of the derivative's levels: the engine's die has 32 windows, and
+  its default draw read all of them with 0 violations (e1); the top has no
+  layout to check.
 ## Use
 
 The project needs the installed `signoff` command, the tools listed in
@@ -185,7 +236,13 @@ slack, the SLVT, utilization and insertion targets, the equivalence check
 of the routed scan netlist against the RTL, the scan shift and BIST
 simulations of the routed netlist, and the hand-off views and their check.
 Each revision is then made on its grade's routed base and checked the same
-way. Every project check runs with a bad case that must fail.
+way. Last come the derivative's function checks at both levels (bench on
+eight engines, the counter proof, control-X and assertion checks), the
+engine's flow through detailed routing with its early sign-off, clock,
+spare and equivalence checks, and the top's flow through global routing,
+judged against `signoff/pending`, with its early sign-off and the
+equivalence of its placed netlist. Every project check runs with a bad case
+that must fail.
 
 `GRADE=1g2` selects the 1.2 GHz grade and `REVISION=eco1` its metal
 revision in every target. `make signoff` rebuilds a grade from a clean
@@ -202,7 +259,11 @@ model` (the Murphi models of the lock protocol), `make bench`, `make synth`,
 layout-placement-picture`, `make layout-spare-check`, `make
 layout-hold-report`, `make layout-worst-paths`, `make drc-windows`, `make
 integration-tables`, `make grade-table`, `make eco1-checks`. `build/` is
-the work folder.
+the work folder. With `DERIVATIVE=e8`, `make signoff` builds
+and signs off the engine and then the top, and `LEVEL=engine` or
+`LEVEL=top` selects a level for the other targets; `make e8-checks`,
+`make hier-checks` (the checks across both levels), `make e8-pictures` and
+`make engine-picture` are the derivative's own.
 
 Hand-off views (`make views`, in `build/NAME/layout/views/` for
 `marlin_cas`, `marlin_cas_1g2` and their revisions `marlin_cas_eco1` and
