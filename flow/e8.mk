@@ -281,18 +281,18 @@ e8-pictures: $(E8_PLACEMENT_PICTURE) $(E8_LAYOUT_PICTURE) $(E8_CONGESTION_PICTUR
 
 .PHONY: e8-gds e8-clock-report e8-clock-report-bad e8-pictures
 
-# GLOBAL ROUTE ALONE
-# Until the top first routes, CI takes it through global routing only and
-# judges the gate's figures against signoff/pending (keys e8_route_*). The
+# ROUTING IN CI
+# Until the top first routes, CI runs the routing stage as far as it goes
+# and judges its figures against signoff/pending (keys e8_route_*). The
 # placed netlist is proved against the RTL with the engines as black boxes.
-e8-global-route: PNR_THREADS = $(E8_ROUTE_THREADS)
-e8-global-route: $(LAYOUT_DIR)/7_cts.odb $(E8_ENGINE_LIBERTY) $(E8_PNR_SETTINGS)
-	E8_ROUTE_GLOBAL_ONLY=1 $(call run_pnr,flow/e8/route.tcl,$(LAYOUT_DIR)/route_global.log)
-	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending --global-only --prefix e8_
+e8-route-ci: PNR_THREADS = $(E8_ROUTE_THREADS)
+e8-route-ci: $(LAYOUT_DIR)/7_cts.odb $(E8_ENGINE_LIBERTY) $(E8_PNR_SETTINGS)
+	E8_ROUTE_CI=1 $(call run_pnr,flow/e8/route.tcl,$(LAYOUT_DIR)/route_ci.log)
+	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending --unfinished --prefix e8_
 
-LEVEL_CI_ROUTE = layout-cts e8-global-route
+LEVEL_CI_ROUTE = layout-cts e8-route-ci
 LEVEL_CI_CHECKS = e8-floorplan-fit-bad hier-equivalence-top HIER_TOP_NETLIST=$(LAYOUT_DIR)/marlin_cas_scan.v
 
-.PHONY: e8-global-route
+.PHONY: e8-route-ci
 
 endif

@@ -17,8 +17,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True)
     parser.add_argument("--pending", required=True)
-    parser.add_argument("--global-only", action="store_true",
-                        help="judge the global routes alone, for a level that does not route yet")
+    parser.add_argument("--unfinished", action="store_true",
+                        help="judge global routes and, if detailed routing ran, its violations, for a level that does not route yet")
     parser.add_argument("--prefix", default="", help="prefix of the pending keys, for a level other than the base")
     args = parser.parse_args()
     layout = pathlib.Path(args.layout)
@@ -26,8 +26,9 @@ def main():
 
     # FIGURES OF THE ROUTED DESIGN
     grt = json.loads((layout / "grt.json").read_text())
-    if args.global_only:
-        route = None
+    if args.unfinished:
+        route_path = layout / "route.json"
+        route = json.loads(route_path.read_text()) if route_path.exists() else None
         modes = grt["modes"]
     else:
         route = json.loads((layout / "route.json").read_text())
@@ -52,7 +53,7 @@ def main():
     for mode, figures in modes.items():
         print(f"{mode}: setup {figures['setup_wns_ss_ps']} ps at SS, hold {figures['hold_wns_ff_ps']} ps at FF")
     if route is None:
-        print(f"overflow {grt['overflow_edges']}, global routes only")
+        print(f"overflow {grt['overflow_edges']}, global routes only: detailed routing did not start")
     else:
         print(f"overflow {grt['overflow_edges']}, router violations {route['router_violations']}")
     sys.exit(1 if failed else 0)

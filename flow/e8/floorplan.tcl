@@ -124,9 +124,24 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $engine_halo -halo_width_y $engine_halo
 
 # PINS
-# Each pin that snaps to a track is reported: 1,439 messages
+# The base's plan for every edge but the memory port's pins, which the fit
+# places. Each pin that snaps to a track is reported: 1,439 messages
 suppress_message PPL 70
-source $layout_dir/pins_plan.tcl
+set fit_pins [dict create]
+foreach place $east_pin_places {
+  dict set fit_pins [lindex $place 0] 1
+}
+set plan [open $layout_dir/pins_plan.tcl]
+foreach line [split [read $plan] \n] {
+  if {[regexp {^place_pin -pin_name \{([^\}]+)\}} $line -> pin] && ![dict exists $fit_pins $pin]} {
+    eval $line
+  }
+}
+close $plan
+foreach place $east_pin_places {
+  lassign $place pin layer x y
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+}
 
 write_db $layout_dir/1_floorplan.odb
 write_def $layout_dir/1_floorplan.def

@@ -7,8 +7,8 @@ import sys
 import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-from layout_data import (kit_lefs, matches, natural_key, read_lef, read_netlist, read_settings,  # noqa: E402
-                         settings_float, tcl_list)
+from layout_data import (kit_lefs, matches, natural_key, port_bits, read_lef, read_netlist,  # noqa: E402
+                         read_settings, settings_float, tcl_list)
 
 SETTINGS = "flow/e8/settings.tcl"
 ENGINE_SETTINGS = "flow/engine/settings.tcl"
@@ -291,6 +291,29 @@ def main():
         sys.exit(1)
 
 
+def memory_bits(settings, ports, name):
+    # Port bits in the order of a setting's patterns; NAME[HIGH:LOW] takes a
+    # range of one bus, and a bare pattern its single-bit ports before buses.
+    bits = []
+    for pattern in tcl_list(settings, name):
+        ranged = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", pattern)
+        if ranged:
+            high, low = int(ranged.group(2)), int(ranged.group(3))
+            step = -1 if high >= low else 1
+            bits.extend((ranged.group(1), bit) for bit in range(high, low + step, step))
+            continue
+        found = sorted((p for p in ports if matches(p["name"], pattern)), key=lambda p: p["width"] > 1)
+        for port in found:
+            if any(bit_name == port["name"] for bit_name, _ in bits):
+                continue
+            if port["high"] is None:
+                bits.append((port["name"], None))
+            else:
+                step = -1 if port["high"] >= port["low"] else 1
+                bits.extend((port["name"], bit) for bit in range(port["high"], port["low"] + step, step))
+    return bits
+
+
 def fit(settings, masters, assigned, engines, box, orients, groups, faces, partners, region_logic, ports, width,
         height, margin):
     failures = []
@@ -464,15 +487,24 @@ def fit(settings, masters, assigned, engines, box, orients, groups, faces, partn
 
     # The memory port's registers stand beside their pins in the port strip;
     # the wires from the spine cross the east column on M6 at each pin's height.
+    # The request pins span the engine block and the read data the edge below.
     edges = tcl_list(settings, "pin_edges")
     east_patterns = settings["_tcl"].splitlist(dict(zip(edges[0::2], edges[1::2]))["east"])
-    east_bits = []
-    for pattern in east_patterns:
-        for port in ports:
-            if matches(port["name"], pattern) and port["name"] not in {b[0] for b in east_bits}:
-                east_bits.extend((port["name"], i) for i in range(port["width"]))
-    pitch = (core[3] - core[1]) / max(1, len(east_bits))
-    east_heights = [core[3] - (index + 0.5) * pitch for index in range(len(east_bits))]
+    east_ports = {port["name"] for pattern in east_patterns for port in ports if matches(port["name"], pattern)}
+    request_bits = memory_bits(settings, ports, "memory_pins_block")
+    read_bits = memory_bits(settings, ports, "memory_pins_below")
+    east_bits = request_bits + read_bits
+    placed_bits = [f"{name}[{bit}]" if bit is not None else name for name, bit in east_bits]
+    expected = [name for port in ports if port["name"] in east_ports for name in port_bits(port)]
+    if sorted(placed_bits) != sorted(expected):
+        sys.exit("error: the memory pin order does not hold every bit of the east edge exactly once")
+    pitch = (block_top - block_bottom) / max(1, len(request_bits))
+    east_heights = [block_top - (index + 0.5) * pitch for index in range(len(request_bits))]
+    pitch = (block_bottom - core[1]) / max(1, len(read_bits))
+    east_heights += [block_bottom - (index + 0.5) * pitch for index in range(len(read_bits))]
+    side_layers = tcl_list(settings, "pin_layers_west_east")
+    east_pins = [(name, side_layers[index % 2], die[2], round(y, 3))
+                 for index, (name, y) in enumerate(zip(placed_bits, east_heights))]
     for place in engine_places:
         if place["column"] == columns - 1:
             crossing = sum(1 for y in east_heights if place["box"][1] <= y <= place["box"][3])
@@ -597,7 +629,7 @@ def fit(settings, masters, assigned, engines, box, orients, groups, faces, partn
                 failures.append(f"{group} of {place['name']} faces {edge}, its unit {partner}")
 
     return {"die": die, "core": core, "failures": failures, "macros": places, "channels": channels,
-            "engines": engine_places, "spine": spine,
+            "engines": engine_places, "spine": spine, "east_pins": east_pins,
             "columns": {"west": round(west_right - core[0], 2), "spine": round(spine_width, 2),
                         "port_strip": port_strip, "north_west_corner": round(north_west_end - core[0], 2)},
             "bands": {"context": round(north_bottom - block_top, 2), "crossbar": round(crossbar_band, 2),
@@ -620,6 +652,9 @@ def write_tcl(path, plan):
         output.write("}\nset channel_boxes {\n")
         for box in plan["channels"]:
             output.write(f"  {{{' '.join(f'{v:.3f}' for v in box)}}}\n")
+        output.write("}\nset east_pin_places {\n")
+        for name, layer, x, y in plan["east_pins"]:
+            output.write(f"  {{{{{name}}} {layer} {x:.3f} {y:.3f}}}\n")
         output.write("}\n")
 
 

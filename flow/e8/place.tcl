@@ -59,7 +59,11 @@ foreach port [$block getBTerms] {
 # pin nearest to the driver, whose net runs straight down over the engines
 # on M7. Global placement buffered these nets through the spine, where no
 # tracks were left for the memory buses (global route overflowed by about
-# three times there). The trees are held, so later repair leaves them.
+# three times there). Pins that face the spine from both columns (memory
+# read and snapshot data) share one buffer and one net down the spine, as
+# the floorplan fit counts them; a tree for each column put two wires on
+# every such bit beside the spine. The trees are held, so later repair
+# leaves them.
 proc tree_loads {net} {
   set loads {}
   set buffers {}
@@ -94,6 +98,8 @@ set engine_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
   list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
 }]]
 set engine_split [expr {([lindex $engine_boxes 0 1] + [lindex $engine_boxes end 0]) / 2.0 / $units}]
+set spine_west [lindex $engine_boxes 0 1]
+set spine_east [lindex $engine_boxes end 0]
 set broadcast_nets 0
 set broadcast_removed 0
 foreach driver $drivers {
@@ -108,7 +114,11 @@ foreach driver $drivers {
       set inst [$load getInst]
       if {[[$inst getMaster] getName] eq $engine_master} {
         set box [$load getBBox]
-        set side [expr {[$box xMin] / double($units) < $engine_split ? "west" : "east"}]
+        if {[$box xMax] >= $spine_west && [$box xMin] <= $spine_east} {
+          set side spine
+        } else {
+          set side [expr {[$box xMin] / double($units) < $engine_split ? "west" : "east"}]
+        }
         dict lappend columns $side $load
       }
     }

@@ -159,12 +159,15 @@ if {$antenna_violations > 0} {
 if {$worst_setup < $route_setup_floor} {
   lappend gate_misses [format "setup WNS %.1f ps at SS on global routes is below %.1f ps" $worst_setup $route_setup_floor]
 }
-# Until the top first routes, CI takes it through global routing alone
-# (E8_ROUTE_GLOBAL_ONLY=1) and judges the gate's figures in grt.json.
-if {[info exists ::env(E8_ROUTE_GLOBAL_ONLY)] && $::env(E8_ROUTE_GLOBAL_ONLY) eq "1"} {
+# Until the top first routes, CI runs this stage with E8_ROUTE_CI=1: it
+# stops at a missed gate and never fails on its own, and CI judges the
+# figures in grt.json and route.json against signoff/pending.
+set ci_run [expr {[info exists ::env(E8_ROUTE_CI)] && $::env(E8_ROUTE_CI) eq "1"}]
+if {$ci_run && [llength $gate_misses] > 0} {
   foreach miss $gate_misses {
     puts "gate: $miss"
   }
+  file delete -force $layout_dir/route.json
   exit 0
 }
 set trial [expr {[info exists ::env(E8_ROUTE_TRIAL)] && $::env(E8_ROUTE_TRIAL) eq "1"}]
@@ -186,6 +189,6 @@ puts $figures [format {{"router_violations": %d, "instances": %d, "trial": %s, "
 close $figures
 report_spares $block route $layout_dir/spares_route.json
 write_db $layout_dir/9_route.odb
-if {$router_violations > 0} {
+if {$router_violations > 0 && !$ci_run} {
   error "$router_violations router violations are left; see $layout_dir/route_drc.rpt"
 }

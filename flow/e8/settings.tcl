@@ -20,6 +20,17 @@ set crossbar_band 3.0                  ;# least height from the last engine row 
 set west_column 8.0                    ;# least width of the ingress registers beside the request pins
 set memory_spine 8.0                   ;# least width between the engine columns
 set port_strip 4.0                     ;# memory port registers beside their pins
+# Memory port pins on the east edge, north to south. The request pins span
+# the engine block, the write data in halves on either side of the address
+# and response pins, so the arbiters' last stages and the write registers
+# sit beside the middle of the block rather than at one end of it. The read
+# data takes the edge below the block.
+set memory_pins_block {
+  mem_wdata[255:128] mem_wstrb[31:16]
+  mem_aw* mem_ar* mem_b*
+  mem_wvalid mem_wready mem_wdata[127:0] mem_wstrb[15:0]
+}
+set memory_pins_below {mem_r*}
 set logic_density 65.0                 ;# percent of a region's free area that the top's logic may take
 set layer_limit 70.0                   ;# percent of the free tracks of one layer over an engine
 
