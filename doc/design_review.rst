@@ -242,14 +242,13 @@ where that run has not been made yet.
        than half of its vertical nets, and the rest cross the engines on
        M7 within those figures.
      - global routing of the top with no overflow, and its congestion
-       picture. **Not met**: four attempts stopped at global routing with
-       10, 36, 20 and 14 overflowed edges. The congestion picture of attempt
-       D shows the spine and the inner halves of the engines beside it over
-       their tracks: the spine carries about half of the memory port's
-       vertical nets, and the rest overload M6 and M7 over the engines, which
-       the fit counted but did not fail on. Listed in ``signoff/pending``;
-       the next attempt needs another floorplan (runs record Eight-engine
-       derivative)
+       picture. Four attempts stopped at global routing with 10, 36, 20 and
+       14 overflowed edges in and beside the spine. Attempt E, with the
+       memory port's pins ordered by engine row and one spine trunk for
+       each broadcast, has no overflow and +21.0 ps, but **detailed routing
+       is not met**: 34,362 violations in the spine, listed in
+       ``signoff/pending``. The next attempt needs more room in the spine
+       or a second corridor (runs record Eight-engine derivative)
    * - D3
      - medium
      - The base's clock script hangs every block's clock pin on a leaf
@@ -261,7 +260,7 @@ where that run has not been made yet.
        mean, skew 8.4 ps at SS), and each engine's ``clk`` pin hangs on a tap
        of the top's tree that leads the top's registers by that latency. At
        the top's clock tree stage, on placement parasitics, the worst
-       engine's lead missed by 9.0, 8.6, 16.0 and 12.3 ps in four attempts,
+       engine's lead missed by 9.0, 8.6, 16.0, 12.3 and 12.1 ps in five attempts,
        against 10 ps allowed.
      - ``make engine-clock-report`` and its bad case on the partition; the
        flat timing and clock checks across both levels (``make

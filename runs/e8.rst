@@ -7,7 +7,7 @@ hardened once as the partition ``engine`` and placed eight times in the
 top. This record holds the trial synthesis and the outline (t-e8), the
 floorplan fit (fit-e8), the partition's layouts (n1, n2) and its sign-off
 runs (h1 to h8 and the record run e1), the top's function sign-off (fn-e8),
-and the top's layout attempts A to D, none of which routes.
+and the top's layout attempts A to E, none of which routes.
 
 Trial synthesis and the outline: t-e8
 -------------------------------------
@@ -397,7 +397,8 @@ Top layout
 The floorplan, grid, scan swap, global placement, spare cells, chain
 stitch, placement and clock tree stages run clean. Four attempts reached
 global routing and stopped there, as the flow does on overflow, before
-detailed routing. The figures are the flow's own, the clock figures on
+detailed routing; attempt E passes global routing and stops in detailed
+routing. The figures are the flow's own, the clock figures on
 placement parasitics. Attempts A to C are in the table; attempt D is the
 committed flow and is described after it.
 
@@ -519,25 +520,83 @@ inner half of engines 0 to 5. The worst setup path is the memory port's
 write and address arbitration over eight engines, whose routes zigzag
 along the spine.
 
-This is the case of review row D2, and the fit had reported the spine at
-about 200% of its tracks without failing on it. The outline at 63%
-starting utilization leaves no room to widen the spine: the die limit of
-46,000 um² would add at most 5.6 um of width, and the spine would need
-about twice its 8.3 um. The overflow and the setup miss stand in
-``signoff/pending`` (``e8_route_overflow``, ``e8_route_setup_wns_ss_ps_func``)
-with these figures, CI takes the top through global routing only, and the
-top has no sign-off run. The next attempt needs a floorplan change rather
-than flow settings. Two are open:
+This is the case of review row D2: the fit had reported the spine at about
+200% of its tracks without failing on it.
 
-- the east column unmirrored, so that its memory pins face the memory
-  port's registers at the east edge, with the port's arbiters split between
-  the spine and the east strip;
-- the engine's memory pins moved to the middle of its east edge and the
-  engine rows spread, so that each row's memory nets enter the spine over
-  a shorter span.
+Attempt E kept the engine, the die and the utilization, and changed what
+loads the spine. Counting the global routes across each engine row put
+the spine corridor at 95 to 100% of its vertical tracks, for two reasons.
+The planned trees of the memory read and snapshot data ran one trunk down
+each engine column, and since both columns face the spine, every such bit
+had two wires side by side there (about 226 nets), where the fit counts
+one. And the memory port's write-address logic gathered at the north end
+of the spine and its read-address logic at the south end, so partly merged
+address signals crossed every row. The changes:
 
-Either changes the engine's pin plan and therefore the partition, which
-signed off as it stands (e1).
+- the memory port's pins are ordered along the east edge by the rows that
+  use them: the upper halves of ``mem_wdata`` and ``mem_wstrb``, then
+  ``mem_aw*``, ``mem_ar*`` and ``mem_b*``, then the lower halves, spread
+  over the engine block's height, and ``mem_r*`` in the 45 um below it;
+  each bus keeps its bit order, but the write data and strobes stand in
+  two runs either side of the address pins;
+- a broadcast net whose engine pins face the spine from both columns gets
+  one trunk down the spine.
+
+An unmirrored east column was weighed and left: synthesis merges the
+memory port's requests in groups that mix engines of both columns, so the
+merge would cross the east engines sideways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - attempt D
+     - attempt E
+   * - fit, spine nets by engine row on 383 tracks
+     - 773, 812, 639, 348
+     - 0, 556, 651, 348
+   * - placement
+     - 35,164 cells, +56.5 ps
+     - 35,044 cells, +37.5 ps
+   * - clock tree and repair, setup and hold
+     - +31.7 ps, +10.1 ps
+     - +16.9 ps, +10.0 ps
+   * - insertion delay, the top's skew
+     - 300.8 ps, 37.3 ps
+     - 298.3 ps, 38.6 ps
+   * - engine clock taps after hold repair (tolerance 10 ps)
+     - 12.3 ps late
+     - 12.1 ps off
+   * - global routing: overflowed edges
+     - 14
+     - 0
+   * - global routing: setup at SS, hold at FF
+     - -85.6 ps (TNS -1,194 ps), +6.3 ps
+     - +21.0 ps (TNS 0), +10.1 ps
+   * - gcells over their free tracks (congestion picture)
+     - 31,037
+     - 22,051
+   * - detailed routing
+     - 52,409 violations (a trial past the gate)
+     - 34,362 violations
+
+Global routing now passes its gate, and the worst path is a lock response
+into engine 2 at +21.0 ps. Detailed routing still leaves 34,362
+violations, 28,699 of them between x = 78 and 108 um and y = 80 and
+170 um, on M2 to M7, mostly shorts and end-of-line spacing, and the router
+reports that the layout does not close. Centring the memory arbiters moved
+the crowding to the middle of the spine rather than removing it, and the
+global router's model of the spine is more generous than the detailed
+router.
+
+The miss stands in ``signoff/pending`` (``e8_route_router_violations``).
+CI runs the top's routing stage as far as it goes (``make e8-route-ci``)
+and judges it against that row; without the row the gate fails, as it did
+once on attempt E. The next attempt needs more vertical room in the spine
+or the memory traffic split between two corridors. The outline at 63%
+starting utilization leaves at most 5.6 um of width under the die limit,
+and a second corridor changes the engine's pin plan and therefore the
+partition, which signed off as it stands (e1).
 
 Not run on the top: detailed routing to zero violations, fill and the
 final database, the top's GDS with the engines merged (``make e8-gds``;

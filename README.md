@@ -56,14 +56,16 @@ and the routed engine partition (right).
 | level | state | run |
 |---|---|---|
 | `marlin_cas_e8_engine` | **SIGNOFF PASS**, 26 passed, with `--record`: setup +17.4 ps, hold +13.9 ps, IR 0.22% (share 0.3%), 5.03 mW (estimate), 79.3 x 36.2 um at 69% start; own checks pass | e1 |
-| `marlin_cas_e8` | **not routed**: global routing overflows 14 edges in the memory spine, setup -85.6 ps on global routes; listed in `signoff/pending`; no sign-off run | attempt D |
+| `marlin_cas_e8` | **not routed**: global routing has no overflow (+21.0 ps at SS, +10.1 ps hold at FF), but detailed routing leaves 34,362 violations in the memory spine; listed in `signoff/pending`; no sign-off run | attempt E |
 | bench on eight engines | every run passes; 11.89 cycles a transaction, 95.1 engine cycles (goal 104) | `make e8-bench` |
 
 The top's outline comes from the floorplan fit at 62.8% starting
 utilization (die 44,638 um², limit 46,000). Four layout attempts stopped at
-global routing: the memory port's nets need about twice the spine's tracks
-and overload M6 and M7 over the engines beside it (design review, row D2).
-The next attempt needs a floorplan change (`runs/e8.rst`). Release 1.4 is
+global routing, where the memory port's nets overloaded the spine between
+the engine columns and M6 and M7 over the engines beside it (design review,
+row D2). The fifth orders the memory port's pins by engine row and passes
+global routing, but the spine does not route in detail. The next attempt
+needs more room there or a second corridor (`runs/e8.rst`). Release 1.4 is
 therefore not made.
 
 ## Release 1.3: metal revision 1
@@ -168,7 +170,12 @@ them.
   read. Seeds were taken in turn beside the release and derivative runs,
   up to four at a time; `runs/drc_windows_r12.txt` lists each layout's
   runs, the windows read, and the windows never read, which are open.
-  DRC_SUMMARY_LINE Markers in the rules that stock blocks break too
+  The bases have 230 of their 336 windows read (b1 and b2 with seeds 1 to
+  9, 15 and 18), and the later seeds added 1 to 12 new windows each: the
+  draw picks windows with cells, and the 106 never read lie mostly on the
+  SRAM macros, whose kit views have no layout (61% of their area under
+  macros, against 8% for the windows read). Of the windows that hold wires
+  of the revisions' changed nets, 15 of 17 and 23 of 26 were read. Markers in the rules that stock blocks break too
   (67,247 in b1, 70,062 in b2) are counted by sign-off and not judged.
 - The Liberty views carry sign-off's derate in their checks but not in
   their delay arcs, and leave out the clock-crossing `set_max_delay`
@@ -194,10 +201,9 @@ them.
 
 Derivative `marlin_cas_e8`:
 
-- The top does not route (`signoff/pending`: `e8_route_overflow`,
-  `e8_route_setup_wns_ss_ps_func`). Four attempts stopped at global
-  routing; the memory spine needs about twice its tracks at 63% starting
-  utilization (`runs/e8.rst`). So the top has no detailed route, final
+- The top does not route (`signoff/pending`: `e8_route_router_violations`,
+  34,362 in the memory spine after detailed routing). Four attempts stopped
+  at global routing and the fifth in detailed routing (`runs/e8.rst`). So the top has no detailed route, final
   database, GDS, views, IR figure or sign-off run, and release 1.4 is not
   made.
 - The checks across both levels (`make hier-checks`: flat timing at SS and
@@ -206,8 +212,8 @@ Derivative `marlin_cas_e8`:
   written and fail on their bad cases, but ran only on stand-ins, since
   they need the routed top. The top's placed netlist is proved equal to its
   RTL; its routed netlist is not.
-- The engine clock taps at the top's clock tree stage came 12.3 ps late
-  after hold repair against a 10 ps tolerance (attempt D), which only the
+- The engine clock taps at the top's clock tree stage ended 12.1 ps off
+  after hold repair against a 10 ps tolerance (attempt E), which only the
   flat timing can judge.
 - The derivative's bench draw of mutants passes at the bar (26 of 30), with
   four survivors (a sorted-array compare bit, a crossbar backlog bit, a
@@ -239,8 +245,8 @@ Each revision is then made on its grade's routed base and checked the same
 way. Last come the derivative's function checks at both levels (bench on
 eight engines, the counter proof, control-X and assertion checks), the
 engine's flow through detailed routing with its early sign-off, clock,
-spare and equivalence checks, and the top's flow through global routing,
-judged against `signoff/pending`, with its early sign-off and the
+spare and equivalence checks, and the top's flow through routing as far
+as it goes, judged against `signoff/pending`, with its early sign-off and the
 equivalence of its placed netlist. Every project check runs with a bad case
 that must fail.
 
