@@ -256,6 +256,39 @@ and taps and 7,831 um2 of macros.
      - 0
      - 1,993 of cells (sign-off h5), no macros
      - `Eight-engine derivative`_
+   * - top A to C
+     - 8, top
+     - global routing, stopped at the gate
+     - not kept
+     - -154.3, -183.5, -84.8
+     - -10,235, -5,480, -6,317
+     - +10.5, +6.4, -7.6 at FF
+     - 10, 36, 20 edges
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
+   * - top D
+     - 8, top
+     - global routing, stopped at the gate; detailed routing as a trial
+     - 44,881 after global routing
+     - -85.6
+     - -1,194
+     - +6.3 at FF
+     - 14 edges
+     - 52,409 (trial)
+     - not kept
+     - `Eight-engine derivative`_
+   * - top E
+     - 8, top
+     - detailed routing, not closed
+     - 39,780 cells after global routing
+     - +21.0
+     - 0
+     - +10.1 at FF
+     - 0
+     - 34,362
+     - not kept
+     - `Eight-engine derivative`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
 .. _Speed grades: grades.rst
