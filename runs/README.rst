@@ -523,5 +523,19 @@ Sign-off runs
        hold +13.9 ps, IR 0.217%, 5.03 mW; own checks pass, bad cases fail;
        figures recorded
      - `Eight-engine derivative`_
+   * - r14e
+     - n2
+     - release 1.4 of the engine partition, 78896b7, from a clean checkout:
+       ``make signoff-level DERIVATIVE=e8 LEVEL=engine
+       SIGNOFF_FLAGS=--release``: **SIGNOFF PASS**, 27 passed (lock and
+       record among them); own checks pass, bad cases fail
+     - `Eight-engine derivative`_
+   * - ci-e8
+     - n2, top E
+     - ``make ci-derivative DERIVATIVE=e8`` from a clean checkout of 4760a60,
+       HOME empty: both levels' design checks, the function checks, the
+       engine through detailed routing (0 violations), the top's routing as
+       far as it goes (34,362 violations, listed); pass in 1,510 s
+     - `Eight-engine derivative`_
 
 .. _First whole sign-off run: whole_signoff_1.rst

@@ -606,6 +606,34 @@ e8-clock-report``), the hand-off views, the IR drop of the top's share
 (2.1%), and every sign-off check that needs a layout. ``signoff run
 --early`` on the placed DEF passes its five checks.
 
+Release run of the engine and CI
+--------------------------------
+
+Release 1.4 was made for the engine alone, since the top does not route.
+Run r14e rebuilt the engine from a clean checkout of 78896b7 beside the
+lock (``make signoff-level DERIVATIVE=e8 LEVEL=engine
+SIGNOFF_FLAGS=--release``) and ended::
+
+    SIGNOFF PASS marlin_cas_e8_engine: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its own checks passed and their bad cases failed (clock report, spare
+count, equivalence). The figures are those recorded by e1.
+
+The derivative's part of CI (``make ci-derivative DERIVATIVE=e8``) ran
+from a clean checkout of 4760a60 with an empty HOME in 1,510 s. The top's
+routing stage gave the same 34,362 violations as in the working build,
+listed against ``signoff/pending``::
+
+    listed e8_route_router_violations 34362 router violations
+    overflow 0, router violations 34362
+
+An earlier CI trial of the derivative failed on the engine's floorplan:
+the engine's make, started by the top's, had taken the top's netlist from
+the exported ``LAYOUT_NETLIST``. The same export had made CI's 1.2 GHz flow
+lay out the 1.1 GHz netlist since the grades were added; the release runs,
+started directly, were not affected. The layout flow now sets the netlist
+itself.
+
 Checks across the levels
 ------------------------
 

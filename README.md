@@ -55,7 +55,7 @@ and the routed engine partition (right).
 
 | level | state | run |
 |---|---|---|
-| `marlin_cas_e8_engine` | **SIGNOFF PASS**, 26 passed, with `--record`: setup +17.4 ps, hold +13.9 ps, IR 0.22% (share 0.3%), 5.03 mW (estimate), 79.3 x 36.2 um at 69% start; own checks pass | e1 |
+| `marlin_cas_e8_engine` | **SIGNOFF PASS**, 27 passed, with `--release` from a clean checkout of 78896b7 (`make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release`); own checks pass, bad cases fail. Figures of e1 (`--record`): setup +17.4 ps, hold +13.9 ps, IR 0.22% (share 0.3%), 5.03 mW (estimate), 79.3 x 36.2 um at 69% start | r14e, e1 |
 | `marlin_cas_e8` | **not routed**: global routing has no overflow (+21.0 ps at SS, +10.1 ps hold at FF), but detailed routing leaves 34,362 violations in the memory spine; listed in `signoff/pending`; no sign-off run | attempt E |
 | bench on eight engines | every run passes; 11.89 cycles a transaction, 95.1 engine cycles (goal 104) | `make e8-bench` |
 
@@ -66,7 +66,7 @@ the engine columns and M6 and M7 over the engines beside it (design review,
 row D2). The fifth orders the memory port's pins by engine row and passes
 global routing, but the spine does not route in detail. The next attempt
 needs more room there or a second corridor (`runs/e8.rst`). Release 1.4 is
-therefore not made.
+therefore made for the engine alone (r14e); the top has no release run.
 
 ## Release 1.3: metal revision 1
 
@@ -204,8 +204,8 @@ Derivative `marlin_cas_e8`:
 - The top does not route (`signoff/pending`: `e8_route_router_violations`,
   34,362 in the memory spine after detailed routing). Four attempts stopped
   at global routing and the fifth in detailed routing (`runs/e8.rst`). So the top has no detailed route, final
-  database, GDS, views, IR figure or sign-off run, and release 1.4 is not
-  made.
+  database, GDS, views, IR figure or sign-off run, and release 1.4 covers
+  the engine alone.
 - The checks across both levels (`make hier-checks`: flat timing at SS and
   FF in every mode, insertion delay to the deepest engine flop, SLVT share,
   utilization and chain lengths, scan shift and BIST on both netlists) are
