@@ -19,7 +19,9 @@ routed 1.1 GHz layout (right).
 
 **Signed off: release 1.2 (the base with spare cells) at commit f552de6, and
 release 1.3.1 (metal revision 1 of that base, with its own checks as they
-now stand) at commit 1ea393a, for both grades.**
+now stand) at commit 1ea393a, for both grades; of the eight-engine
+derivative, only its engine partition (release 1.4, commit 78896b7). The
+derivative's top is not signed off.**
 
 | release | configuration | release run, from a clean checkout beside the lock | verdict |
 |---|---|---|---|
@@ -27,6 +29,8 @@ now stand) at commit 1ea393a, for both grades.**
 | 1.2 | `signoff/marlin_cas_1g2.toml` (1.2 GHz) | s14: the same with `GRADE=1g2` | **SIGNOFF PASS**, 29 passed; own checks pass, bad cases fail |
 | 1.3.1 | `signoff/marlin_cas_eco1.toml` (1.1 GHz) | s17: `make signoff-level REVISION=eco1 SIGNOFF_FLAGS=--release` on 1ea393a: the base rebuilt, the patched RTL synthesized, the revision stage, views, `signoff run --release` with `frozen` against the rebuilt base, own checks | **SIGNOFF PASS**, 30 passed (frozen, lock and record among them); every own check passes, bad cases fail |
 | 1.3.1 | `signoff/marlin_cas_1g2_eco1.toml` (1.2 GHz) | s18: the same with `GRADE=1g2` | **SIGNOFF PASS**, 30 passed; every own check passes, bad cases fail |
+| 1.4 | `signoff/marlin_cas_e8_engine.toml` (derivative's engine) | r14e: `make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release` on 78896b7 | **SIGNOFF PASS**, 27 passed (lock and record among them); own checks pass, bad cases fail |
+| 1.4 | `signoff/marlin_cas_e8.toml` (derivative's top) | none: the top does not route (34,362 router violations, `signoff/pending`) | **not signed off** |
 
 Release 1.3.1 is release 1.3's layout and function. Release 1.3 (commit
 0200dfd, runs s15 and s16) also ended SIGNOFF PASS, but three of the
