@@ -466,10 +466,10 @@ Sign-off runs
      - release 1.3.1, 1ea393a: SIGNOFF PASS, 30 passed each; every own
        check passes
      - `Spare cells and metal revision 1`_
-   * - DRC runs of releases 1.2 and 1.3
+   * - DRC runs of releases 1.2, 1.3 and 1.3.1
      - l1, l2, m1, m2
-     - seeds in turn, 0 violations each; windows read 197, 150, 151 and 152
-       of 336; not every window with changed nets read
+     - seeds in turn, 0 violations each; windows read 230, 230, 232 and 233
+       of 336; windows with changed nets read 16 of 17 and 24 of 26
      - `Spare cells and metal revision 1`_
    * - 25 DRC runs, 1.1 GHz
      - r6

@@ -301,11 +301,11 @@ DRC windows
 
 Each DRC run reads 68 of the 336 windows of about 10 um. The default draw
 (seed 0) of each whole run was followed by ``--only drc`` runs with seeds
-taken in turn from 1, one at a time beside the release runs. A watchdog
-stopped the seeded runs whenever free memory fell under 5 GB, to protect the
-release runs; it stopped seed 1 of both revisions. Every run found 0
-violations. ``runs/drc_windows_r12.txt`` lists each run's windows, the
-distinct total and the windows never read.
+taken in turn, up to four at a time beside the release, CI and derivative
+runs. A watchdog stopped the seeded runs whenever free memory fell under
+5 GB, to protect the other runs, and a stopped seed was run again later.
+Every run found 0 violations. ``runs/drc_windows_r12.txt`` lists each run's
+windows, the distinct total and the windows never read.
 
 .. list-table::
    :header-rows: 1
@@ -315,22 +315,40 @@ distinct total and the windows never read.
      - windows read of 336
      - windows with changed nets read
    * - 1.1 GHz base
-     - b1, seeds 1 to 4
-     - 197
+     - b1, seeds 1 to 9, 15, 18
+     - 230
      -
    * - 1.2 GHz base
-     - b2, seeds 1 and 2
-     - 150
+     - b2, seeds 1 to 9, 15, 18
+     - 230
      -
    * - 1.1 GHz revision
-     - v1, seeds 2 and 3
-     - 151
-     - 6 of 17; not read: 6,0 8,0 9,0 6,1 7,1 8,1 6,2 7,2 9,2 7,3 8,3
+     - v1, seeds 1 to 12, 16, 19
+     - 232
+     - 16 of 17; not read: 6,1
    * - 1.2 GHz revision
-     - v2, seeds 2 and 3
-     - 152
-     - 11 of 26; not read: 8,0 9,0 6,1 7,1 8,1 5,2 6,2 7,2 5,3 6,3 7,3 8,3
-       5,5 6,5 4,8
+     - v2, seeds 1 to 11, 16, 18
+     - 233
+     - 24 of 26; not read: 5,2 5,3
 
-The budget of ten seeds a layout was not reached: the time and memory went
-to the release runs. The windows not read are open.
+The draw is not uniform. In the 1.1 GHz base, seeds 1 to 4 added 50 to 20
+new windows each, and seeds 5 to 18 added 1 to 12. The 106 windows never
+read lie mostly on the SRAM macros, whose kit views have no layout: on
+average 61% of their area is under a macro, against 8% for the windows
+read. Further seeds would add few windows, so the windows never read stay
+open, with this reason. The three changed-net windows not read are not on
+macros (0% and 29% under one) and were simply not drawn yet.
+
+CI end to end
+-------------
+
+The whole CI (``.ci/run``, HOME unset) ran from a clean clone and passed in
+5,776 s, within the 180 minutes. It started on 5311191, and the checkout
+was moved to 4760a60 while the revisions ran, so the derivative's steps ran
+on the fixed layout netlist and attempt E. In that run, as in every CI run
+since the grades were added, the 1.2 GHz flow laid out the 1.1 GHz
+netlist, which the 1.1 GHz make had exported (``LAYOUT_NETLIST``); the
+release runs, started directly, were not affected. The layout flow now
+sets its netlist itself (afcd31b), so the next CI run lays out the 1.2 GHz
+netlist for the first time. Earlier, stop 16's CI on 17acd37 had run every
+step with the revisions in it and passed in 3,636 s.
