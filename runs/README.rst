@@ -468,8 +468,8 @@ Sign-off runs
      - `Spare cells and metal revision 1`_
    * - DRC runs of releases 1.2, 1.3 and 1.3.1
      - l1, l2, m1, m2
-     - seeds in turn, 0 violations each; windows read 230, 230, 232 and 233
-       of 336; windows with changed nets read 16 of 17 and 24 of 26
+     - seeds in turn, 0 violations each; windows read 230, 230, 238 and 239
+       of 336; windows with changed nets read 17 of 17 and 24 of 26
      - `Spare cells and metal revision 1`_
    * - 25 DRC runs, 1.1 GHz
      - r6

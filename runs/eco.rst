@@ -323,12 +323,12 @@ windows, the distinct total and the windows never read.
      - 230
      -
    * - 1.1 GHz revision
-     - v1, seeds 1 to 12, 16, 19
-     - 232
-     - 16 of 17; not read: 6,1
+     - v1, seeds 1 to 14, 16, 19
+     - 238
+     - 17 of 17
    * - 1.2 GHz revision
-     - v2, seeds 1 to 11, 16, 18
-     - 233
+     - v2, seeds 1 to 14, 16, 18
+     - 239
      - 24 of 26; not read: 5,2 5,3
 
 The draw is not uniform. In the 1.1 GHz base, seeds 1 to 4 added 50 to 20
@@ -336,8 +336,9 @@ new windows each, and seeds 5 to 18 added 1 to 12. The 106 windows never
 read lie mostly on the SRAM macros, whose kit views have no layout: on
 average 61% of their area is under a macro, against 8% for the windows
 read. Further seeds would add few windows, so the windows never read stay
-open, with this reason. The three changed-net windows not read are not on
-macros (0% and 29% under one) and were simply not drawn yet.
+open, with this reason. The two changed-net windows of the 1.2 GHz revision not read (5,2 and
+5,3) lie 29% under a macro and were not drawn yet when the session's time
+ran out.
 
 CI end to end
 -------------

@@ -178,9 +178,9 @@ them.
   9, 15 and 18), and the later seeds added 1 to 12 new windows each: the
   draw favours windows with cells, and the 106 never read lie mostly on
   the SRAM macros, whose kit views have no layout (61% of their area under
-  macros, against 8% for the windows read). The revisions have 232 and 233
-  read, and of the windows that hold wires of their changed nets 16 of 17
-  and 24 of 26. Markers in the rules that stock blocks break too
+  macros, against 8% for the windows read). The revisions have 238 and 239
+  read, and of the windows that hold wires of their changed nets 17 of 17
+  and 24 of 26 (5,2 and 5,3 not drawn yet). Markers in the rules that stock blocks break too
   (67,247 in b1, 70,062 in b2) are counted by sign-off and not judged.
 - The Liberty views carry sign-off's derate in their checks but not in
   their delay arcs, and leave out the clock-crossing `set_max_delay`
