@@ -360,6 +360,13 @@ A clean clone of commit 00b7d4e, after release 1.0 (dab45ba), passed in
 documents), with both grades' flows side by side, passed in 48 min 31 s on
 a machine busy with the release runs.
 
+With the revisions and the derivative in it, a clean clone started on
+5311191 passed in 5,776 s (the record of metal revision 1, "CI end to
+end"). The CI run on the submission of 17baa5b failed after 3,169 s on a
+netlist file that sign-off's equivalence reader found malformed, likely
+for want of disk; run ci-c, a clean clone of the same commit, passed in
+4,108 s, and ``.ci/run`` now checks the free disk first (same record).
+
 Sign-off runs
 -------------
 

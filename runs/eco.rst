@@ -353,3 +353,26 @@ release runs, started directly, were not affected. The layout flow now
 sets its netlist itself (afcd31b), so the next CI run lays out the 1.2 GHz
 netlist for the first time. Earlier, stop 16's CI on 17acd37 had run every
 step with the revisions in it and passed in 3,636 s.
+
+The CI run on the submission of 17baa5b failed after 3,169 s. The part of
+its output on record ends in a traceback of sign-off's equivalence check,
+``signoff run signoff/<revision>.toml --only equiv`` in ``make
+equivalence-revision``: the JSON file that its netlist reader had just
+written from the revision's layout netlist did not parse. The rest of that
+output is not on record, so the cause is inferred, not seen: this
+machine's disk then had 9 GB free, a whole CI run leaves 12 GB in
+``build/``, and 3,169 s is where the second revision's equivalence run
+stands in the same steps here (run ci-c below: 2,635 s). The disk was
+cleared of old clones and the large layout files of DRC seed runs (88 GB
+free), and ``.ci/run`` now checks the free space of ``build/`` before it
+starts (20 GB, ``CI_MIN_FREE_GB``); with 100,000 GB asked it fails as it
+must.
+
+Run ci-c: a clean clone of the same commit 17baa5b, ``.ci/run`` with HOME
+unset, passed in 4,108 s. It is the first CI run whose 1.2 GHz flow laid
+out the 1.2 GHz netlist: its routed DEF is byte for byte the one of the
+working build that the 1.2 GHz release runs signed off (sha256 8cb6cca4),
+with setup +22.9 ps at SS and hold +6.6 ps at FF in the flow's own report,
+0 overflow and 0 router violations; the 1.1 GHz DEF equals the working
+build's as well (9aec5d27). The derivative's top again stopped at 34,362
+router violations, listed.
