@@ -35,6 +35,9 @@ foreach mode $flow_modes {
 }
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $top_clock_layers
+foreach {layer share} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 set block [ord::get_db_block]
 
 proc report_scenes {} {

@@ -114,6 +114,11 @@ set tap_repeater_spacing 130.0         ;# um, longest wire between two buffers o
 set tap_stages 3                       ;# buffers that a tap may have beyond its repeaters
 set tap_rounds 6                       ;# tries at each tap's arrival
 
+# GLOBAL ROUTING
+# Share of each layer's tracks that global routing holds back, as layer and
+# share pairs; empty holds back none.
+set route_layer_adjustments {}
+
 # MODES IN THE FLOW
 # The flow frees scan_en, so capture times exactly as shift, and bist as
 # func with one more register held by case analysis. Repair therefore runs
