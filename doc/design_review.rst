@@ -247,8 +247,12 @@ where that run has not been made yet.
        memory port's pins ordered by engine row and one spine trunk for
        each broadcast, has no overflow and +21.0 ps, but **detailed routing
        is not met**: 34,362 violations in the spine, listed in
-       ``signoff/pending``. The next attempt needs more room in the spine
-       or a second corridor (runs record Eight-engine derivative)
+       ``signoff/pending``. Probe F1 on the same placement, with 30% of
+       M6 and M7 held back in global routing, overflows 18,593 edges, so
+       the spine's demand itself is too high; even at the die limit its
+       tracks stay short (probe F2). The next attempt needs less traffic
+       in the spine: a second corridor or merging by row (runs record
+       Eight-engine derivative, "Probes after attempt E")
    * - D3
      - medium
      - The base's clock script hangs every block's clock pin on a leaf

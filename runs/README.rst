@@ -289,6 +289,42 @@ and taps and 7,831 um2 of macros.
      - 34,362
      - not kept
      - `Eight-engine derivative`_
+   * - top p1
+     - 8, top
+     - probe: attempt E's clock-tree database, first global routes and
+       their paths, no repair
+     - as top E before routing
+     - -309.1 (544 ends, nearly all in the memory port)
+     - not kept
+     - not run
+     - not kept
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
+   * - top F1
+     - 8, top
+     - probe: top E's placement, global routing holding back 30% of M6 and
+       M7 and 15% of M2 to M5; stopped at the gate
+     - 42,470 cells after global routing
+     - -48.1
+     - -479.9
+     - +9.9 at FF
+     - 18,593 edges
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
+   * - top F2
+     - 8, top
+     - probe: spine widened to 11.2 um, die 45,922 um2 at 61.05%; stopped
+       in the clock tree stage on a fault of the flow
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
 .. _Speed grades: grades.rst

@@ -606,6 +606,76 @@ e8-clock-report``), the hand-off views, the IR drop of the top's share
 (2.1%), and every sign-off check that needs a layout. ``signoff run
 --early`` on the placed DEF passes its five checks.
 
+Probes after attempt E
+----------------------
+
+Three probes looked for the cause of the gap between global routing (0
+overflow) and detailed routing (34,362 violations). None is a layout
+attempt of its own, and the committed flow still builds attempt E: the
+setting that they use, ``route_layer_adjustments`` (the share of each
+layer's tracks that global routing holds back), is empty there.
+
+Timing on the first global routes of attempt E (probe p1, the placed and
+clock-tree database of attempt E, global routing alone, then
+``report_checks``): setup -309.1 ps at SS against +16.9 ps on the
+placement estimate after the clock tree, 544 failing endpoints, all but a
+few in the memory port: 220 ``mem_wdata`` registers, 64 ``r_data``, 59
+``ar_out_beat``, 39 ``aw_out_beat``, 23 ``read_tags``. The worst path to
+``mem_wdata[38]`` (-164.2 ps) runs from a write counter through a select
+signal buffered to 63 and 64 loads, then an ``AO332x1`` merge cell in the
+spine that drives 22 fF (167 ps) towards the write registers by the east
+pins; the worst ``r_data`` path (-180.1 ps) has an ``OA331x1`` driving
+21.5 fF (183 ps). The placement estimate times every signal wire on M6 and
+M7 (the only layers over the engines); global routing puts these spine
+nets on the layers below as well, and they come out far slower.
+
+What repair then does to the spine (attempt E's log): the router's own
+estimate of demand that detailed routing cannot fill (its warning
+GRT-9012) rose from 6,212 tracks over 115% on the first global routes, a
+level at which, by that estimate, most dies close, to 45,724 after the
+three repair rounds, at which it expects one ASAP7 die in four to close.
+The repairs added about 3,400 cells: 527 buffers from design repair, 1,357
+from setup repair, and 1,560 hold buffers, most after setup repair had
+sped up paths that share cells with the slow ones. The crowding peaks at
+x 99 um, y 124 um, in the spine between engine rows 1 and 2, where the
+fit counts 556 and 651 nets on 383 tracks.
+
+Probe F1, the same placement (its placed DEF is byte for byte attempt
+E's) with global routing holding back 30% of M6 and M7 and 15% of M2 to
+M5: global routing overflows 18,593 gcell edges, 400 to 530 of them in
+each 10 um square from x 80 to 110 um and y 90 to 140 um, and setup ends
+at -48.1 ps after the three rounds; detailed routing did not start. So
+attempt E's 0 overflow came from counting every track as usable, which the
+detailed router does not reach in the spine; the demand itself exceeds
+what the spine and the inner halves of the engines beside it can carry.
+F1 added 3,229 hold buffers.
+
+Probe F2 widened the spine to the die limit: a least width of 13.6 um
+fits no die within 46,000 um2 (the fit fails, as it must); 11.2 um gives a
+die of 186.084 x 246.780 um (45,922 um2) at 61.05% starting utilization,
+with the spine's tracks from 383 to 519 and rows 1 and 2 at 107% and 125%
+of them. The run stopped in the clock tree stage: after setup repair one
+engine's tap had no clock arrival and ``tune_taps`` failed on the empty
+value (``cts.tcl``, a fault of the flow, not yet mended: the script should
+rebuild or report a tap that has lost its arrival, not stop on it). Even
+with the
+spine at the die limit, the fit's own count leaves rows 1 and 2 over their
+tracks.
+
+What the probes point to for the next attempt:
+
+- The spine's demand must fall, not only its capacity rise: 556 to 651
+  nets cross each middle row on at most 519 tracks. Splitting the memory
+  traffic into two corridors, or merging the engines' requests in each row
+  before they travel, each changes the engine's pin plan or the memory
+  port's structure (a derivative RTL change needs a report's reason and a
+  review row).
+- Timing at placement should see the wire layers that global routing will
+  use in the spine, so that repair happens before routing rather than on
+  global routes, where each round crowds the spine further.
+- Hold repair after setup repair adds over a thousand buffers each time;
+  where those ends are needs a report before any margin changes.
+
 Release run of the engine and CI
 --------------------------------
 

@@ -68,9 +68,15 @@ utilization (die 44,638 um², limit 46,000). Four layout attempts stopped at
 global routing, where the memory port's nets overloaded the spine between
 the engine columns and M6 and M7 over the engines beside it (design review,
 row D2). The fifth orders the memory port's pins by engine row and passes
-global routing, but the spine does not route in detail. The next attempt
-needs more room there or a second corridor (`runs/e8.rst`). Release 1.4 is
-therefore made for the engine alone (r14e); the top has no release run.
+global routing, but the spine does not route in detail. Probes after it
+(p1, F1, F2) show why: with 30% of M6 and M7 held back, global routing
+overflows 18,593 edges on the same placement; the first global routes miss
+setup by 309 ps in the memory port's merge logic, and the repair of that
+adds about 3,400 cells to the spine; even at the die limit the spine has
+519 tracks for 651 nets. The next attempt needs less traffic in the spine,
+a second corridor or merging by row, not only more room (`runs/e8.rst`).
+Release 1.4 is therefore made for the engine alone (r14e); the top has no
+release run.
 
 ## Release 1.3: metal revision 1
 
@@ -208,7 +214,10 @@ Derivative `marlin_cas_e8`:
 
 - The top does not route (`signoff/pending`: `e8_route_router_violations`,
   34,362 in the memory spine after detailed routing). Four attempts stopped
-  at global routing and the fifth in detailed routing (`runs/e8.rst`). So the top has no detailed route, final
+  at global routing and the fifth in detailed routing; probes p1, F1 and
+  F2 after it put the cause in the spine's demand (`runs/e8.rst`). The
+  clock tree stage stopped on probe F2's wider outline when a tap lost its
+  clock arrival (`flow/e8/cts.tcl`, not mended). So the top has no detailed route, final
   database, GDS, views, IR figure or sign-off run, and release 1.4 covers
   the engine alone.
 - The checks across both levels (`make hier-checks`: flat timing at SS and
