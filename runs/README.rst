@@ -315,8 +315,8 @@ and taps and 7,831 um2 of macros.
      - `Eight-engine derivative`_
    * - top F2
      - 8, top
-     - probe: spine widened to 11.2 um, die 45,922 um2 at 61.05%; stopped
-       in the clock tree stage on a fault of the flow
+     - probe: spine widened to 11.2 um, die 45,922 um2 at 61.05%; first
+       stopped in the clock tree stage on a fault of the flow, since mended
      - not kept
      - not run
      - not run

@@ -654,11 +654,13 @@ Probe F2 widened the spine to the die limit: a least width of 13.6 um
 fits no die within 46,000 um2 (the fit fails, as it must); 11.2 um gives a
 die of 186.084 x 246.780 um (45,922 um2) at 61.05% starting utilization,
 with the spine's tracks from 383 to 519 and rows 1 and 2 at 107% and 125%
-of them. The run stopped in the clock tree stage: after setup repair one
-engine's tap had no clock arrival and ``tune_taps`` failed on the empty
-value (``cts.tcl``, a fault of the flow, not yet mended: the script should
-rebuild or report a tap that has lost its arrival, not stop on it). Even
-with the
+of them. The run first stopped in the clock tree stage on a fault of the flow: a
+tap that the first tuning pass had set back to its best carried no model
+of its delay, and the second pass, after setup repair, kept it unchanged
+and failed on the empty value. ``cts.tcl`` now keeps such a tap's last
+correction; attempt E never met the case, since its second pass rebuilt
+both taps that had been set back. With the fix F2's clock tree stage ends
+with the taps within 10.8 ps of their aim. Even with the
 spine at the die limit, the fit's own count leaves rows 1 and 2 over their
 tracks.
 

@@ -402,7 +402,11 @@ proc tune_taps {rounds new_nets} {
       lassign [dict get $taps $engine] net stages first buffers measured model
       set measured [clock_arrival [sta::db_to_sta_pin $iterm] clk $scene]
       dict set taps $engine [list $net $stages $first $buffers $measured $model]
-      dict set corrections $engine [expr {$measured - $model}]
+      # A tap set back to its best by the last pass has no model until it
+      # is built again, and keeps its last correction.
+      if {$model ne {}} {
+        dict set corrections $engine [expr {$measured - $model}]
+      }
       set worst [expr {max($worst, abs($measured - $aim))}]
       if {![dict exists $best_taps $engine] || abs($measured - $aim) < [lindex [dict get $best_taps $engine] 0]} {
         dict set best_taps $engine [list [expr {abs($measured - $aim)}] $stages $first $net]

@@ -215,9 +215,7 @@ Derivative `marlin_cas_e8`:
 - The top does not route (`signoff/pending`: `e8_route_router_violations`,
   34,362 in the memory spine after detailed routing). Four attempts stopped
   at global routing and the fifth in detailed routing; probes p1, F1 and
-  F2 after it put the cause in the spine's demand (`runs/e8.rst`). The
-  clock tree stage stopped on probe F2's wider outline when a tap lost its
-  clock arrival (`flow/e8/cts.tcl`, not mended). So the top has no detailed route, final
+  F2 after it put the cause in the spine's demand (`runs/e8.rst`). So the top has no detailed route, final
   database, GDS, views, IR figure or sign-off run, and release 1.4 covers
   the engine alone.
 - The checks across both levels (`make hier-checks`: flat timing at SS and
