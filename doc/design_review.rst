@@ -224,7 +224,9 @@ where that run has not been made yet.
        engines stand in two columns of four around a memory spine, the east
        column mirrored. The floorplan fit chooses the outline before the
        layout. As built the box is 79.272 x 36.180 um at 69.25%, and the die
-       183.492 x 243.270 um (44,638 um², limit 46,000) at 62.83%.
+       183.492 x 243.270 um (44,638 um², limit 46,000) at 62.83% up to
+       attempt E; attempt F widens the spine to 11.2 um, for a die of
+       186.084 x 246.780 um (45,922 um²) at 61.05%.
      - ``make e8-floorplan-fit`` and ``e8-floorplan-fit-bad`` (run fit-e8).
        The check of the placed top against its floorplan has not run yet,
        since the top is not yet through its layout
@@ -250,9 +252,12 @@ where that run has not been made yet.
        ``signoff/pending``. Probe F1 on the same placement, with 30% of
        M6 and M7 held back in global routing, overflows 18,593 edges, so
        the spine's demand itself is too high; even at the die limit its
-       tracks stay short (probe F2). The next attempt needs less traffic
-       in the spine: a second corridor or merging by row (runs record
-       Eight-engine derivative, "Probes after attempt E")
+       tracks stay short (probe F2). Attempt F widens the spine to the die
+       limit (11.2 um): no overflow, +35.9 ps, and detailed routing leaves
+       1,858 violations, 1,079 of them between the top's supply rails and
+       the east column's engines. Less traffic in the spine, a second
+       corridor or merging by row, remains the larger cure (runs record
+       Eight-engine derivative, "Attempt F")
    * - D3
      - medium
      - The base's clock script hangs every block's clock pin on a leaf

@@ -315,14 +315,27 @@ and taps and 7,831 um2 of macros.
      - `Eight-engine derivative`_
    * - top F2
      - 8, top
-     - probe: spine widened to 11.2 um, die 45,922 um2 at 61.05%; first
-       stopped in the clock tree stage on a fault of the flow, since mended
+     - probe: spine widened to 11.2 um, die 45,922 um2 at 61.05%, global
+       routing holding back 30% of M6 and M7 and 15% of M2 to M5 (after the
+       clock tree stage's fault was mended); detailed routing as a trial
+     - 39,586 cells after global routing
+     - +17.8
+     - 0
+     - +10.0 at FF
+     - 5,192 edges
+     - 1,458 (trial)
      - not kept
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - `Eight-engine derivative`_
+   * - top F
+     - 8, top
+     - detailed routing, not closed; spine 11.2 um, die 45,922 um2 at
+       61.05%
+     - 39,049 cells after global routing
+     - +35.9
+     - 0
+     - +10.0 at FF
+     - 0
+     - 1,858
      - not kept
      - `Eight-engine derivative`_
 

@@ -7,7 +7,7 @@ hardened once as the partition ``engine`` and placed eight times in the
 top. This record holds the trial synthesis and the outline (t-e8), the
 floorplan fit (fit-e8), the partition's layouts (n1, n2) and its sign-off
 runs (h1 to h8 and the record run e1), the top's function sign-off (fn-e8),
-and the top's layout attempts A to E, none of which routes.
+and the top's layout attempts A to F, none of which routes.
 
 Trial synthesis and the outline: t-e8
 -------------------------------------
@@ -660,7 +660,14 @@ of its delay, and the second pass, after setup repair, kept it unchanged
 and failed on the empty value. ``cts.tcl`` now keeps such a tap's last
 correction; attempt E never met the case, since its second pass rebuilt
 both taps that had been set back. With the fix F2's clock tree stage ends
-with the taps within 10.8 ps of their aim. Even with the
+with the taps 10.8 ps off their aim at worst. Routed on, with the same
+hold-back as F1, F2's first global routes miss setup by 177.4 ps rather
+than 463.1, one repair round meets setup (+17.8 ps at the end, hold
++10.0 ps), the router's estimate of unfillable demand stays at 1,257 to
+1,924 tracks over 115% (45,724 in attempt E), and global routing
+overflows 5,192 edges, 309 at most in a 10 um square. Detailed routing,
+run past the gate as a trial (at 4 threads), leaves 1,458 violations.
+Even with the
 spine at the die limit, the fit's own count leaves rows 1 and 2 over their
 tracks.
 
@@ -677,6 +684,71 @@ What the probes point to for the next attempt:
   global routes, where each round crowds the spine further.
 - Hold repair after setup repair adds over a thousand buffers each time;
   where those ends are needs a report before any margin changes.
+
+Attempt F
+---------
+
+Probe F2 showed that a wider spine takes most of the load off repair, so
+attempt F keeps attempt E and widens the spine to what the die limit
+allows: ``memory_spine`` 11.2 um (from 8.0). The fit gives a die of
+186.084 x 246.780 um (45,922 um2, limit 46,000) at 61.05% starting
+utilization, the spine 11.21 um with 519 tracks, rows 1 and 2 at 107% and
+125% of them by the fit's count. The clock tree stage needed the fix of
+``cts.tcl`` above; the engine taps end 10.8 ps off their aim, against a
+tolerance of 10 ps (attempt E: 12.1 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - attempt E
+     - attempt F
+   * - placement
+     - 35,044 cells, +37.5 ps
+     - 35,110 cells, +44.5 ps
+   * - clock tree and repair, setup and hold
+     - +16.9 ps, +10.0 ps
+     - +21.3 ps, +10.1 ps
+   * - first global routes: setup at SS
+     - -309.1 ps
+     - -197.5 ps
+   * - the router's estimate of unfillable demand (GRT-9012), first and last
+     - 6,212 and 45,724 tracks over 115%
+     - 10,996 and 23,009 tracks over 115%
+   * - cells added by repair on global routes (hold buffers among them)
+     - about 3,440 (1,560)
+     - 2,612 (1,222)
+   * - global routing: overflow, setup at SS, hold at FF
+     - 0, +21.0 ps, +10.1 ps
+     - 0, +35.9 ps, +10.0 ps
+   * - gcells over their free tracks (congestion picture)
+     - 22,051
+     - 11,650
+   * - detailed routing
+     - 34,362 violations
+     - 1,858 violations
+
+The figures are those of the routing stage as CI runs it (``make
+layout-cts e8-route-ci DERIVATIVE=e8 LEVEL=top``, 8 threads), on a clone
+of the committed files; a trial of the same layout at 4 threads gave the
+same 1,858. Of the violations:
+
+- 1,079 are spacing on M1 and M2 between the top's VDD and VSS rails and
+  the west edge of the east column's engines (x = 100.6 um), one pair at
+  each row end along all four engines. Attempt E had the same kind at both
+  inner edges (2,144); the rails end too close to the engine's own
+  blockages at its edge. A halo of rows around the engines, or rails that
+  stop a site short, would remove them; a halo costs width that the die
+  limit no longer has, so it needs the spine narrowed by as much.
+- About 250 lie at the west edge of the snapshot SRAM (x 115.8 um, y 0 to
+  30 um), where the router finds its pins hemmed in by blockages or supply
+  wires.
+- The rest, about 530, are scattered in the spine (the most at x 100 um,
+  y 110 um) and north of engine 0 below the context SRAMs (x 70 to 80 um,
+  y 190 um), where the congestion picture shows the busiest gcells.
+
+The miss stays in ``signoff/pending`` with these figures. Not run on
+attempt F: everything after detailed routing, as for attempt E.
 
 Release run of the engine and CI
 --------------------------------

@@ -18,7 +18,11 @@ set engine_halo 0.0                    ;# rows cut around each engine
 set context_band 3.0                   ;# least height from the north row to the first engine row
 set crossbar_band 3.0                  ;# least height from the last engine row to the south row
 set west_column 8.0                    ;# least width of the ingress registers beside the request pins
-set memory_spine 8.0                   ;# least width between the engine columns
+# The spine is as wide as the die limit allows (attempt F): at 8.0 um its
+# 383 tracks carried 556 and 651 nets across the middle engine rows, and
+# detailed routing left 34,362 violations there (attempt E); at 11.2 um
+# (519 tracks) it leaves 1,858, and 13.6 um fits no die within the limit.
+set memory_spine 11.2                  ;# least width between the engine columns
 set port_strip 4.0                     ;# memory port registers beside their pins
 # Memory port pins on the east edge, north to south. The request pins span
 # the engine block, the write data in halves on either side of the address

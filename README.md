@@ -60,11 +60,11 @@ and the routed engine partition (right).
 | level | state | run |
 |---|---|---|
 | `marlin_cas_e8_engine` | **SIGNOFF PASS**, 27 passed, with `--release` from a clean checkout of 78896b7 (`make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release`); own checks pass, bad cases fail. Figures of e1 (`--record`): setup +17.4 ps, hold +13.9 ps, IR 0.22% (share 0.3%), 5.03 mW (estimate), 79.3 x 36.2 um at 69% start | r14e, e1 |
-| `marlin_cas_e8` | **not routed**: global routing has no overflow (+21.0 ps at SS, +10.1 ps hold at FF), but detailed routing leaves 34,362 violations in the memory spine; listed in `signoff/pending`; no sign-off run | attempt E |
+| `marlin_cas_e8` | **not routed**: attempt F (spine widened to 11.2 um, die 45,922 um² of 46,000) has no overflow in global routing (+35.9 ps at SS, +10.0 ps hold at FF), but detailed routing leaves 1,858 violations, 1,079 of them where the top's supply rails end beside the east column's engines; listed in `signoff/pending`; no sign-off run | attempt F |
 | bench on eight engines | every run passes; 11.89 cycles a transaction, 95.1 engine cycles (goal 104) | `make e8-bench` |
 
-The top's outline comes from the floorplan fit at 62.8% starting
-utilization (die 44,638 um², limit 46,000). Four layout attempts stopped at
+The top's outline came from the floorplan fit at 62.8% starting
+utilization (die 44,638 um², limit 46,000) up to attempt E. Four layout attempts stopped at
 global routing, where the memory port's nets overloaded the spine between
 the engine columns and M6 and M7 over the engines beside it (design review,
 row D2). The fifth orders the memory port's pins by engine row and passes
@@ -73,10 +73,15 @@ global routing, but the spine does not route in detail. Probes after it
 overflows 18,593 edges on the same placement; the first global routes miss
 setup by 309 ps in the memory port's merge logic, and the repair of that
 adds about 3,400 cells to the spine; even at the die limit the spine has
-519 tracks for 651 nets. The next attempt needs less traffic in the spine,
-a second corridor or merging by row, not only more room (`runs/e8.rst`).
-Release 1.4 is therefore made for the engine alone (r14e); the top has no
-release run.
+519 tracks for 651 nets. Attempt F widens the spine to 11.2 um, all that
+the die limit leaves (61.05% starting utilization): repair on global routes
+adds a quarter fewer cells, and detailed routing falls from 34,362
+violations to 1,858. Of those, 1,079 are spacing between the top's supply
+rails and the east column's engines, a fixed geometry that rows or rails
+stopped short of the engines would cure, about 250 hem in the snapshot
+SRAM's pins, and about 530 lie in the spine and below the context SRAMs
+(`runs/e8.rst`, attempt F). Release 1.4 is therefore made for the engine
+alone (r14e); the top has no release run.
 
 ## Release 1.3: metal revision 1
 
@@ -213,9 +218,10 @@ them.
 Derivative `marlin_cas_e8`:
 
 - The top does not route (`signoff/pending`: `e8_route_router_violations`,
-  34,362 in the memory spine after detailed routing). Four attempts stopped
-  at global routing and the fifth in detailed routing; probes p1, F1 and
-  F2 after it put the cause in the spine's demand (`runs/e8.rst`). So the top has no detailed route, final
+  1,858 after detailed routing in attempt F, from 34,362 in attempt E).
+  Four attempts stopped at global routing and two in detailed routing;
+  probes p1, F1 and F2 put the cause in the spine's demand, and attempt F
+  widened the spine to the die limit (`runs/e8.rst`). So the top has no detailed route, final
   database, GDS, views, IR figure or sign-off run, and release 1.4 covers
   the engine alone.
 - The checks across both levels (`make hier-checks`: flat timing at SS and
@@ -224,9 +230,9 @@ Derivative `marlin_cas_e8`:
   written and fail on their bad cases, but ran only on stand-ins, since
   they need the routed top. The top's placed netlist is proved equal to its
   RTL; its routed netlist is not.
-- The engine clock taps at the top's clock tree stage ended 12.1 ps off
-  after hold repair against a 10 ps tolerance (attempt E), which only the
-  flat timing can judge.
+- The engine clock taps at the top's clock tree stage ended 10.8 ps off
+  after hold repair against a 10 ps tolerance (attempt F; 12.1 ps in
+  attempt E), which only the flat timing can judge.
 - The derivative's bench draw of mutants passes at the bar (26 of 30), with
   four survivors (a sorted-array compare bit, a crossbar backlog bit, a
   stripe-fold bit, a memory-port write counter's top bit) listed in `e8/`
