@@ -415,6 +415,8 @@ end"). The CI run on the submission of 17baa5b failed after 3,169 s on a
 netlist file that sign-off's equivalence reader found malformed, likely
 for want of disk; run ci-c, a clean clone of the same commit, passed in
 4,108 s, and ``.ci/run`` now checks the free disk first (same record).
+Clean clones of 5d5fb9f and 6292b62 passed in 5,403 s and 5,644 s (runs
+ci-d and ci-e).
 
 Sign-off runs
 -------------

@@ -376,3 +376,10 @@ with setup +22.9 ps at SS and hold +6.6 ps at FF in the flow's own report,
 0 overflow and 0 router violations; the 1.1 GHz DEF equals the working
 build's as well (9aec5d27). The derivative's top again stopped at 34,362
 router violations, listed.
+
+Run ci-d, a clean clone of 5d5fb9f (the disk check and the probes' record),
+passed in 5,403 s, and run ci-e, a clean clone of 6292b62 (attempt F of the
+derivative's top), passed in 5,644 s, both with HOME unset and partly side
+by side with each other and with layout probes. In ci-e the top's routing
+stage reproduced attempt F exactly: 0 overflow, setup +35.9 ps, hold
++10.0 ps, 1,858 router violations, listed.

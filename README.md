@@ -54,8 +54,8 @@ configurations build exactly as before.
 
 <img src="doc/placement_e8.png" width="420" alt="placement of the derivative's top, cells coloured by unit, engines in two columns of four around the memory spine"> <img src="doc/congestion_e8.png" width="330" alt="use of routing tracks by the top's global routes: the memory spine and the inner halves of the engines beside it over their tracks"> <img src="doc/layout_e8_engine.png" width="300" alt="routed engine partition">
 
-The top's placement (left), its global routes' use of the tracks (middle)
-and the routed engine partition (right).
+The top's placement and its global routes' use of the tracks in layout
+attempt F (left and middle), and the routed engine partition (right).
 
 | level | state | run |
 |---|---|---|
