@@ -121,7 +121,7 @@ puts "rows cut at the gaps between engine rows: $cut_rows_count in [llength $gap
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $engine_halo -halo_width_y $engine_halo
+  -halo_width_x $engine_halo_x -halo_width_y $engine_halo_y
 
 # PINS
 # The base's plan for every edge but the memory port's pins, which the fit

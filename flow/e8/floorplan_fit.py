@@ -19,6 +19,8 @@ M4_PITCH = 0.048
 # corner, as the M4 and M5 tracks do from the die's. A copy flipped about an
 # axis keeps them on the tracks only with its far edge 24 nm off that grid.
 FLIPPED_OFFSET = 0.024
+PIN_DEPTH = 0.024                      # macro pins reach this far in from the edge
+M5_TRACK_OFFSET = 0.012                # first M5 track from the die edge
 
 # Routing layers of the kit: pitch, width and least spacing
 LAYERS = {
@@ -68,6 +70,13 @@ def free_share(strap, layer):
     pitch, width, spacing = LAYERS[layer]
     span = 2 * strap["width"] + strap["spacing"] + 2 * spacing + width
     return 1.0 - span / strap["pitch"]
+
+
+def track_over_pins(x, width, orient):
+    # Pins lie on the macro's left edge, the right one once it is mirrored
+    pins = x if orient in ("R0", "MX") else x + width - PIN_DEPTH
+    track = math.ceil((pins - M5_TRACK_OFFSET) / M4_PITCH - 1e-9) * M4_PITCH + M5_TRACK_OFFSET
+    return track < pins + PIN_DEPTH - 1e-9
 
 
 def strap(settings, name):
@@ -415,7 +424,13 @@ def fit(settings, masters, assigned, engines, box, orients, groups, faces, partn
         high = south_east_start - size["width"] - (0.0 if orient in ("R0", "MX") else channel)
         if low > high:
             failures.append(f"{name} does not fit the gap between the lock bank groups")
-        add(name, master_name, orient, snap_down(high, SITE_WIDTH), core[1])
+        # Its pins stand on every M4 track. With an M5 track over them the
+        # router took each pin up by a via on that one track, and left about
+        # 250 violations there (attempt F), so the pins sit between two tracks.
+        x = snap_down(high, M4_PITCH, PIN_DEPTH)
+        if track_over_pins(x, size["width"], orient):
+            failures.append(f"an M5 track crosses the pins of {name}")
+        add(name, master_name, orient, x, core[1])
 
     # REGIONS OF THE TOP'S LOGIC
     def area(boxes):

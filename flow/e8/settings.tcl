@@ -11,10 +11,13 @@ set engine_master engine
 # configuration's die limit.
 set engine_columns 2
 set engine_row_gap 1.08                ;# between engine rows, four rows for pin access
-# Rows run up to the engines. The engine's pins are on M4 and M5 at its edge
-# and cells use M1 and M2 alone, so a halo would only take 1,100 um2 of rows
-# from the top's logic, which needs them for the buffers of its long nets.
-set engine_halo 0.0                    ;# rows cut around each engine
+# Rows stop two sites short of each engine's west and east edges. Where they
+# ran up to the edge, the rails of the east column's rows ended 6 nm from the
+# engine's M1 and M2 obstructions (the engine stands off the site grid to keep
+# its pins on track), and detailed routing left 1,079 spacing violations there.
+# Above and below an engine the rails run along its edge, which is clean.
+set engine_halo_x 0.108
+set engine_halo_y 0.0
 set context_band 3.0                   ;# least height from the north row to the first engine row
 set crossbar_band 3.0                  ;# least height from the last engine row to the south row
 set west_column 8.0                    ;# least width of the ingress registers beside the request pins
