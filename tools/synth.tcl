@@ -62,7 +62,14 @@ if {[llength $gates]} {
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # NETLIST AND REPORTS
-write_netlist $out/$top.v
+# With SYNTH_FLAT_PATHS = 1, modules kept through synthesis are written flat
+# with their instance path in front of every cell name
+# (u_mem_port.g_row[2].u_row._17_), so layout scripts find them by prefix.
+set netlist_options {}
+if {[info exists ::env(SYNTH_FLAT_PATHS)] && $::env(SYNTH_FLAT_PATHS)} {
+  set netlist_options {-flat -paths}
+}
+write_netlist {*}$netlist_options $out/$top.v
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
