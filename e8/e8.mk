@@ -39,6 +39,14 @@ $(SYNTH_DIR)/inputs.sha256: e8-sources
 signoff-design signoff-early: e8-sources
 endif
 
+# The memory port's row stages stay whole through the top's synthesis, and
+# the netlist is written flat with each stage's path in front of its cells'
+# names (u_mem_port.g_row[r].u_row.), so that the layout can place every
+# stage at its row.
+ifeq ($(DERIVATIVE)-$(LEVEL),e8-top)
+$(SYNTH_NETLIST): export SYNTH_FLAT_PATHS = 1
+endif
+
 # BENCH ON THE DERIVATIVE
 # The bench is unchanged. Each run prints its figures, and the throughput
 # run's interval times the engine count must stay within the goal.
@@ -119,8 +127,14 @@ e8-proof-bad: $(E8_APPLIED) $(E8_FORMAL_FILES)
 	  || { echo "e8-proof-bad: the narrow retry count did not fail the increment assertion, log $(E8_FORMAL_DIR)/prove_narrow.log"; exit 1; }
 	@echo "e8-proof-bad: the narrow retry count fails the proof, as eight retries wrap to zero"
 
+# MEMORY PORT EQUIVALENCE
+# e8-mem-equiv proves the copy's memory port, merged by engine row, equal to
+# release 1.3's port at eight engines, register for register, and
+# e8-mem-equiv-bad must fail the same proof with a counterexample on a copy
+# whose row stages swap their engines' read grants (tools/e8_mem_equiv.mk).
+
 # Checks of the top level before layout, on the copy
-e8-checks: e8-bench e8-proof e8-proof-bad
+e8-checks: e8-bench e8-proof e8-proof-bad e8-mem-equiv e8-mem-equiv-bad
 	$(MAKE) xcheck xcheck-bad assert-check DERIVATIVE=e8 LEVEL=top
 
 .PHONY: e8-sources e8-bench e8-proof e8-proof-bad e8-checks
