@@ -54,12 +54,16 @@ E8_BENCH_DIR = $(E8_DIR)/bench
 E8_ENGINES = 8
 E8_ENGINE_CYCLES_MAX = 104
 
-$(E8_BENCH_DIR)/$(BENCH_TOP): $(E8_APPLIED) $(SIM_MODELS) model/ref/marlin_ref_pkg.sv
+# The derivative's bench top holds the released bench and the port timing
+# checks beside it.
+E8_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(E8_DESIGN)"))["bench"]["top"])')
+$(E8_BENCH_DIR)/$(E8_BENCH_TOP): BENCH_TOP = $(E8_BENCH_TOP)
+$(E8_BENCH_DIR)/$(E8_BENCH_TOP): $(E8_APPLIED) $(SIM_MODELS) model/ref/marlin_ref_pkg.sv $(filter e8/%,$(E8_BENCH_FILES))
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(@D) -o $(BENCH_TOP) $(E8_RTL_FILES) $(SIM_MODELS) $(E8_BENCH_FILES) \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; echo "bench build failed, log $(@D)/build.log"; exit 1; }
 
-e8-bench: $(E8_BENCH_DIR)/$(BENCH_TOP)
+e8-bench: $(E8_BENCH_DIR)/$(E8_BENCH_TOP)
 	@failed=0; \
 	for run in $(E8_BENCH_RUNS); do \
 	  log=$(E8_BENCH_DIR)/$$run.log; \
