@@ -51,21 +51,38 @@ e8-floorplan-fit: $(LAYOUT_DIR)/floorplan.json
 
 # The bad case turns the engine square and its memory side away from the
 # spine; the fit must fail on both. It sizes the engine from the plan alone,
-# since the abstract's size would hide the square aspect.
-e8-floorplan-fit-bad: $(LAYOUT_NETLIST) $(E8_ENGINE_NETLIST)
-	@mkdir -p $(LAYOUT_DIR)/fit_bad
+# since the abstract's size would hide the square aspect. It then fits the
+# top synthesized with release 1.3's memory port, which merges every
+# engine's requests at the middle of the spine: the spine count must fail.
+E8_FIT_BAD = $(LAYOUT_DIR)/fit_bad
+E8_MERGED_PORT_RTL = $(patsubst $(E8_SRC)/rtl/mem_port.sv,$(E8_FIT_BAD)/rtl/mem_port.sv,$(RTL_FILES))
+
+$(E8_FIT_BAD)/rtl/mem_port.sv: rtl/mem_port.sv
+	@mkdir -p $(@D) && cp $< $@
+
+e8-floorplan-fit-bad: $(LAYOUT_NETLIST) $(E8_ENGINE_NETLIST) $(E8_ENGINE_LEF) $(E8_FIT_BAD)/rtl/mem_port.sv
+	@mkdir -p $(E8_FIT_BAD)
 	@python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); plan["aspect"] = 1.0; \
 	  plan["groups"].update({"memory_read": "west", "memory_write": "west"}); json.dump(plan, open(sys.argv[2], "w"))' \
-	  $(E8_PIN_PLAN) $(LAYOUT_DIR)/fit_bad/pin_plan.json
+	  $(E8_PIN_PLAN) $(E8_FIT_BAD)/pin_plan.json
 	@python3 flow/e8/floorplan_fit.py --netlist $(LAYOUT_NETLIST) --engine-netlist $(E8_ENGINE_NETLIST) \
-	  --pin-plan $(LAYOUT_DIR)/fit_bad/pin_plan.json --limits $(E8_LIMITS) --json $(LAYOUT_DIR)/fit_bad/floorplan.json \
-	  --tcl $(LAYOUT_DIR)/fit_bad/floorplan_plan.tcl > $(LAYOUT_DIR)/fit_bad/fit.log 2>&1; status=$$?; \
-	  grep -h '^FAIL' $(LAYOUT_DIR)/fit_bad/fit.log | head -5; \
+	  --pin-plan $(E8_FIT_BAD)/pin_plan.json --limits $(E8_LIMITS) --json $(E8_FIT_BAD)/floorplan.json \
+	  --tcl $(E8_FIT_BAD)/floorplan_plan.tcl > $(E8_FIT_BAD)/fit.log 2>&1; status=$$?; \
+	  grep -h '^FAIL' $(E8_FIT_BAD)/fit.log | head -5; \
 	  if [ $$status -ne 1 ]; then echo "e8-floorplan-fit-bad: expected exit 1, got $$status"; exit 1; fi; \
-	  grep -q '^FAIL engine rows' $(LAYOUT_DIR)/fit_bad/fit.log \
+	  grep -q '^FAIL engine rows' $(E8_FIT_BAD)/fit.log \
 	    || { echo "e8-floorplan-fit-bad: square engine not refused"; exit 1; }; \
-	  grep -q '^FAIL memory_read of' $(LAYOUT_DIR)/fit_bad/fit.log \
-	    || { echo "e8-floorplan-fit-bad: memory side not refused"; exit 1; }; \
+	  grep -q '^FAIL memory_read of' $(E8_FIT_BAD)/fit.log \
+	    || { echo "e8-floorplan-fit-bad: memory side not refused"; exit 1; }
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(E8_FIT_BAD)/synth RTL_FILES="$(E8_MERGED_PORT_RTL)" > $(E8_FIT_BAD)/synth.log 2>&1 \
+	  || { tail -20 $(E8_FIT_BAD)/synth.log; echo "e8-floorplan-fit-bad: synthesis with release 1.3's memory port failed"; exit 1; }
+	@python3 flow/e8/floorplan_fit.py --netlist $(E8_FIT_BAD)/synth/$(TOP).v --engine-netlist $(E8_ENGINE_NETLIST) \
+	  --engine-lef $(E8_ENGINE_LEF) --pin-plan $(E8_PIN_PLAN) --limits $(E8_LIMITS) --json $(E8_FIT_BAD)/merged.json \
+	  --tcl $(E8_FIT_BAD)/merged_plan.tcl > $(E8_FIT_BAD)/merged.log 2>&1; status=$$?; \
+	  grep -h '^FAIL row' $(E8_FIT_BAD)/merged.log | head -5; \
+	  if [ $$status -ne 1 ]; then echo "e8-floorplan-fit-bad: merged port, expected exit 1, got $$status"; exit 1; fi; \
+	  grep -q '^FAIL row [0-9]* memory spine' $(E8_FIT_BAD)/merged.log \
+	    || { echo "e8-floorplan-fit-bad: release 1.3's memory port passed the spine count"; exit 1; }; \
 	  echo "e8-floorplan-fit-bad: failed as expected"
 
 .PHONY: e8-floorplan-fit e8-floorplan-fit-bad

@@ -138,6 +138,379 @@ def engine_connections(path, master_name):
     return connections
 
 
+TOKEN = re.compile(r"\\\S+|\d+'[bhdoBHDO][0-9a-fA-FxzXZ_?]+|[A-Za-z_$][\w$]*|\d+|\S")
+DECLARATIONS = ("input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1")
+
+
+def expression_bits(tokens, ranges):
+    # Net bits of a connection, most significant first; None for a constant bit
+    bits = []
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in "{},":
+            index += 1
+            continue
+        if "'" in token:
+            bits.extend([None] * int(token.split("'")[0]))
+            index += 1
+            continue
+        name = token.lstrip("\\")
+        if index + 1 < len(tokens) and tokens[index + 1] == "[":
+            if tokens[index + 3] == ":":
+                high, low = int(tokens[index + 2]), int(tokens[index + 4])
+                step = -1 if high >= low else 1
+                bits.extend(f"{name}[{bit}]" for bit in range(high, low + step, step))
+                index += 6
+            else:
+                bits.append(f"{name}[{tokens[index + 2]}]")
+                index += 4
+            continue
+        if name in ranges:
+            high, low = ranges[name]
+            step = -1 if high >= low else 1
+            bits.extend(f"{name}[{bit}]" for bit in range(high, low + step, step))
+        else:
+            bits.append(name)
+        index += 1
+    return bits
+
+
+def read_modules(path):
+    # Modules of a gate netlist: ports, instances with the net bits on each
+    # pin, and assignments. Kept modules (row stages) are read like the top.
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", open(path).read(), flags=re.S)
+    modules = {}
+    for found in re.finditer(r"^\s*module\s+(\\\S+|[\w$]+)(.*?)^\s*endmodule", text, re.S | re.M):
+        statements = [[]]
+        for token in TOKEN.findall(found.group(2)):
+            if token == ";":
+                statements.append([])
+            else:
+                statements[-1].append(token)
+        ports, ranges, instances, assigns = [], {}, [], []
+        for words in statements[1:]:
+            if not words:
+                continue
+            if words[0] in DECLARATIONS:
+                names = [w for w in words[1:] if w not in ("wire", "reg", "signed", ",")]
+                span = None
+                if names and names[0] == "[":
+                    span = (int(names[1]), int(names[3]))
+                    names = names[5:]
+                for name in (n.lstrip("\\") for n in names):
+                    if span:
+                        ranges[name] = span
+                    if words[0] in ("input", "output", "inout"):
+                        ports.append({"name": name, "direction": words[0],
+                                      "width": abs(span[0] - span[1]) + 1 if span else 1,
+                                      "high": span[0] if span else None, "low": span[1] if span else None})
+                continue
+            if words[0] == "assign":
+                equals = words.index("=")
+                assigns.append((words[1:equals], words[equals + 1:]))
+                continue
+            position = 1
+            if words[1] == "#":
+                depth = 0
+                for position in range(2, len(words)):
+                    depth += {"(": 1, ")": -1}.get(words[position], 0)
+                    if depth == 0:
+                        break
+                position += 1
+            pins = {}
+            cursor = position + 2
+            while cursor < len(words):
+                if words[cursor] == ".":
+                    pin, start, depth = words[cursor + 1], cursor + 3, 0
+                    cursor += 2
+                    while True:
+                        depth += {"(": 1, ")": -1}.get(words[cursor], 0)
+                        if depth == 0:
+                            break
+                        cursor += 1
+                    pins[pin] = words[start:cursor]
+                cursor += 1
+            instances.append((words[0].lstrip("\\"), words[position].lstrip("\\"), pins))
+        modules[found.group(1).lstrip("\\")] = {
+            "ports": ports,
+            "instances": [(m, n, {p: expression_bits(e, ranges) for p, e in pins.items()}) for m, n, pins in instances],
+            "assigns": [(expression_bits(a, ranges), expression_bits(b, ranges)) for a, b in assigns]}
+    return modules
+
+
+def read_top(path):
+    # The top's ports, its instances and every leaf cell under a kept module
+    # (named through the instance), and the top module itself
+    modules = read_modules(path)
+    used = {master for module in modules.values() for master, _, _ in module["instances"]}
+    tops = [name for name in modules if name not in used]
+    if len(tops) != 1:
+        sys.exit(f"error: {path} has {len(tops)} top modules")
+    top = modules[tops[0]]
+
+    def leaves(module, prefix):
+        for master, name, _ in module["instances"]:
+            if master in modules:
+                yield from leaves(modules[master], f"{prefix}{name}.")
+            else:
+                yield master, prefix + name
+
+    return top["ports"], list(leaves(top, "")), top, modules
+
+
+def memory_nets(settings, engine_settings, masters, modules, top, engine_ports, engine_master, east_bits, areas):
+    # Nets of the memory port and the snapshot store, each reduced to the
+    # places where its pins stand. Buffers and inverters are followed through,
+    # so a buffered net is one net. Synthesis names only registers and kept
+    # modules: a cell without a unit name takes the unit of the named cells
+    # that it drives, or failing that of those that drive it, and logic
+    # between two memory units stands at the merge.
+    parent = {}
+
+    def root(net):
+        while parent.get(net, net) != net:
+            parent[net] = parent.get(parent[net], parent[net])
+            net = parent[net]
+        return net
+
+    def join(a, b):
+        if a and b and root(a) != root(b):
+            parent[root(a)] = root(b)
+
+    for left, right in top["assigns"]:
+        for a, b in zip(left, right):
+            join(a, b)
+    repeaters = {}
+    for name, master in masters.items():
+        pins = master["pins"]
+        inputs = [p for p, d in pins.items() if d["direction"] == "INPUT" and d["use"] == "SIGNAL"]
+        outputs = [p for p, d in pins.items() if d["direction"] == "OUTPUT" and d["use"] == "SIGNAL"]
+        if len(inputs) == 1 and len(outputs) == 1 and "CLK" not in pins:
+            repeaters[name] = (inputs[0], outputs[0])
+    for master, name, pins in top["instances"]:
+        if master in repeaters and pins.get(repeaters[master][0]) and pins.get(repeaters[master][1]):
+            join(pins[repeaters[master][0]][0], pins[repeaters[master][1]][0])
+
+    # UNITS BY NAME
+    unit_words = tcl_list(settings, "memory_units")
+    unit_patterns = [(re.compile(pattern), kind) for pattern, kind in zip(unit_words[0::2], unit_words[1::2])]
+    region_patterns = [re.compile(pattern) for pattern in tcl_list(settings, "unit_regions")[0::2]]
+    group_words = tcl_list(engine_settings, "pin_groups")
+    memory_groups = {"memory_read", "memory_write", "snapshot_read"}
+    memory_patterns = [pattern for group, patterns in zip(group_words[0::2], group_words[1::2])
+                       if group in memory_groups for pattern in settings["_tcl"].splitlist(patterns)]
+    memory_pins = {p["name"] for p in engine_ports if any(matches(p["name"], q) for q in memory_patterns)}
+    units = {}
+    cells = {}
+    for master, name, pins in top["instances"]:
+        if master in repeaters:
+            continue
+        cells[name] = (master, pins)
+        if master == engine_master:
+            units[name] = "engine"
+            continue
+        for pattern, kind in unit_patterns:
+            found = pattern.search(name)
+            if found:
+                units[name] = ("stage", int(found.group(1))) if kind == "stage" else kind
+                break
+        else:
+            if any(pattern.search(name) for pattern in region_patterns):
+                units[name] = "other"
+
+    # PINS OF EVERY NET
+    directions = {p["name"]: p["direction"] for p in engine_ports}
+    endpoints = {}
+    for port in top["ports"]:
+        for bit in port_bits(port):
+            endpoints.setdefault(root(bit), []).append(("pin", bit, port["direction"] == "input"))
+    for name, (master, pins) in cells.items():
+        module = modules.get(master)
+        module_outputs = {p["name"] for p in module["ports"] if p["direction"] == "output"} if module else set()
+        for pin, bits in pins.items():
+            if master == engine_master:
+                output = directions.get(pin) == "output"
+            elif module:
+                output = pin in module_outputs
+            else:
+                output = masters[master]["pins"].get(pin, {}).get("direction") == "OUTPUT"
+            for bit in bits:
+                if bit is not None:
+                    endpoints.setdefault(root(bit), []).append((name, pin, output))
+    loads, feeders = {}, {}
+    for ends in endpoints.values():
+        sources = [end[0] for end in ends if end[2] and end[0] != "pin"]
+        for end in ends:
+            if not end[2] and end[0] != "pin":
+                for source in sources:
+                    loads.setdefault(source, set()).add(end[0])
+                    feeders.setdefault(end[0], set()).add(source)
+
+    # UNITS OF UNNAMED CELLS
+    def reach(cell, links, memo):
+        found, stack, seen = set(), [cell], {cell}
+        while stack:
+            current = stack.pop()
+            if current is not cell and current in memo:
+                found |= memo[current]
+                continue
+            for other in links.get(current, ()):
+                if other in seen:
+                    continue
+                seen.add(other)
+                if other in units:
+                    found.add(units[other])
+                else:
+                    stack.append(other)
+        memo[cell] = found
+        return found
+
+    def owner(found):
+        found = {unit for unit in found if unit != "engine"}
+        if len(found) == 1:
+            return next(iter(found))
+        if found and "other" not in found:
+            return "port"
+        return None
+
+    forward, backward = {}, {}
+    unnamed = [name for name in cells if name not in units]
+    for name in unnamed:
+        units[name] = owner(reach(name, loads, forward)) or owner(reach(name, feeders, backward)) or "other"
+
+    # SIDES OF THE PORT
+    # A port register on an east pin's net stands in the port strip at that
+    # pin's height. The port's other logic stands on the side where most of
+    # its inputs stand, each input net weighted by one over its loads, so
+    # that a select shared by a whole bus pulls little: the lane select goes
+    # to the strip and the write data's skid multiplexer to the merge. In the
+    # strip it stands at the mean height of the pins behind its inputs, with
+    # the same weights, so that a load enable does not pull it toward the
+    # ready pin. A broadcast's driver stays in the spine, at the height of
+    # its inputs from the strip, since the broadcast runs the spine's length.
+    east = set(east_bits)
+    beside = {}
+    for ends in endpoints.values():
+        pins = {end[1] for end in ends if end[0] == "pin" and end[1] in east}
+        for end in ends:
+            if pins and end[0] != "pin" and units.get(end[0]) == "port" and "CLK" in masters[cells[end[0]][0]]["pins"]:
+                beside.setdefault(end[0], set()).update(pins)
+    broadcast = int(settings_float(settings, "broadcast_engines"))
+    inputs, drivers, fanout = {}, {}, {}
+    broadcast_drivers = set()
+    for net, ends in endpoints.items():
+        fanout[net] = max(1, sum(1 for end in ends if not end[2]))
+        for name, pin, output in ends:
+            if output:
+                drivers[net] = ("pin", pin) if name == "pin" else name
+            elif name != "pin":
+                inputs.setdefault(name, []).append(net)
+        engine_loads = {name for name, pin, output in ends
+                        if not output and units.get(name) == "engine" and pin in memory_pins}
+        if len(engine_loads) >= broadcast and isinstance(drivers.get(net), str):
+            broadcast_drivers.add(drivers[net])
+    sides = {}
+
+    def side(name):
+        # "strip" or "spine", and the weights of the east pins behind the
+        # cell's inputs from the strip
+        if name in sides:
+            return sides[name]
+        if name in beside:
+            sides[name] = ("strip", {pin: 1.0 / len(beside[name]) for pin in beside[name]})
+            return sides[name]
+        if units.get(name) != "port":
+            sides[name] = ("spine", {}) if units.get(name) not in (None, "other") else None
+            return sides[name]
+        sides[name] = None
+        pull = {"strip": 0.0, "spine": 0.0}
+        pins = {}
+        for net in inputs.get(name, ()):
+            source = drivers.get(net)
+            if isinstance(source, tuple):
+                found = ("strip", {source[1]: 1.0}) if source[1] in east else None
+            else:
+                found = side(source) if source else None
+            if found:
+                pull[found[0]] += 1.0 / fanout[net]
+                for pin, weight in found[1].items():
+                    pins[pin] = pins.get(pin, 0.0) + weight / fanout[net]
+        total = sum(pins.values())
+        strip_side = pull["strip"] > pull["spine"] and name not in broadcast_drivers
+        sides[name] = ("strip" if strip_side else "spine", {pin: weight / total for pin, weight in pins.items()})
+        return sides[name]
+
+    def weighted(pins):
+        return tuple(sorted((pin, round(weight, 4)) for pin, weight in pins.items()))
+
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 20000))
+    ties = {name for name, (master, _) in cells.items() if master in masters and not any(
+        d["direction"] == "INPUT" and d["use"] == "SIGNAL" for d in masters[master]["pins"].values())}
+    groups = {}
+    stage_engines = {}
+    for ends in endpoints.values():
+        # Clock, resets and constants have trees and tie cells of their own
+        sources = [end for end in ends if end[2]]
+        if any(end[0] == "pin" and end[1] not in east or end[0] in ties for end in sources):
+            continue
+        places = set()
+        engines, engine_loads = set(), set()
+        stages = set()
+        for name, pin, output in ends:
+            unit = "pin" if name == "pin" else units.get(name)
+            if unit == "pin":
+                if pin in east:
+                    places.add(("pin", pin))
+            elif unit == "engine":
+                if pin in memory_pins:
+                    places.add(("engine", name))
+                    engines.add(name)
+                    if not output:
+                        engine_loads.add(name)
+            elif isinstance(unit, tuple):
+                places.add(unit)
+                stages.add(unit[1])
+            elif unit == "port":
+                found = side(name)
+                if found[0] == "strip":
+                    places.add(("register", weighted(found[1])))
+                elif name in broadcast_drivers and found[1]:
+                    places.add(("driver", weighted(found[1])))
+                else:
+                    places.add(("merge",))
+            elif unit == "snapshot":
+                places.add(("snapshot",))
+        if len(places) < 2:
+            continue
+        if len(engine_loads) >= broadcast:
+            kind = "broadcast"
+        elif engines:
+            kind = "engine"
+            for row in stages:
+                stage_engines.setdefault(row, set()).update(engines)
+        elif stages:
+            kind = "chain"
+        else:
+            kind = "port"
+        key = (kind, tuple(sorted(places)))
+        groups[key] = groups.get(key, 0) + 1
+    registers = {}
+    strip_cells = {"registers": 0, "logic": 0}
+    for name, found in sides.items():
+        if found and found[0] == "strip":
+            strip_cells["registers" if name in beside else "logic"] += 1
+            for pin, weight in found[1].items():
+                registers[pin] = registers.get(pin, 0.0) + areas.get(name, 0.0) * weight
+    unit_counts = {}
+    for name in unnamed:
+        unit = units[name] if isinstance(units[name], str) else "stage"
+        unit_counts[unit] = unit_counts.get(unit, 0) + 1
+    return {"nets": [(kind, places, count) for (kind, places), count in groups.items()], "registers": registers,
+            "stage_engines": {row: sorted(names, key=natural_key) for row, names in stage_engines.items()},
+            "unnamed": unit_counts, "strip_cells": strip_cells}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="the top's netlist, the engines as black boxes")
@@ -159,7 +532,7 @@ def main():
     pin_plan = json.load(open(args.pin_plan))
 
     # TOP CELLS AFTER SCAN SWAP
-    ports, instances = read_netlist(args.netlist)
+    ports, instances, top, modules = read_top(args.netlist)
     engines = sorted((name for master_name, name in instances if master_name == engine_master), key=natural_key)
     macros = [(master_name, name) for master_name, name in instances if master_name in macro_masters]
     top_areas = swapped_area(instances, masters, settings, skip=macro_masters | {engine_master})
@@ -232,6 +605,19 @@ def main():
     share = top_area / sum(named.values())
     region_logic = {region: area * share for region, area in named.items()}
 
+    # MEMORY NETS
+    edges = tcl_list(settings, "pin_edges")
+    east_patterns = settings["_tcl"].splitlist(dict(zip(edges[0::2], edges[1::2]))["east"])
+    east_bits = [bit for port in ports if any(matches(port["name"], p) for p in east_patterns)
+                 for bit in port_bits(port)]
+    memory = memory_nets(settings, engine_settings, masters, modules, top, engine_ports, engine_master, east_bits,
+                         top_areas)
+    rows = math.ceil(len(engines) / int(settings_float(settings, "engine_columns")))
+    for row, names in memory["stage_engines"].items():
+        strangers = [n for n in names if engines.index(n) // int(settings_float(settings, "engine_columns")) != row]
+        if row >= rows or strangers:
+            sys.exit(f"error: row stage {row} joins engines {strangers or names} of other rows")
+
     # OUTLINE BY THE BASE'S RULE
     utilization = settings_float(settings, "core_utilization") / 100.0
     aspect_core = settings_float(settings, "core_aspect")
@@ -269,13 +655,35 @@ def main():
         height = snap_up(width * aspect_core, ROW_HEIGHT)
         die_area = (width + 2 * margin) * (height + 2 * margin)
         plan = fit(settings, masters, assigned, engines, (box_width, box_height), orients, groups, faces, partners,
-                   region_logic, ports, width, height, margin)
+                   region_logic, ports, memory, east_bits, width, height, margin)
+        if width == rule_width:
+            rule_plan = plan
         if not plan["failures"] or die_area > die_limit:
             break
         width = round(width + SITE_WIDTH, 3)
     if die_area > die_limit:
         plan["failures"].append(f"no plan fits a die within {die_limit} um2")
     taps = tap_area(settings, masters, width, height)
+
+    # OUTLINE THAT THE SPINE NEEDS
+    # Past the die limit the outline keeps growing, for the record only,
+    # until the spine count alone passes or the die is half as large again.
+    need = None
+    trial = width
+    while any(" memory spine " in failure for failure in plan["failures"]):
+        trial = round(trial + SITE_WIDTH, 3)
+        trial_height = snap_up(trial * aspect_core, ROW_HEIGHT)
+        trial_area = (trial + 2 * margin) * (trial_height + 2 * margin)
+        if trial_area > 1.5 * die_limit:
+            break
+        trial_plan = fit(settings, masters, assigned, engines, (box_width, box_height), orients, groups, faces,
+                         partners, region_logic, ports, memory, east_bits, trial, trial_height, margin)
+        if not any(" memory spine " in failure for failure in trial_plan["failures"]):
+            trial_taps = tap_area(settings, masters, trial, trial_height)
+            need = {"core": [trial, trial_height], "die_area_um2": round(trial_area, 1),
+                    "spine": trial_plan["columns"]["spine"],
+                    "utilization_pct": round(100 * (cells + trial_taps + macro_area) / (trial * trial_height), 2)}
+            break
 
     # OUTPUTS
     plan.update({
@@ -291,6 +699,9 @@ def main():
                    "utilization_pct": round(100 * (engine_cells + engine_taps) / (core_width * core_height), 2),
                    "aspect": aspect},
         "groups": {group: entry | {"edge": faces[group]} for group, entry in groups.items()},
+        "rule_spine": {"width": rule_plan["columns"]["spine"], "cuts": rule_plan["spine_cuts"],
+                       "failures": rule_plan["failures"]},
+        "memory_cells": memory["unnamed"], "strip_cells": memory["strip_cells"], "spine_need": need,
     })
     with open(args.json, "w") as output:
         json.dump(plan, output, indent=1)
@@ -323,8 +734,8 @@ def memory_bits(settings, ports, name):
     return bits
 
 
-def fit(settings, masters, assigned, engines, box, orients, groups, faces, partners, region_logic, ports, width,
-        height, margin):
+def fit(settings, masters, assigned, engines, box, orients, groups, faces, partners, region_logic, ports, memory,
+        east_bits, width, height, margin):
     failures = []
     core = (margin, margin, round(margin + width, 3), round(margin + height, 3))
     die = (0.0, 0.0, round(width + 2 * margin, 3), round(height + 2 * margin, 3))
@@ -500,36 +911,34 @@ def fit(settings, masters, assigned, engines, box, orients, groups, faces, partn
         loads[place["name"]] = {"M7": [m7_demand, m7_tracks], "M6": [0, int(tracks(box_height, "M6") * m6_free)],
                                 "M7_groups": {g: v["own"] + v["shared"] for g, v in vertical.items()}}
 
-    # The memory port's registers stand beside their pins in the port strip;
-    # the wires from the spine cross the east column on M6 at each pin's height.
-    # The request pins span the engine block and the read data the edge below.
-    edges = tcl_list(settings, "pin_edges")
-    east_patterns = settings["_tcl"].splitlist(dict(zip(edges[0::2], edges[1::2]))["east"])
-    east_ports = {port["name"] for pattern in east_patterns for port in ports if matches(port["name"], pattern)}
+    # MEMORY PINS
+    # The merged buses leave the spine at the middle of the engine block, so
+    # the request and write response pins stand together on the east edge,
+    # centred on that height, and the read data directly below them. The
+    # pins alternate over the pin layers, so the pitch is the widest layer
+    # pitch over the number of layers, unless the port registers beside the
+    # pins need more of the port strip's height.
     request_bits = memory_bits(settings, ports, "memory_pins_block")
     read_bits = memory_bits(settings, ports, "memory_pins_below")
-    east_bits = request_bits + read_bits
-    placed_bits = [f"{name}[{bit}]" if bit is not None else name for name, bit in east_bits]
-    expected = [name for port in ports if port["name"] in east_ports for name in port_bits(port)]
-    if sorted(placed_bits) != sorted(expected):
+    placed_bits = [f"{name}[{bit}]" if bit is not None else name for name, bit in request_bits + read_bits]
+    if sorted(placed_bits) != sorted(east_bits):
         sys.exit("error: the memory pin order does not hold every bit of the east edge exactly once")
-    pitch = (block_top - block_bottom) / max(1, len(request_bits))
-    east_heights = [block_top - (index + 0.5) * pitch for index in range(len(request_bits))]
-    pitch = (block_bottom - core[1]) / max(1, len(read_bits))
-    east_heights += [block_bottom - (index + 0.5) * pitch for index in range(len(read_bits))]
     side_layers = tcl_list(settings, "pin_layers_west_east")
-    east_pins = [(name, side_layers[index % 2], die[2], round(y, 3))
+    layer_pitch = max(LAYERS[layer][0] for layer in side_layers) / len(side_layers)
+    register_height = sum(memory["registers"].values()) / (port_strip * density_limit / 100)
+    pin_pitch = round(snap_up(max(layer_pitch, register_height / len(placed_bits)), 0.001), 3)
+    merge = (block_top + block_bottom) / 2
+    pins_top = merge + len(request_bits) * pin_pitch / 2
+    east_heights = [pins_top - (index + 0.5) * pin_pitch for index in range(len(placed_bits))]
+    east_pins = [(name, side_layers[index % len(side_layers)], die[2], round(y, 3))
                  for index, (name, y) in enumerate(zip(placed_bits, east_heights))]
-    for place in engine_places:
-        if place["column"] == columns - 1:
-            crossing = sum(1 for y in east_heights if place["box"][1] <= y <= place["box"][3])
-            loads[place["name"]]["M6"][0] += crossing
-    for name, load in loads.items():
-        for layer in ("M6", "M7"):
-            demand, free = load[layer]
-            load[f"{layer}_pct"] = round(100 * demand / free, 1)
-            if 100 * demand / free > layer_limit:
-                failures.append(f"{layer} over {name} at {100 * demand / free:.0f}%")
+    if pins_top > core[3] or east_heights[-1] < core[1]:
+        failures.append("memory pins run past the core")
+    pin_report_east = {"pitch": pin_pitch, "layer_pitch": round(layer_pitch, 3),
+                       "register_pitch": round(register_height / len(placed_bits), 3),
+                       "register_area": round(sum(memory["registers"].values()), 1),
+                       "top": round(pins_top, 2), "read_top": round(pins_top - len(request_bits) * pin_pitch, 2),
+                       "bottom": round(east_heights[-1], 2), "merge": round(merge, 2)}
 
     # PINS ALONG THE ENGINE'S EDGES
     edge_pins = {}
@@ -542,54 +951,145 @@ def fit(settings, masters, assigned, engines, box, orients, groups, faces, partn
         pin_report[edge] = {"pins": count, "tracks": tracks(length, layer),
                             "tracks_per_pin": round(tracks(length, layer) / count, 2)}
 
-    # MEMORY SPINE AND ROW CUTS
-    # Requests climb or fall from each engine's row to the pins of their
-    # channel; read data and snapshot data come from the R pins and the
-    # snapshot store to every row. Each net is counted where it crosses the
-    # middle of a row. The spine's own tracks cannot carry them all, so each
-    # cut across the core is counted whole: these nets and the buses over the
-    # row's engines, against every vertical track on the line (M7 between the
-    # straps over the engines; among cells also M5 and half of M3).
-    channel_heights = {}
-    for (name, _), y in zip(east_bits, east_heights):
-        key = re.match(r"mem_(aw|w|b|ar|r)", name).group(1)
-        channel_heights.setdefault(key, []).append(y)
-    centre = {key: sum(ys) / len(ys) for key, ys in channel_heights.items()}
-    snapshot_masters = [m for _, m, _ in assigned.get("south_middle", [])]
-    snapshot_box = next((p["box"] for p in places if p["master"] in snapshot_masters), (0, core[1], 0, core[1]))
-    snapshot_y = (snapshot_box[1] + snapshot_box[3]) / 2
-    sources = {
-        "memory_write": {"out": (centre["aw"] + centre["w"]) / 2, "in": centre["b"]},
-        "memory_read": {"out": centre["ar"], "in": centre["r"]},
-        "snapshot_read": {"out": snapshot_y, "in": snapshot_y},
-    }
+    # MEMORY SPINE, PORT STRIP AND ROW CUTS
+    # Each net of the memory port and the snapshot store is counted at the
+    # middle of every engine row that it runs across, in the spine over the
+    # span of its pins there and in the port strip over the span of its pins
+    # there. In the spine, engine pins stand at their row's middle, a row
+    # stage at its row's edge toward the merge, the merge and the port's
+    # other logic at the middle of the block, a broadcast's driver at the
+    # height of its inputs from the strip and the snapshot's cells at the
+    # macro. In the strip, the port registers and their logic stand at their
+    # pins' heights. A net between the two crosses the east column on M6 at
+    # the height of its spine end, or of its east pin, and runs vertically in
+    # the strip from there. Both hold half of M3 among their cells, M5 and M7
+    # between the straps. Broadcasts may instead cross a row on M7 over the
+    # two engines' inner halves, as many as the spine needs and the engines'
+    # M7 allows, split between the columns, and the strip may then take what
+    # M7 is left over the east engine.
     m5_free = free_share(strap(settings, "m5_strap"), "M5")
     cells_per_um = CELL_LAYER_SHARE / LAYERS["M3"][0] + m5_free / LAYERS["M5"][0] + m7_free / LAYERS["M7"][0]
     spine_width = spine[2] - spine[0]
     spine_tracks = int(spine_width * cells_per_um)
-    heights = [(p["box"][1] + p["box"][3]) / 2 for p in engine_places]
+    spine_limit = int(spine_tracks * layer_limit / 100)
+    strip_tracks = int(port_strip * cells_per_um)
+    strip_limit = int(strip_tracks * layer_limit / 100)
+    pin_heights = dict(zip(placed_bits, east_heights))
+    snapshot_masters = [m for _, m, _ in assigned.get("south_middle", [])]
+    snapshot_box = next((p["box"] for p in places if p["master"] in snapshot_masters), (0, core[1], 0, core[1]))
+    row_spans = {}
+    for place in engine_places:
+        low, high = row_spans.get(place["row"], (place["box"][1], place["box"][3]))
+        row_spans[place["row"]] = (min(low, place["box"][1]), max(high, place["box"][3]))
+    by_name = {place["name"]: place for place in engine_places}
+
+    def height(place):
+        if place[0] == "engine":
+            box = by_name[place[1]]["box"]
+            return (box[1] + box[3]) / 2
+        if place[0] == "stage":
+            low, high = row_spans[place[1]]
+            return low if (low + high) / 2 > merge else high
+        if place[0] in ("register", "driver"):
+            y = sum(pin_heights[pin] * weight for pin, weight in place[1]) / sum(weight for _, weight in place[1])
+            return y if place[0] == "register" else min(max(y, block_bottom), block_top)
+        if place[0] == "pin":
+            return pin_heights[place[1]]
+        if place[0] == "snapshot":
+            return (snapshot_box[1] + snapshot_box[3]) / 2
+        return merge
+
+    # A net that leaves the spine between two rows (at the merge) takes the
+    # M6 of the east engines on either side, half each.
+    east_column = sorted((p for p in engine_places if p["column"] == columns - 1), key=lambda p: p["box"][1])
+    crossing = {p["name"]: 0.0 for p in east_column}
+    spans = []
+    for kind, net_places, count in memory["nets"]:
+        spine_ys = [height(place) for place in net_places if place[0] not in ("register", "pin")]
+        strip_ys = [height(place) for place in net_places if place[0] in ("register", "pin")]
+        pin_ys = [height(place) for place in net_places if place[0] == "pin"]
+        if spine_ys and strip_ys:
+            if pin_ys:
+                y = sum(pin_ys) / len(pin_ys)
+                spine_ys.append(y)
+            else:
+                target = sum(strip_ys) / len(strip_ys)
+                y = min(spine_ys, key=lambda spine_y: abs(spine_y - target))
+            strip_ys.append(y)
+            over = [p for p in east_column if p["box"][1] <= y <= p["box"][3]]
+            if not over:
+                below = [p for p in east_column if p["box"][3] < y]
+                above = [p for p in east_column if p["box"][1] > y]
+                over = below[-1:] + above[:1] if below and above else []
+            for place in over:
+                crossing[place["name"]] += count / len(over)
+        spans.append((kind, spine_ys, strip_ys, count))
+    for name, count in crossing.items():
+        loads[name]["M6"][0] += round(count)
+
+    def across(ys, cut):
+        return len(ys) > 1 and min(ys) < cut - 1e-6 and max(ys) > cut + 1e-6
+
     spine_report = []
     for row in range(rows):
         row_places = [p for p in engine_places if p["row"] == row]
         cut = sum(p["box"][1] + p["box"][3] for p in row_places) / (2 * len(row_places))
-        demand = 0.0
-        for group, ends in sources.items():
-            entry = groups[group]
-            for direction in ("out", "in"):
-                end = ends[direction]
-                part = entry[direction] / max(1, entry["in"] + entry["out"])
-                demand += entry["own"] * part * sum(1 for y in heights if min(y, end) < cut < max(y, end))
-                above = any(y > cut for y in heights) or end > cut
-                below = any(y < cut for y in heights) or end < cut
-                demand += entry["shared"] * part if above and below else 0.0
+        kinds = {"chain": 0, "engine": 0, "port": 0, "broadcast": 0}
+        strip_demand = 0
+        for kind, spine_ys, strip_ys, count in spans:
+            if across(spine_ys, cut):
+                kinds[kind] += count
+            if across(strip_ys, cut):
+                strip_demand += count
+        rooms = sorted(max(0, int(loads[p["name"]]["M7"][1] * layer_limit / 100) - loads[p["name"]]["M7"][0])
+                       for p in row_places)
+        split = rooms[0] * len(rooms) + (1 if len(rooms) > 1 and rooms[-1] > rooms[0] else 0)
+        others = kinds["chain"] + kinds["engine"] + kinds["port"]
+        over = min(kinds["broadcast"], split, max(0, others + kinds["broadcast"] - spine_limit))
+        roomiest = sorted(row_places, key=lambda p: loads[p["name"]]["M7"][0] - loads[p["name"]]["M7"][1])
+        for index, place in enumerate(roomiest):
+            share = over // len(row_places) + (1 if index < over % len(row_places) else 0)
+            loads[place["name"]]["M7"][0] += share
+            if share:
+                loads[place["name"]]["M7_groups"]["broadcasts"] = share
+        demand = others + kinds["broadcast"] - over
+
+        # Port strip, then what is left of M7 over the east engine
+        east_engine = loads[next(p["name"] for p in row_places if p["column"] == columns - 1)]
+        room = max(0, int(east_engine["M7"][1] * layer_limit / 100) - east_engine["M7"][0])
+        strip_over = min(room, max(0, strip_demand - strip_limit))
+        east_engine["M7"][0] += strip_over
+        if strip_over:
+            east_engine["M7_groups"]["port strip"] = strip_over
+        strip_left = strip_demand - strip_over
+
         engine_width = sum(p["box"][2] - p["box"][0] for p in row_places)
         line = int(engine_width / LAYERS["M7"][0] * m7_free + (core[2] - core[0] - engine_width) * cells_per_um)
-        total = demand + sum(loads[p["name"]]["M7"][0] for p in row_places)
-        spine_report.append({"row": row, "y": round(cut, 2), "spine_demand": round(demand),
-                             "spine_tracks": spine_tracks, "spine_pct": round(100 * demand / spine_tracks, 1),
-                             "cut_demand": round(total), "cut_tracks": line, "cut_pct": round(100 * total / line, 1)})
+        total = demand + strip_left + sum(loads[p["name"]]["M7"][0] for p in row_places)
+        spine_report.append({"row": row, "y": round(cut, 2), "spine_demand": demand, "spine_tracks": spine_tracks,
+                             "spine_pct": round(100 * demand / spine_tracks, 1), "chain": kinds["chain"],
+                             "engine": kinds["engine"], "port": kinds["port"],
+                             "broadcast_spine": kinds["broadcast"] - over, "broadcast_engines": over,
+                             "strip_demand": strip_left, "strip_tracks": strip_tracks,
+                             "strip_pct": round(100 * strip_left / strip_tracks, 1), "strip_engine": strip_over,
+                             "east_engine": next(p["name"] for p in row_places if p["column"] == columns - 1),
+                             "east_m6": list(east_engine["M6"]),
+                             "east_m6_pct": round(100 * east_engine["M6"][0] / east_engine["M6"][1], 1),
+                             "cut_demand": total, "cut_tracks": line, "cut_pct": round(100 * total / line, 1)})
+        if demand > spine_limit:
+            failures.append(f"row {row} memory spine at {100 * demand / spine_tracks:.0f}% of its tracks "
+                            f"({demand} nets on {spine_tracks})")
+        if strip_left > strip_limit:
+            failures.append(f"row {row} port strip at {100 * strip_left / strip_tracks:.0f}% of its tracks "
+                            f"({strip_left} nets on {strip_tracks})")
         if 100 * total / line > layer_limit:
             failures.append(f"row {row} cut at {100 * total / line:.0f}% of its vertical tracks")
+    for name, load in loads.items():
+        for layer in ("M6", "M7"):
+            demand, free = load[layer]
+            load[f"{layer}_pct"] = round(100 * demand / free, 1)
+            if 100 * demand / free > layer_limit:
+                failures.append(f"{layer} over {name} at {100 * demand / free:.0f}%")
 
     # BANDS
     # The context broadcast runs from its registers under the north row to
@@ -644,7 +1144,7 @@ def fit(settings, masters, assigned, engines, box, orients, groups, faces, partn
                 failures.append(f"{group} of {place['name']} faces {edge}, its unit {partner}")
 
     return {"die": die, "core": core, "failures": failures, "macros": places, "channels": channels,
-            "engines": engine_places, "spine": spine, "east_pins": east_pins,
+            "engines": engine_places, "spine": spine, "east_pins": east_pins, "memory_pins": pin_report_east,
             "columns": {"west": round(west_right - core[0], 2), "spine": round(spine_width, 2),
                         "port_strip": port_strip, "north_west_corner": round(north_west_end - core[0], 2)},
             "bands": {"context": round(north_bottom - block_top, 2), "crossbar": round(crossbar_band, 2),
@@ -673,6 +1173,16 @@ def write_tcl(path, plan):
         output.write("}\n")
 
 
+def report_rows(cuts):
+    for cut in cuts:
+        print(f"  row {cut['row']} spine: {cut['spine_demand']} nets on {cut['spine_tracks']} tracks "
+              f"({cut['spine_pct']}%): chain {cut['chain']}, engines {cut['engine']}, port {cut['port']}, broadcasts "
+              f"{cut['broadcast_spine']} (and {cut['broadcast_engines']} over the engines)")
+        print(f"  row {cut['row']} port strip: {cut['strip_demand']} nets on {cut['strip_tracks']} tracks "
+              f"({cut['strip_pct']}%) and {cut['strip_engine']} on M7 over {cut['east_engine']}; "
+              f"M6 over it {cut['east_m6'][0]}/{cut['east_m6'][1]} ({cut['east_m6_pct']}%)")
+
+
 def report(plan):
     core = plan["core"]
     engine = plan["engine"]
@@ -698,10 +1208,29 @@ def report(plan):
     for name, load in plan["loads"].items():
         print(f"  {name:22s} M6 {load['M6'][0]:4d}/{load['M6'][1]:4d} ({load['M6_pct']:5.1f}%)  "
               f"M7 {load['M7'][0]:4d}/{load['M7'][1]:4d} ({load['M7_pct']:5.1f}%)")
+    pins = plan["memory_pins"]
+    print(f"memory pins at {pins['pitch']} um (layers {pins['layer_pitch']}, port strip cells {pins['register_pitch']} "
+          f"for {pins['register_area']} um2): requests {pins['top']} to {pins['read_top']}, read data to "
+          f"{pins['bottom']}, merge at {pins['merge']} um")
+    cells = ", ".join(f"{unit} {count}" for unit, count in sorted(plan["memory_cells"].items()))
+    print(f"unnamed cells by unit: {cells}")
+    strip = plan["strip_cells"]
+    print(f"port strip {columns['port_strip']} um: {strip['registers']} registers and {strip['logic']} cells of "
+          f"their logic")
+    print(f"memory spine {columns['spine']} um:")
+    report_rows(plan["spine_cuts"])
     for cut in plan["spine_cuts"]:
-        print(f"  row {cut['row']}: memory spine {cut['spine_demand']} nets on {cut['spine_tracks']} tracks "
-              f"({cut['spine_pct']}%), cut across the core {cut['cut_demand']} on {cut['cut_tracks']} "
-              f"({cut['cut_pct']}%)")
+        print(f"  row {cut['row']} cut across the core {cut['cut_demand']} on {cut['cut_tracks']} ({cut['cut_pct']}%)")
+    need = plan["spine_need"]
+    if need:
+        print(f"the spine count needs a core of {need['core'][0]:.3f} x {need['core'][1]:.3f} um (die "
+              f"{need['die_area_um2']:.0f} um2), spine {need['spine']} um, starting utilization "
+              f"{need['utilization_pct']}%")
+    elif any(" memory spine " in failure for failure in plan["failures"]):
+        print("the spine count passes at no outline up to half as large again as the die limit")
+    rule = plan["rule_spine"]
+    print(f"at the rule's outline, spine {rule['width']} um:")
+    report_rows(rule["cuts"])
     for name, band in plan["band_loads"].items():
         print(f"  {name} band {band['height']} um: {band['demand']} nets across, {band['tracks']} tracks "
               f"({band['pct']}%)")

@@ -22,6 +22,36 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# ROW STAGES
+# Each stage of the memory port's request chain is held to the spine beside
+# its own engine row, so the chain crosses each row boundary once.
+set engine_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $engine_master} {
+    set box [$inst getBBox]
+    dict lappend engine_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set row 0
+foreach y [lsort -integer -decreasing [dict keys $engine_rows]] {
+  set pair [lsort -integer -index 0 [dict get $engine_rows $y]]
+  lassign [lindex $pair 0] - spine_west top
+  set spine_east [lindex $pair end 0]
+  set region [odb::dbRegion_create $block row_stage_$row]
+  odb::dbBox_create $region $spine_west $y $spine_east $top
+  set group [odb::dbGroup_create $region row_stage_$row]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $row_stage_cells [$inst getName] -> stage_row] && $stage_row == $row} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts [format "row stage %d: %d cells in the spine from %.2f to %.2f um" $row $count \
+    [expr {$y / double($units)}] [expr {$top / double($units)}]]
+  incr row
+}
+
 # PLACEMENT
 # The engines and SRAMs are fixed, so the top's logic spreads over the
 # columns, the spine, the bands and the corners that the floorplan leaves.

@@ -174,6 +174,18 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# REPAIR ON TRIAL GLOBAL ROUTES
+# The estimate above takes every wire on M6 and M7, but global routing puts
+# most of the spine's nets on M2 to M5 (attempt G: +45.7 ps placed, -186.3 ps
+# on the first global routes). One repair on a trial route lets the spine's
+# drivers grow before the tree is built; the routes themselves are dropped.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+puts [format "setup on trial global routes after repair: %.1f ps" [sta::worst_slack -max]]
 check_placement
 
 # REPORTS

@@ -40,6 +40,43 @@ foreach {layer share} $route_layer_adjustments {
 }
 set block [ord::get_db_block]
 
+# CLOCK TRUNKS
+# The tree's nets above the leaves took M2 to M5 around the engines on global
+# routes, up to three times their span (attempt G: 466 um of route for a
+# 160 um net, and 110 ps more latency at the memory port's launching
+# registers than at its capturing ones). They keep to the trunk layers and
+# route first, within a fifth more than their span.
+set trunks 0
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {![regexp {^(clkbuf|clk_root)} [$inst getName]] || $output eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set registers 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+    set load [[$iterm getInst] getMaster]
+    if {([$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK") && [regexp {^(DFF|SDF|ICG)} [$load getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0 || [llength $xs] < 2} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  set_net_routing -layers $trunk_layers -max_length [expr {1.2 * $span + 10.0}] [get_nets [$net getName]]
+  incr trunks
+}
+puts "clock trunks kept to $trunk_layers: $trunks nets"
+
 proc report_scenes {} {
   foreach scene [sta::scenes] {
     set name [$scene name]

@@ -21,23 +21,25 @@ set engine_halo_y 0.0
 set context_band 3.0                   ;# least height from the north row to the first engine row
 set crossbar_band 3.0                  ;# least height from the last engine row to the south row
 set west_column 8.0                    ;# least width of the ingress registers beside the request pins
-# The spine is as wide as the die limit allows (attempt F): at 8.0 um its
-# 383 tracks carried 556 and 651 nets across the middle engine rows, and
-# detailed routing left 34,362 violations there (attempt E); at 11.2 um
-# (519 tracks) it leaves 1,858, and 13.6 um fits no die within the limit.
+# The spine widens with the outline until the memory nets of every engine
+# row take at most layer_limit of its tracks. The port strip keeps its width
+# and is held to the same limit, with what M7 the east engine has left. The
+# count alone needs 8.95 um (61.94% at the start); the layout keeps the
+# 11.2 um that the die limit allows, which overflowed and missed setup less
+# on global routes (attempts H-a and H-b).
 set memory_spine 11.2                  ;# least width between the engine columns
-set port_strip 4.0                     ;# memory port registers beside their pins
-# Memory port pins on the east edge, north to south. The request pins span
-# the engine block, the write data in halves on either side of the address
-# and response pins, so the arbiters' last stages and the write registers
-# sit beside the middle of the block rather than at one end of it. The read
-# data takes the edge below the block.
-set memory_pins_block {
-  mem_wdata[255:128] mem_wstrb[31:16]
-  mem_aw* mem_ar* mem_b*
-  mem_wvalid mem_wready mem_wdata[127:0] mem_wstrb[15:0]
-}
+set port_strip 4.0                     ;# memory port registers and their logic beside their pins
+# Memory port pins on the east edge, north to south, centred on the merge
+# at the middle of the engine block, with the read data directly below.
+set memory_pins_block {mem_aw* mem_w* mem_ar* mem_b*}
 set memory_pins_below {mem_r*}
+# Cells of the memory port and the snapshot store by name, first match
+# first. A row stage's pattern captures its engine row, counted from north.
+set memory_units {
+  {^u_mem_port[.]g_row\[(\d+)\][.]}  stage
+  {^u_mem_port[.]}                    port
+  {^u_snapshot[.]}                    snapshot
+}
 set logic_density 65.0                 ;# percent of a region's free area that the top's logic may take
 set layer_limit 70.0                   ;# percent of the free tracks of one layer over an engine
 
@@ -103,6 +105,7 @@ proc engine_liberty {mode corner} {
 # own values placement buffered the long nets twice as heavily and global
 # routing overflowed more, not less.
 set signal_wire_layers {M6 M7}
+set row_stage_cells {^u_mem_port[.]g_row\\?\[(\d+)\\?\][.]}   ;# cells of each row stage, with its row
 set broadcast_engines 4                ;# engines that a net must reach to get a planned tree
 set broadcast_root_buffer BUFx12f_ASAP7_75t_L
 set broadcast_column_buffer BUFx8_ASAP7_75t_L
