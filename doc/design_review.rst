@@ -9,7 +9,9 @@ findings on release 1.0, taken up in release 1.1. Rows E1 to E5 are review
 findings on the plan for the spare cells and metal revision 1, taken up in
 releases 1.2 and 1.3. Rows D1 to D5 are review findings on the plan for the
 eight-engine derivative, taken up in its specification (section
-Eight-engine derivative) and its flow before its layout. The other fixes
+Eight-engine derivative) and its flow before its layout. Rows D6 to D8 are
+findings on the plan to merge the derivative's memory requests by engine
+row, taken up in its fit and its memory port. The other fixes
 are in the specification, the interface specification or the notes Metal
 revision 1. Each row names the run or check that covers it, and says so
 where that run has not been made yet.
@@ -257,7 +259,10 @@ where that run has not been made yet.
        1,858 violations, 1,079 of them between the top's supply rails and
        the east column's engines. Less traffic in the spine, a second
        corridor or merging by row, remains the larger cure (runs record
-       Eight-engine derivative, "Attempt F")
+       Eight-engine derivative, "Attempt F"). With rows stopped short of
+       the engines and the snapshot pins between tracks, attempt F's port
+       routes with 0 violations (probe F3); the port merged by row (rows D6
+       to D8) does not yet pass global routing
    * - D3
      - medium
      - The base's clock script hangs every block's clock pin on a leaf
@@ -296,3 +301,45 @@ where that run has not been made yet.
      - ``make hier-flat-timing``, written and seen failing on its bad case
        on the base's flat layout as a stand-in; not run on the two levels
        yet
+   * - D6
+     - high
+     - After the merge a line across the spine in row 1 or 2 still crosses
+       the merged read bus (59 nets), the merged write bus (125) and the
+       read and snapshot broadcasts (136): 320 nets on the 383 tracks of the
+       63% outline's spine (84%), against the fit's 70%.
+     - The fit counts the spine and the port strip row by row from the
+       netlist, puts only as many broadcasts in the spine as the count
+       allows and the rest on M7 over the engines, and reports the outline
+       that the count needs: spine 8.95 um, die 45,303 um², 61.94% at the
+       start. The 63% rule's own outline reads 72.4% in row 2, so the miss
+       from 63% stands; nets off the spine (a shared address chain, snapshot
+       data on the read broadcast) were not tried.
+     - ``make e8-floorplan-fit`` and its bad case, in which release 1.3's
+       port fails the spine count (rows 1 and 2 at 90% and 100%); the
+       outline's figures in the runs record (Eight-engine derivative,
+       "Memory requests merged by row")
+   * - D7
+     - medium
+     - Attempt E's east pins spread the write data over the engine block,
+       so the merged write data leaving the spine's middle runs back past
+       rows 1 and 2: 66 nets more there, which the fit missed.
+     - The AW, W, AR and B pins stand together on the east edge, centred on
+       the merge, in bit order, with the R pins below them, at the port
+       registers' pitch (0.172 um), and the fit counts each net at its pin's
+       height.
+     - the fit's count by row, and the floorplan stage, which places all
+       1,439 pins. On global routes this packing did worse than attempt F's
+       spread (attempts H-a and H-b against G2), and spread pins fail the
+       port strip's count: **open**
+   * - D8
+     - medium
+     - A register added to the chain with the one-deep skid unchanged loses
+       or merges requests when the memory's ready is low.
+     - No register is in the chain yet: the merged port keeps release 1.3's
+       cycle timing and is proved equal to it. The layout now shows the
+       need for one (the loop through the arbiter misses by 130 ps or more),
+       so the plan's register at equal depth in every row, with the arbiters
+       held off while a grant is in the chain, is the next step.
+     - ``make e8-mem-equiv`` and its bad case for the merge as it stands;
+       the bench runs at 60% and 70% ready and the assertion that every
+       grant reaches the port once and in order are **not written yet**

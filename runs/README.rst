@@ -338,6 +338,72 @@ and taps and 7,831 um2 of macros.
      - 1,858
      - not kept
      - `Eight-engine derivative`_
+   * - top F3
+     - 8, top
+     - probe: attempt F's netlist (release 1.3's port), rows two sites short of the engines, snapshot pins between M5 tracks; final database and GDS (964524b)
+     - 38,817 cells
+     - +49.6 (final, extracted)
+     - 0
+     - +9.7 at FF
+     - 0
+     - 0 (router)
+     - not kept
+     - `Eight-engine derivative`_
+   * - top G
+     - 8, top
+     - memory port merged by row, row stages held to their rows; stopped at the gate
+     - 41,335 cells after global routing
+     - -310.2
+     - -80,544.8
+     - +6.0 at FF
+     - 1 edge
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
+   * - top G1
+     - 8, top
+     - G with placement's wire estimate from the spine's route layers; stopped after one repair round
+     - not kept
+     - -1,261.6
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
+   * - top G2
+     - 8, top
+     - G with one repair on trial global routes at placement; stopped at the gate
+     - 40,682 cells after global routing
+     - -131.6
+     - -15,098.4
+     - -10.6 at FF
+     - 2 edges
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
+   * - top H-a
+     - 8, top
+     - the fit by row (spine 8.95 um, die 45,303 um2 at 61.94%), pins centred on the merge, clock trunks on M6-M7; stopped at the gate
+     - 40,914 cells after global routing
+     - -696.9
+     - not kept
+     - +5.1 at FF
+     - 12 edges
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
+   * - top H-b
+     - 8, top
+     - H-a with the spine at 11.2 um (die 45,922 um2 at 61.09%), as committed in 99d4997; stopped at the gate
+     - 43,546 cells after global routing
+     - -642.0
+     - not kept
+     - +7.4 at FF
+     - 4 edges
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
 .. _Speed grades: grades.rst
@@ -587,6 +653,19 @@ Sign-off runs
        ``make signoff-level DERIVATIVE=e8 LEVEL=engine
        SIGNOFF_FLAGS=--release``: **SIGNOFF PASS**, 27 passed (lock and
        record among them); own checks pass, bad cases fail
+     - `Eight-engine derivative`_
+   * - fn-e8b
+     - top, merged port
+     - ``make signoff-design DERIVATIVE=e8 LEVEL=top`` on 99d4997: lock,
+       design, bench, coverage and mutants pass; mutants 28 of 30 (bar 26),
+       17 of 20 in control logic; lines 99.83%, branches 99.67%
+     - `Eight-engine derivative`_
+   * - r15e
+     - n2
+     - the engine partition at a52ae93 (its bench's RTL with the memory
+       port merged by row), from a clean checkout with HOME unset: ``make
+       signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release``:
+       **SIGNOFF PASS**, 27 passed; own checks pass, bad cases fail
      - `Eight-engine derivative`_
    * - ci-e8
      - n2, top E

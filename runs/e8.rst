@@ -750,6 +750,181 @@ same 1,858. Of the violations:
 The miss stays in ``signoff/pending`` with these figures. Not run on
 attempt F: everything after detailed routing, as for attempt E.
 
+Rail ends and the snapshot store's pins (probe F3)
+--------------------------------------------------
+
+Two of attempt F's three causes were fixed geometry, so we fixed them on
+attempt F's own netlist first (release 1.3's memory port, spine 11.2 um):
+
+- The rows now stop two sites short of each engine's west and east edges
+  (``engine_halo_x`` 0.108 um; above and below the engines the rails run
+  along the edge as before). This removed the 1,079 rail-end violations:
+  detailed routing left 714.
+- The snapshot store's pins stand on every M4 track, and an M5 track ran
+  over them (macro at x = 115.83 um), so the router took every pin up by a
+  via on that one track. The fit now places the macro with its pins
+  between two M5 tracks (x = 115.80 um) and fails if a track crosses them.
+  Detailed routing then left 0 violations.
+
+Probe F3 went on through fill, the final database and the top's GDS with
+the engines merged (272 cells, 173 shared with the engine's GDS), in a
+clone of 964524b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - attempt F
+     - probe F3
+   * - global routing: overflow, setup at SS, hold at FF
+     - 0, +35.9 ps, +10.0 ps
+     - 0, +20.8 ps, +10.0 ps
+   * - detailed routing
+     - 1,858 violations
+     - 0
+   * - final, extracted: setup at SS, hold at FF
+     - not run
+     - +49.6 ps (func), +9.7 ps (shift)
+   * - cells, fillers, SLVT share
+     - not run
+     - 38,817, 95,211, 7.02%
+
+So release 1.3's memory port does route in the derivative's top at the die
+limit. It was not signed off, because the port is being replaced; the
+figures stand here as the reference for the merge by row. The engine taps
+end 14.1 ps from their aim in the flow's clock report (tolerance 10 ps).
+
+Hold buffers of probe F3 (``make layout-hold-report`` on its final
+database): 2,982 buffers, 7.7% of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (what the buffered path ends on)
+     - buffers
+     - largest sources
+   * - input ports
+     - 1,211
+     - ``req_tdata`` 796, ``mem_rdata`` 384
+   * - register to register in one clock
+     - 895
+     - lock banks 48, context store 38, ingress 32
+   * - macro inputs
+     - 327
+     - SRAM write data and addresses
+   * - output ports
+     - 275
+     - port registers
+   * - clock-crossing bounds
+     - 219
+     - APB configuration synchronizers
+   * - scan shift
+     - 55
+     - ingress 19, memory port 7
+
+Attempt F's 1,222 buffers added after setup repair on global routes come
+from the same mechanism, seen here in the first repair round: 26 endpoints
+missed hold by 0.07 ps at worst, and hold repair then inserted 814 buffers
+and resized 281 cells to bring every endpoint to the 10 ps margin, since
+setup repair had upsized the drivers of many paths that had stood just
+above it. The APB configuration registers (``core_cfg_q``, pclk to clk)
+take 7 to 12 buffers each. The input ports take the most because they have
+no minimum input delay, as in the base. No margin was changed.
+
+Memory requests merged by row
+-----------------------------
+
+The RTL change and its proof are in the derivative's README (``e8/``): four
+row stages, each with its two engines' tag FIFOs, merge the requests along
+a chain to the middle of the spine, where the arbiters and port registers
+stand. ``make e8-mem-equiv`` proves the port equal to release 1.3's at
+eight engines, register by register, and its bad case fails; the bench
+passes every run at 95.1 engine cycles a transaction.
+
+The fit now counts the spine from the netlist, row by row, and also the
+port strip east of the east column. At the 63% rule's outline (spine
+8.23 um) rows 1 and 2 stand at 69.8% and 72.4% of the spine and 69.7% and
+73.5% of the port strip, so the count needs a spine of 8.95 um, a die of
+45,303 um2 and 61.94% starting utilization. Release 1.3's port fails the
+count even at the die limit (rows 1 and 2 at 90% and 100% of a 9.72 um
+spine), as its bad case must. With the memory pins spread over the block
+at 0.22 to 0.34 um, as before, the port strip of row 2 reads 74% to 77% at
+the die limit, so the fit only passes with the pins packed at the port
+registers' pitch (0.172 um), centred on the merge.
+
+Five layouts of the merged port reached global routing; none passed it.
+Each ran ``make layout-cts e8-route-ci DERIVATIVE=e8 LEVEL=top`` on a
+clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - placement
+     - first global routes
+     - after three repair rounds
+   * - G
+     - merged port, row stages held by region to their rows, the fit and
+       pins of attempt F
+     - +45.7 ps
+     - -186.3 ps
+     - -310.2 ps, 1 edge over
+   * - G1
+     - G, with placement's wire estimate taken from the layers of the
+       spine's global routes
+     - -117.0 ps
+     - -314.7 ps
+     - -1,261.6 ps after one round; stopped
+   * - G2
+     - G, with one repair on trial global routes at placement
+     - +45.5 ps (+19.5 ps on the trial routes)
+     - -234.3 ps
+     - -131.6 ps, 2 edges over, hold -10.6 ps
+   * - H-a
+     - G2 with the new fit and pins, clock trunks held to M6 and M7;
+       spine 8.95 um, die 45,303 um2 at 61.94%
+     - +30.0 ps (-181.1 ps on the trial routes)
+     - -211.4 ps
+     - -696.9 ps, 12 edges over
+   * - H-b
+     - H-a with the spine at 11.2 um, die 45,922 um2 at 61.09%
+     - +37.7 ps (-166.9 ps on the trial routes)
+     - -343.4 ps
+     - -642.0 ps, 4 edges over
+
+H-b is what is committed (99d4997), and CI reproduces it against the two
+rows of ``signoff/pending``. What we found:
+
+- Clock trunks. On G2's global routes the tree's nets above the leaves
+  ran up to three times their span on M2 to M5 around the engines
+  (``clkbuf_leaf_0_clk``: 466 um of route for 160 um), and the memory
+  port's launching registers were clocked 110 to 137 ps after its
+  capturing ones. Holding those nets to M6 and M7 within a fifth more than
+  their span took G2's first global routes from -234.3 to -177.8 ps in a
+  probe, and is kept.
+- The wire estimate. G1's layer mix put every long net at twice the M6 and
+  M7 resistance; placement buffered everything and repair on global
+  routes diverged. It is not kept. The trial routing repair of G2 is kept:
+  its repaired routes were the best of the five.
+- The loop. The worst path of every attempt is one cycle from a row
+  stage's tag count through the arbiter's full flags and grant, out to the
+  farthest engine row, through that row's AND-OR and back up the chain to
+  the port registers: about 850 ps of logic and wire at 909 ps (G2 with
+  the trunks held, before repair: ``g_row[2]`` write count to
+  ``mem_wdata[116]``, -142.9 ps). Release 1.3's port runs the arbitration beside the requests'
+  own wires, so it had no such loop. The plan's remedy is a register at
+  the same depth in every row with the arbiters held off while a grant is
+  in the chain (design review, row D8).
+- Packed pins. Centring 700 port registers and their logic on 75 um of the
+  port strip made placement's trial routes 180 ps worse than G2's, and
+  H-a and H-b's repair diverged. The congestion picture of H-b shows its
+  busiest gcells over the context band north of engines 0 and 1 (up to
+  728% at y = 197 um) and along the spine.
+
+The top's miss stays in ``signoff/pending`` (overflow and setup, with the
+figures of H-b).
+
 Release run of the engine and CI
 --------------------------------
 

@@ -2,6 +2,7 @@ import argparse
 import collections
 import fnmatch
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -22,6 +23,7 @@ UNITS = [
     ("ingress and dispatcher", 0x3cb83c),
     ("completion", 0xa8a800),
     ("memory port", 0xff8c1a),
+    ("memory port row stages", 0x8a3ffc),
     ("context store", 0x8c564b),
     ("snapshot", 0xf06cc8),
     ("APB registers", 0xf2c500),
@@ -35,6 +37,7 @@ UNITS = [
 ]
 UNIT_ORDER = {name: index for index, (name, colour) in enumerate(UNITS)}
 ENGINE_FILL = 0xc6d7f0
+ROW_STAGE = re.compile(r"^u_mem_port\.g_row\\?\[")
 
 LONG_SIDE = 1600
 TEXT = 3.0
@@ -107,6 +110,8 @@ def main():
     colour_unit = {}
     for name in cells:
         colour_unit[name] = kinds[name] or spread.get(name) or "other"
+        if ROW_STAGE.match(name):
+            colour_unit[name] = "memory port row stages"
     counts = collections.Counter(colour_unit.values())
 
     # LAYOUT

@@ -30,7 +30,9 @@ derivative's top is not signed off.**
 | 1.3.1 | `signoff/marlin_cas_eco1.toml` (1.1 GHz) | s17: `make signoff-level REVISION=eco1 SIGNOFF_FLAGS=--release` on 1ea393a: the base rebuilt, the patched RTL synthesized, the revision stage, views, `signoff run --release` with `frozen` against the rebuilt base, own checks | **SIGNOFF PASS**, 30 passed (frozen, lock and record among them); every own check passes, bad cases fail |
 | 1.3.1 | `signoff/marlin_cas_1g2_eco1.toml` (1.2 GHz) | s18: the same with `GRADE=1g2` | **SIGNOFF PASS**, 30 passed; every own check passes, bad cases fail |
 | 1.4 | `signoff/marlin_cas_e8_engine.toml` (derivative's engine) | r14e: `make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release` on 78896b7 | **SIGNOFF PASS**, 27 passed (lock and record among them); own checks pass, bad cases fail |
-| 1.4 | `signoff/marlin_cas_e8.toml` (derivative's top) | none: the top does not route (34,362 router violations, `signoff/pending`) | **not signed off** |
+| 1.4 | `signoff/marlin_cas_e8.toml` (derivative's top) | none: the top does not route (release 1.4 listed 34,362 router violations of attempt E) | **not signed off** |
+| (1.5) | `signoff/marlin_cas_e8_engine.toml` (derivative's engine, with the memory port merged by row in its bench's RTL) | r15e: `make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release` on a52ae93 | **SIGNOFF PASS**, 27 passed; own checks pass, bad cases fail; release 1.5 waits for the top |
+| (1.5) | `signoff/marlin_cas_e8.toml` (derivative's top) | none: global routing of the merged port overflows 4 edges and misses setup by 642 ps (attempt H-b, two rows in `signoff/pending`) | **not signed off** |
 
 Release 1.3.1 is release 1.3's layout and function. Release 1.3 (commit
 0200dfd, runs s15 and s16) also ended SIGNOFF PASS, but three of the
@@ -40,8 +42,9 @@ and the revised bench's failing case ran on the patched RTL instead of the
 frozen one. Commit 17acd37 fixed the wiring (`eco/eco.mk`, `eco/tb.patch`),
 and 1ea393a adds the derivative's locked limits, which the lock check
 needs. s17 and s18 ran every check on those sources, and their figures equal
-those recorded by runs v1 and v2 (`--record`). Nothing stands in `signoff/pending`. What remains open is not a
-sign-off miss and is listed under "Open". The runs are recorded in
+those recorded by runs v1 and v2 (`--record`). For the base and its revision nothing stands in
+`signoff/pending`; its two rows belong to the derivative's top (`e8_route_overflow`,
+`e8_route_setup_wns_ss_ps_func`). What remains open is not a sign-off miss and is listed under "Open". The runs are recorded in
 `runs/eco.rst`.
 
 ## Eight-engine derivative (in progress, not signed off)
@@ -54,34 +57,45 @@ configurations build exactly as before.
 
 <img src="doc/placement_e8.png" width="420" alt="placement of the derivative's top, cells coloured by unit, engines in two columns of four around the memory spine"> <img src="doc/congestion_e8.png" width="330" alt="use of routing tracks by the top's global routes: the memory spine and the inner halves of the engines beside it over their tracks"> <img src="doc/layout_e8_engine.png" width="300" alt="routed engine partition">
 
-The top's placement and its global routes' use of the tracks in layout
-attempt F (left and middle), and the routed engine partition (right).
+The top's placement, cells coloured by unit with the memory port's four
+row stages in the spine, and its global routes' use of the tracks, both of
+layout attempt H-b (left and middle), and the routed engine partition
+(right).
 
 | level | state | run |
 |---|---|---|
-| `marlin_cas_e8_engine` | **SIGNOFF PASS**, 27 passed, with `--release` from a clean checkout of 78896b7 (`make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release`); own checks pass, bad cases fail. Figures of e1 (`--record`): setup +17.4 ps, hold +13.9 ps, IR 0.22% (share 0.3%), 5.03 mW (estimate), 79.3 x 36.2 um at 69% start | r14e, e1 |
-| `marlin_cas_e8` | **not routed**: attempt F (spine widened to 11.2 um, die 45,922 um² of 46,000) has no overflow in global routing (+35.9 ps at SS, +10.0 ps hold at FF), but detailed routing leaves 1,858 violations, 1,079 of them where the top's supply rails end beside the east column's engines; listed in `signoff/pending`; no sign-off run | attempt F |
+| `marlin_cas_e8_engine` | **SIGNOFF PASS**, 27 passed, with `--release` from a clean checkout of a52ae93, the commit that adds the memory port's row stages to its bench's RTL (`make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release`); own checks pass, bad cases fail. Release 1.4's run r14e on 78896b7 also passed. Figures of e1 (`--record`): setup +17.4 ps, hold +13.9 ps, IR 0.22% (share 0.3%), 5.03 mW (estimate), 79.3 x 36.2 um at 69% start | r15e, r14e, e1 |
+| `marlin_cas_e8` | **not routed**: with the memory port merged by row, global routing overflows 4 edges and misses setup by 642 ps at SS after repair (attempt H-b: spine 11.2 um, die 45,922 um² at 61.09% start); listed in `signoff/pending`; no sign-off run | attempt H-b |
 | bench on eight engines | every run passes; 11.89 cycles a transaction, 95.1 engine cycles (goal 104) | `make e8-bench` |
+| sign-off lock, design, bench, coverage, mutants of the top | pass; mutants 28 of 30 (bar 26), control 17 of 20 (bar 14); lines 99.83%, branches 99.67% | `make signoff-design DERIVATIVE=e8 LEVEL=top` on 99d4997 |
+| memory port merged by row against release 1.3's | equivalent register by register; the bad case (swapped grants) fails | `make e8-mem-equiv e8-mem-equiv-bad` |
 
-The top's outline came from the floorplan fit at 62.8% starting
-utilization (die 44,638 um², limit 46,000) up to attempt E. Four layout attempts stopped at
-global routing, where the memory port's nets overloaded the spine between
-the engine columns and M6 and M7 over the engines beside it (design review,
-row D2). The fifth orders the memory port's pins by engine row and passes
-global routing, but the spine does not route in detail. Probes after it
-(p1, F1, F2) show why: with 30% of M6 and M7 held back, global routing
-overflows 18,593 edges on the same placement; the first global routes miss
-setup by 309 ps in the memory port's merge logic, and the repair of that
-adds about 3,400 cells to the spine; even at the die limit the spine has
-519 tracks for 651 nets. Attempt F widens the spine to 11.2 um, all that
-the die limit leaves (61.05% starting utilization): repair on global routes
-adds a quarter fewer cells, and detailed routing falls from 34,362
-violations to 1,858. Of those, 1,079 are spacing between the top's supply
-rails and the east column's engines, a fixed geometry that rows or rails
-stopped short of the engines would cure, about 250 hem in the snapshot
-SRAM's pins, and about 530 lie in the spine and below the context SRAMs
-(`runs/e8.rst`, attempt F). Release 1.4 is therefore made for the engine
-alone (r14e); the top has no release run.
+Up to attempt F the memory port merged all eight engines' requests in one
+place, so about 200 request nets of every engine ran along the spine
+between the engine columns, and the top did not route (`runs/e8.rst`,
+attempts A to F). The derivative's port now merges them by engine row:
+four stages in the spine, each with its two engines' tag FIFOs, pass one
+merged bus per channel along a chain to the arbiters at the spine's middle
+(`e8/`). Its function and cycle timing are release 1.3's, proved by the
+equivalence checker. The floorplan fit counts the spine and the port strip
+row by row from the netlist and holds both to 70% of their tracks; release
+1.3's port fails that count, and the merged port needs a spine of 8.95 um,
+a die of 45,303 um² and 61.94% starting utilization against the 63% rule
+(the rule's own outline reads 72.4% in row 2). The layout keeps the
+11.2 um spine that the die limit allows.
+
+Two layout fixes hold for either port. The rows stop two sites short of
+the engines' side edges, and the snapshot store's pins sit between two M5
+tracks; with them, release 1.3's port routes in the same outline with no
+violation and +49.6 ps of setup after extraction (probe F3). The merged
+port does not yet: in five attempts its global routes missed setup by 132
+to 697 ps after repair, with 1 to 12 overflowing edges. The worst path is
+a loop of one cycle from a row stage's tag count through the arbiter, out
+to the farthest engine row and back up the chain to the port registers,
+about 850 ps of logic and wire. A register at the same depth in every row,
+with the arbiters held off while a grant is in the chain (design review,
+row D8), is the next step. The top therefore has no detailed route, GDS or
+sign-off run, and release 1.5 is not made.
 
 ## Release 1.3: metal revision 1
 
@@ -217,26 +231,31 @@ them.
 
 Derivative `marlin_cas_e8`:
 
-- The top does not route (`signoff/pending`: `e8_route_router_violations`,
-  1,858 after detailed routing in attempt F, from 34,362 in attempt E).
-  Four attempts stopped at global routing and two in detailed routing;
-  probes p1, F1 and F2 put the cause in the spine's demand, and attempt F
-  widened the spine to the die limit (`runs/e8.rst`). So the top has no detailed route, final
-  database, GDS, views, IR figure or sign-off run, and release 1.4 covers
-  the engine alone.
+- The top does not route (`signoff/pending`: `e8_route_overflow` and
+  `e8_route_setup_wns_ss_ps_func`, 4 edges and -642.0 ps in attempt H-b).
+  Up to attempt F the cause was the spine's demand; with the memory port
+  merged by row it is the one-cycle loop from the row stages through the
+  arbiter and back (`runs/e8.rst`, "Memory requests merged by row"). So the
+  top has no detailed route, final database, GDS, views, IR figure or
+  sign-off run, and release 1.5 is not made. The engine's release run at
+  a52ae93 (r15e) passes.
+- The outline misses the 63% rule: the fit's count needs 61.94% (spine
+  8.95 um), and the layout keeps 61.09% (spine 11.2 um).
+- The memory pins are centred on the merge as the plan asks, but packed
+  at the port registers' pitch they made placement and repair worse than
+  attempt F's spread; spread, they fail the fit's port-strip count.
 - The checks across both levels (`make hier-checks`: flat timing at SS and
   FF in every mode, insertion delay to the deepest engine flop, SLVT share,
   utilization and chain lengths, scan shift and BIST on both netlists) are
   written and fail on their bad cases, but ran only on stand-ins, since
   they need the routed top. The top's placed netlist is proved equal to its
   RTL; its routed netlist is not.
-- The engine clock taps at the top's clock tree stage ended 10.8 ps off
-  after hold repair against a 10 ps tolerance (attempt F; 12.1 ps in
-  attempt E), which only the flat timing can judge.
-- The derivative's bench draw of mutants passes at the bar (26 of 30), with
-  four survivors (a sorted-array compare bit, a crossbar backlog bit, a
-  stripe-fold bit, a memory-port write counter's top bit) listed in `e8/`
-  without a better test yet.
+- The engine clock taps at the top's clock tree stage end 6 to 13 ps off
+  their aim against a 10 ps tolerance (attempts G to H-b), which only the
+  flat timing can judge.
+- Two of the derivative's mutants survive (a crossbar backlog bit and a
+  stripe-fold bit, 28 of 30 caught); neither shows at any port, and `e8/`
+  gives the reasons. The control draw keeps three survivors.
 - DRC of the derivative's levels: the engine's die has 32 windows, and
   its default draw read all of them with 0 violations (e1); the top has no
   layout to check.
