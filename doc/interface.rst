@@ -278,14 +278,6 @@ Each target is one 64-bit word in lane ``address[4:3]`` of a 32-byte beat.
   bounded time; the block never waits for a read or write channel while it
   holds a response.
 
-In the eight-engine derivative ``marlin_cas_e8`` every read and write
-request leaves the port one cycle later than in release 1.3, because each
-engine row of the port registers its granted request before the port
-register. The read channel and the write channels then each carry at most
-two requests in any three cycles, because a request is granted only when
-the port's skid entry is sure to be free for it in the next cycle. The
-released configurations are unchanged.
-
 An engine reads every target of its transaction, up to eight reads
 outstanding. It issues no write before all reads have returned with OKAY and
 matched. It then writes all new values and waits for all write responses.
@@ -380,9 +372,7 @@ With a memory that answers every read and write 16 cycles after its
 handshake, an uncontended four-target request occupies an engine for about
 100 core cycles, and eight engines complete one such request at least every
 13 cycles. The block is built with four engines, which completed one such
-request every 23.27 cycles in the throughput run of sign-off run s7. The
-eight-engine derivative completed one every 12.72 cycles in its bench's
-throughput run.
+request every 23.27 cycles in the throughput run of sign-off run s7.
 
 APB registers
 -------------

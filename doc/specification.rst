@@ -1063,8 +1063,7 @@ four-target transaction every 13 cycles, so every unit that the engines
 share must carry that rate. The table gives what one transaction uses, the
 demand at one transaction every 13 cycles, and what the RTL carries. The
 capacities follow from the RTL: one grant a cycle at each arbiter, one
-register stage at each port, and two memory requests in three cycles on
-each channel (see below).
+register stage at each port.
 
 .. list-table::
    :header-rows: 1
@@ -1107,13 +1106,13 @@ each channel (see below).
    * - memory read (AR, R)
      - 4 reads
      - 0.31
-     - 0.67 reads (row registers, AR register)
-     - 46%
+     - 1 read (AR register, R input register)
+     - 31%
    * - memory write (AW, W, B)
      - 4 writes, AW and W taken together
      - 0.31
-     - 0.67 writes
-     - 46%
+     - 1 write
+     - 31%
    * - read data broadcast
      - 4 beats of 64 bits, to 8 engines and the snapshot store
      - 0.31
@@ -1132,16 +1131,11 @@ each channel (see below).
 
 The occupancies leave the engines to set the throughput, as in the base.
 
-- Memory port. Each engine row registers its granted request, which
-  reaches the AR, AW or W register in the next cycle, so every request
-  leaves the port one cycle later than in release 1.3. The skid holds one
-  request a channel, and an arbiter grants only when the skid is sure to be
-  free in the next cycle: it holds off while the skid is full, or while a
-  request is in the row registers and the port register holds one. It reads
-  no ``mem_*ready``, which would bring a port input into the grant path to
-  the rows. A busy channel then takes two requests in three cycles. Each
-  engine has an 8-entry tag FIFO, and a four-target transaction has at most
-  4 reads outstanding.
+- Memory port. The read and write arbiters grant one engine a cycle, and
+  the AR, AW and W registers load every cycle while the fabric is ready, so
+  the port carries one read and one write a cycle. A back-pressured channel
+  fills a skid register and stops its arbiter. Each engine has an 8-entry
+  tag FIFO, and a four-target transaction has at most 4 reads outstanding.
 - Context read port. The six macros share one port, and an ingress write
   takes it first. An engine's read that meets a write waits a cycle, which
   at 31% occupancy is rare and costs no throughput.
@@ -1155,11 +1149,10 @@ The occupancies leave the engines to set the throughput, as in the base.
 - Completion queue. The arbiter takes one of nine sources (eight engines and
   the dispatcher) a cycle.
 
-A bench trial of the derivative's RTL gave ``txn_interval_cycles`` 12.72 on
-the throughput run with eight engines, which is 12.72 x 8 = 101.8 engine
-cycles a transaction, 2.1% inside the goal of 104. Without the row
-registers it gave 11.89 (95.1 engine cycles). At 12.72 the memory channels
-run at 4 / 12.72 = 31% of cycles and the context port at 31%.
+A bench trial of the derivative's RTL gave ``txn_interval_cycles`` 11.89 on
+the throughput run with eight engines, which is 11.89 x 8 = 95.1 engine
+cycles a transaction, 8.6% inside the goal of 104. At that rate the memory
+channels and the context port run at 4 / 11.89 = 34%.
 
 Engine port budgets
 ~~~~~~~~~~~~~~~~~~~

@@ -48,8 +48,7 @@ $(SYNTH_NETLIST): export SYNTH_FLAT_PATHS = 1
 endif
 
 # BENCH ON THE DERIVATIVE
-# The released bench runs inside the derivative's bench top, which adds the
-# plusarg mem_ready_percent. Each run prints its figures, and the throughput
+# The bench is unchanged. Each run prints its figures, and the throughput
 # run's interval times the engine count must stay within the goal.
 E8_BENCH_DIR = $(E8_DIR)/bench
 E8_ENGINES = 8
@@ -132,46 +131,17 @@ e8-proof-bad: $(E8_APPLIED) $(E8_FORMAL_FILES)
 	  || { echo "e8-proof-bad: the narrow retry count did not fail the increment assertion, log $(E8_FORMAL_DIR)/prove_narrow.log"; exit 1; }
 	@echo "e8-proof-bad: the narrow retry count fails the proof, as eight retries wrap to zero"
 
-# MEMORY REQUEST ORDER
-# The copy's memory port registers each granted request in its row, and its
-# arbiters hold off while a request is still in the row registers. Its own
-# assertions check that every grant reaches the AXI handshake exactly once
-# and in order. The bad case removes the read arbiter's hold-off from a copy
-# of the port and runs the workload with the memory ready 60% of cycles. It
-# must stop first on the read order assertion. Release 1.3's register for
-# register proof no longer applies to this port, since the requests leave
-# a cycle later, and the bench's runs stand in for it.
-E8_ORDER_DIR = $(E8_DIR)/order_bad
-E8_ORDER_BAD_RTL = $(E8_ORDER_DIR)/rtl/mem_port.sv
-E8_ORDER_BAD_RUN = +test=workload +seed=1 +mem_ready_percent=60
-E8_ORDER_BAD_ASSERTION = read_in_order
-
-e8-mem-order-bad: BENCH_TOP = $(E8_BENCH_TOP)
-e8-mem-order-bad: $(E8_APPLIED) $(SIM_MODELS) model/ref/marlin_ref_pkg.sv $(filter e8/%,$(E8_BENCH_FILES))
-	@rm -rf $(E8_ORDER_DIR) && mkdir -p $(dir $(E8_ORDER_BAD_RTL))
-	@sed 's/assign ar_hold = ar_skid_valid || (ar_in_rows && mem_arvalid);/assign ar_hold = ar_skid_valid;/' \
-	  $(E8_SRC)/rtl/mem_port.sv > $(E8_ORDER_BAD_RTL)
-	@! cmp -s $(E8_SRC)/rtl/mem_port.sv $(E8_ORDER_BAD_RTL) \
-	  || { echo "e8-mem-order-bad: no read hold-off to remove in the copy's mem_port.sv"; exit 1; }
-	@$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(E8_ORDER_DIR)/build -o bench \
-	  $(patsubst $(E8_SRC)/rtl/mem_port.sv,$(E8_ORDER_BAD_RTL),$(E8_RTL_FILES)) $(SIM_MODELS) $(E8_BENCH_FILES) \
-	  > $(E8_ORDER_DIR)/build.log 2>&1 || { tail -20 $(E8_ORDER_DIR)/build.log; echo "e8-mem-order-bad: build failed"; exit 1; }
-	@log=$(E8_ORDER_DIR)/run.log; \
-	$(E8_ORDER_DIR)/build/bench $(E8_ORDER_BAD_RUN) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
-	  +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
-	first=$$(grep -a -m 1 -E '%Error|BENCH FAIL|ERROR' $$log); \
-	echo "e8-mem-order-bad: $$first"; \
-	if echo "$$first" | grep -q "Assertion failed in .*\.$(E8_ORDER_BAD_ASSERTION):"; then \
-	  echo "e8-mem-order-bad: failed as it must, on $(E8_ORDER_BAD_ASSERTION)"; \
-	else \
-	  echo "e8-mem-order-bad: expected $(E8_ORDER_BAD_ASSERTION) to fail first, log $$log"; exit 1; \
-	fi
+# MEMORY PORT EQUIVALENCE
+# e8-mem-equiv proves the copy's memory port, merged by engine row, equal to
+# release 1.3's port at eight engines, register for register, and
+# e8-mem-equiv-bad must fail the same proof with a counterexample on a copy
+# whose row stages swap their engines' read grants (tools/e8_mem_equiv.mk).
 
 # Checks of the top level before layout, on the copy
-e8-checks: e8-bench e8-proof e8-proof-bad e8-mem-order-bad
+e8-checks: e8-bench e8-proof e8-proof-bad e8-mem-equiv e8-mem-equiv-bad
 	$(MAKE) xcheck xcheck-bad assert-check DERIVATIVE=e8 LEVEL=top
 
-.PHONY: e8-sources e8-bench e8-proof e8-proof-bad e8-mem-order-bad e8-checks
+.PHONY: e8-sources e8-bench e8-proof e8-proof-bad e8-checks
 
 # The derivative's own RTL checks take the copy's benches. The bad copy of
 # the control output check breaks the copy's memory port.
@@ -181,7 +151,6 @@ XCHECK_DIR = $(E8_DIR)/xcheck
 XCHECK_BAD_SOURCE = $(E8_SRC)/rtl/mem_port.sv
 BENCH_FILES = $(E8_BENCH_FILES)
 ASSERT_DIR = $(E8_DIR)/asserts
-ASSERT_COVERS += read_grant_held write_grant_held
 ASSERT_BAD_acquire_SOURCE = $(E8_SRC)/rtl/lock_bank.sv
 ASSERT_BAD_insertion_SOURCE = $(E8_SRC)/rtl/engine.sv
 xcheck xcheck-bad assert-check assert-check-bad: $(E8_APPLIED)

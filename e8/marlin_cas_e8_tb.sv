@@ -2,20 +2,6 @@ module marlin_cas_e8_tb;
 
   marlin_cas_tb bench ();
 
-  // MEMORY READY
-  // +mem_ready_percent=N holds the memory's ready probability at N through
-  // every phase of a test. The tests set their own figure, so it is written
-  // again on each falling edge.
-  int mem_ready_percent = -1;
-
-  initial void'($value$plusargs("mem_ready_percent=%d", mem_ready_percent));
-
-  always @(negedge bench.clk) begin
-    if (mem_ready_percent >= 0) begin
-      bench.u_mem.ready_percent = mem_ready_percent;
-    end
-  end
-
   // Reads only the ports that the bench drives and sees, so it holds for any structure behind them.
   engine_timing_check u_timing (
     .clk         (bench.clk),
