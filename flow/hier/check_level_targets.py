@@ -86,7 +86,8 @@ def read_chains(path):
         if fields[1] == "flop":
             chains[number] += 1
         elif fields[1] == "segment":
-            segments[number] = (unescape(fields[2]), int(fields[3]))
+            # chain, segment, engine instance, clock, segment index, flops
+            segments[number] = (unescape(fields[2]), int(fields[4]))
         elif fields[1] not in ("in", "out", "gate", "lockup"):
             raise ValueError(f"{path}:{line_number}: unknown kind {fields[1]!r}")
     return chains, segments

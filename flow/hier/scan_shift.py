@@ -15,8 +15,9 @@ DIVIDER = '/'
 # The engine's file lists its four segments, each from scan_in[s] to
 # scan_out[s] with no gate. The top's file lists each chain's own flops,
 # lockups and gate, and may name the segment that starts it in a line of
-# kind segment (instance, then segment number). Without one, chain c starts
-# with segment c mod 4 of the engine c / 4, as the RTL wires them.
+# kind segment (instance, clock, segment number and length). Without one,
+# chain c starts with segment c mod 4 of the engine c / 4, as the RTL wires
+# them.
 def read_lines(path):
     if not path.is_file():
         raise InputError(f'{path}: no such file')
@@ -59,9 +60,9 @@ def read_top_chains(path):
         elif kind == 'gate':
             chain['gate'] = fields[2]
         elif kind == 'segment':
-            if len(fields) != 4 or not fields[3].isdigit():
-                raise InputError(f'{where}: a segment line names the instance and the segment number')
-            chain['segment'] = (flat.netlist_name(fields[2]), int(fields[3]))
+            if len(fields) < 5 or not fields[4].isdigit():
+                raise InputError(f'{where}: a segment line names the instance, its clock and the segment number')
+            chain['segment'] = (flat.netlist_name(fields[2]), int(fields[4]))
         elif kind not in ('in', 'out'):
             raise InputError(f'{where}: unknown kind {kind!r}')
     if sorted(chains) != list(range(flat.SCAN_PORTS)):
