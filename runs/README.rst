@@ -404,6 +404,28 @@ and taps and 7,831 um2 of macros.
      - not run
      - not kept
      - `Eight-engine derivative`_
+   * - top I-a
+     - 8, top
+     - H-b with a register in each row stage (9460a5c, taken out again) and the fit's logic density at 75%; stopped at the gate
+     - not kept
+     - -175.0
+     - -2,737.5
+     - +7.6 at FF
+     - 6 edges
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
+   * - top I-c
+     - 8, top
+     - I-a with the tag counts out of the rows' regions; stopped at the gate
+     - not kept
+     - -573.5
+     - not kept
+     - -40.9 at FF
+     - 7 edges
+     - not run
+     - not kept
+     - `Eight-engine derivative`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
 .. _Speed grades: grades.rst
@@ -666,6 +688,14 @@ Sign-off runs
        port merged by row), from a clean checkout with HOME unset: ``make
        signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release``:
        **SIGNOFF PASS**, 27 passed; own checks pass, bad cases fail
+     - `Eight-engine derivative`_
+   * - hier-f3
+     - n2, top F3
+     - the checks across the levels on the engine's and probe F3's routed
+       layouts (release 1.3's port): flat timing 58 met, 0 missed;
+       insertion delay 305.7 ps, skew 51.3 ps; SLVT 6.95%, 67.51% of the
+       core, chains 852 to 853 flops; scan shift 32 of 32 chains; BIST 17 of
+       17; routed netlists equivalent; every bad case fails
      - `Eight-engine derivative`_
    * - ci-e8
      - n2, top E

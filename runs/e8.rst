@@ -925,6 +925,69 @@ rows of ``signoff/pending``. What we found:
 The top's miss stays in ``signoff/pending`` (overflow and setup, with the
 figures of H-b).
 
+Row registers (commit 9460a5c, taken out again in 3dff29e)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To cut the loop, each row stage registered its granted request at the end
+of the grant cycle (188 flip-flops a row), and the arbiters held off while
+a request was in the row registers and the port register was full, which
+reads no ``mem_*ready``. Assertions checked that every grant reached the
+port once and in order; with the hold-off removed they failed at 60%
+memory ready, as they must. The bench passed all its runs, with the
+throughput run at 12.72 cycles, 101.8 engine cycles a transaction (goal
+104), and two new runs at 60% and 70% ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - placement
+     - first global routes
+     - after three repair rounds
+   * - I-a
+     - H-b with the row registers; the fit's logic density raised from 65%
+       to 75%, since the memory region reached 72%
+     - +34.0 ps (+26.1 ps on the trial routes)
+     - -267.1 ps
+     - -175.0 ps (TNS -2,737.5 ps), 6 edges over the context band
+   * - I-b
+     - I-a at the count's own spine
+     - not run: the fit fails (memory region 79%, row 2 at 73% of the
+       spine and 71% of the port strip at the die limit)
+     -
+     -
+   * - I-c
+     - I-a with each row's tag counts left out of its region, to stand by
+       the arbiters
+     - -58.1 ps on the trial routes
+     - not kept
+     - -573.5 ps, 7 edges over, hold -40.9 ps
+
+The trial routes at placement gained 190 ps over H-b and the negative
+slack summed over all endpoints fell by two thirds, but the first global
+routes after the clock tree still missed by 267 ps. A probe on I-a's clock
+tree database found 1,082 failing endpoints: the row registers and tag
+FIFOs themselves (the grant's way out from the arbiter after the full
+flags' way in), 135 context-read inputs of the engines, and the ingress
+free list. The six overflowing edges lie over the context band north of
+engines 0 and 1 and over the context SRAMs, among the context broadcast's
+trees.
+
+The row registers were taken out again before any layout of theirs was
+kept, for two reasons that sign-off's design and coverage checks gave
+(``make signoff-design DERIVATIVE=e8 LEVEL=top`` on bfb6321):
+
+- the design check allows at most 12 bench runs, and the two runs at low
+  ready made 13;
+- the coverage build's random run failed: ``engine 5 reads
+  00000000006c7760 after a write error without restoring``. The bench
+  shows the same failure at 60% and 70% ready with the port as committed
+  (random run, seeds 10, 12, 13 and 14 at 60%, 10 and 12 at 70%), so the
+  row registers only moved the timing onto it. Its cause is listed under
+  "Not run or open".
+
+
 Release run of the engine and CI
 --------------------------------
 
@@ -984,17 +1047,66 @@ segments, is proved equal to the top's RTL with the engines as black boxes
 compared at their pins (``make hier-equivalence-top
 HIER_TOP_NETLIST=build/marlin_cas_e8/layout/marlin_cas_scan.v``, which CI
 runs). Flat timing, the clock check, the targets, scan shift and BIST need
-the routed top and have not run.
+the routed top.
+
+They have run once on two real levels: the engine's routed layout and
+probe F3's routed top, whose memory port is release 1.3's (``make
+hier-flat-timing hier-clock hier-targets hier-scan-shift hier-bist-sim
+hier-equivalence`` and their bad cases, in F3's clone, with the two
+reader fixes of 5fbbdac). Every check passed and every bad case failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on F3 and the engine
+   * - flat timing, setup and hold at SS and FF in all four modes
+     - 58 met, 0 missed; worst hold +5.1 ps at FF; across the engines'
+       boundaries at least +49.5 ps setup and +36.7 ps hold
+   * - insertion delay and skew
+     - 305.7 ps to the deepest register (limit 380 ps), skew 51.3 ps over
+       27,015 sinks; macro clock pins 1.1 ps after the top's flops
+   * - targets
+     - SLVT 6.95% of 147,617 cells (at most 32%); 67.51% of the core in
+       cells, taps and macros of both levels; 32 chains of 852 to 853 flops
+       (0.11% from the mean, limit 2%)
+   * - scan shift on both netlists
+     - all 32 chains shift; the bad case fails on chains 9, 17 and 31
+   * - BIST on both netlists
+     - 17 of 17 macros pass; the planted fault fails lock bank 6 alone
+   * - equivalence of the routed netlists
+     - engine and top equivalent; the bad case is found not equivalent
+
+So the engine taps' lead error of 14.1 ps at F3's clock stage (tolerance
+10 ps) costs nothing that the flat timing sees: the boundary paths keep
+their margins at both corners, and the tolerance can stand as a flow aim
+rather than a limit. These figures are of release 1.3's port and stand for
+the merged port only where the two share the layout.
 
 Not run or open
 ---------------
 
-- The top's layout past global routing, its sign-off, and every check
-  across the levels but the engine's equivalence.
-- The flat timing run, which covers the clock lead of every engine and
-  hold across the boundary at SS and FF (design review, rows D3 and D5).
-- The top's equivalence on its routed netlist; the placed netlist is
-  proved (design review, row D4).
+- The merged port's layout past global routing, its sign-off, and the
+  checks across the levels on it. They ran on probe F3 (release 1.3's
+  port) only.
+- The bench's scoreboard misreads a restore phase under memory
+  back-pressure. It infers the phase from the count of unanswered writes
+  alone, so when a restore write is answered before the next one is taken
+  it opens a new write phase, and a failing restore write there makes it
+  wait for a second restore that the specification does not ask for; the
+  engine's next read is then flagged ("reads ... after a write error
+  without restoring"). Traced on the derivative (seed 10 at 60% ready,
+  engine 7, request f519f70a); the released four-engine block fails the
+  same way at 60% ready (seeds 17, 19, 24). The engine follows the
+  specification (section Data flow, and the interface specification's
+  status table for ``RESTORE_ERROR``). Taking the phase from the memory
+  model's ``restore`` flag, which the scoreboard already receives, fixed
+  128 random runs at 50% to 100% ready in a scratch copy, and a copy of the
+  engine that skips the restore still fails. The bench is locked, so the
+  fix is not applied; the row registers wait for it.
+- The flat timing run on the merged port (design review, rows D3 and D5).
+- The merged top's equivalence on its routed netlist; the placed netlist
+  is proved (design review, row D4).
 - The check of the placed top against its floorplan.
 - Power of the whole derivative: only the partition's is measured
   (5.03 mW, engine 0's activity in the top's workload run, estimate).

@@ -94,8 +94,19 @@ a loop of one cycle from a row stage's tag count through the arbiter, out
 to the farthest engine row and back up the chain to the port registers,
 about 850 ps of logic and wire. A register at the same depth in every row,
 with the arbiters held off while a grant is in the chain (design review,
-row D8), is the next step. The top therefore has no detailed route, GDS or
-sign-off run, and release 1.5 is not made.
+row D8), was built and met the throughput goal (101.8 engine cycles), and
+placement's trial routes then gained 190 ps, but the first global routes
+still missed by 267 ps. It was taken out again because sign-off's coverage
+build then failed the random run, through a fault of the locked bench's
+scoreboard under memory back-pressure that the released block shows too
+(`runs/e8.rst`, "Not run or open"). The top therefore has no detailed
+route, GDS or sign-off run, and release 1.5 is not made.
+
+On probe F3 (release 1.3's port, routed) every check across the two levels
+passed: flat timing at SS and FF in all modes (58 met), insertion delay
+305.7 ps (limit 380), SLVT 6.95%, 67.51% of the core, chains within 0.11%,
+scan shift of all 32 chains and BIST of all 17 macros on both netlists, and
+the routed netlists' equivalence; each bad case failed.
 
 ## Release 1.3: metal revision 1
 
@@ -244,12 +255,13 @@ Derivative `marlin_cas_e8`:
 - The memory pins are centred on the merge as the plan asks, but packed
   at the port registers' pitch they made placement and repair worse than
   attempt F's spread; spread, they fail the fit's port-strip count.
-- The checks across both levels (`make hier-checks`: flat timing at SS and
-  FF in every mode, insertion delay to the deepest engine flop, SLVT share,
-  utilization and chain lengths, scan shift and BIST on both netlists) are
-  written and fail on their bad cases, but ran only on stand-ins, since
-  they need the routed top. The top's placed netlist is proved equal to its
-  RTL; its routed netlist is not.
+- The checks across both levels (`make hier-checks`) ran on probe F3 with
+  release 1.3's port and all passed; on the merged port they need its
+  routed top. The merged top's placed netlist is proved equal to its RTL.
+- The locked bench's scoreboard misreads a restore phase when the memory's
+  ready falls to 60% (released block and derivative alike); a fix that
+  takes the phase from the memory model's `restore` flag passed 128 runs
+  in a scratch copy and is not applied (`runs/e8.rst`).
 - The engine clock taps at the top's clock tree stage end 6 to 13 ps off
   their aim against a 10 ps tolerance (attempts G to H-b), which only the
   flat timing can judge.
