@@ -335,11 +335,16 @@ where that run has not been made yet.
      - medium
      - A register added to the chain with the one-deep skid unchanged loses
        or merges requests when the memory's ready is low.
-     - No register is in the chain yet: the merged port keeps release 1.3's
-       cycle timing and is proved equal to it. The layout now shows the
-       need for one (the loop through the arbiter misses by 130 ps or more),
-       so the plan's register at equal depth in every row, with the arbiters
-       held off while a grant is in the chain, is the next step.
+     - No register is in the committed chain: the merged port keeps
+       release 1.3's cycle timing and is proved equal to it. The layout
+       shows the need for one (the loop through the arbiter misses by
+       130 ps or more). A register in every row, with the arbiters held off
+       while a request is in the row registers or the skid, was built
+       (9460a5c): its order assertions passed, failed as they must without
+       the hold-off at 60% ready, and the throughput run gave 101.8 engine
+       cycles. It was taken out again, since sign-off's coverage build then
+       failed the random run through a fault of the locked bench's
+       scoreboard under back-pressure (runs record, "Not run or open").
      - ``make e8-mem-equiv`` and its bad case for the merge as it stands;
-       the bench runs at 60% and 70% ready and the assertion that every
-       grant reaches the port once and in order are **not written yet**
+       for the row registers, the runs record's attempt I-a. **Open** until
+       the scoreboard is fixed
