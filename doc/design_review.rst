@@ -315,9 +315,9 @@ where that run has not been made yet.
        from 63% stands; nets off the spine (a shared address chain, snapshot
        data on the read broadcast) were not tried.
      - ``make e8-floorplan-fit`` and its bad case, in which release 1.3's
-       port fails the spine count (rows 1 and 2 at 90% and 100%); the
-       outline's figures in the runs record (Eight-engine derivative,
-       "Memory requests merged by row")
+       port fails the spine count (rows 1 and 2 at 78% and 86% at the
+       committed 11.2 um spine, run ci-f); the outline's figures in the runs
+       record (Eight-engine derivative, "Memory requests merged by row")
    * - D7
      - medium
      - Attempt E's east pins spread the write data over the engine block,

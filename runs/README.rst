@@ -504,7 +504,11 @@ netlist file that sign-off's equivalence reader found malformed, likely
 for want of disk; run ci-c, a clean clone of the same commit, passed in
 4,108 s, and ``.ci/run`` now checks the free disk first (same record).
 Clean clones of 5d5fb9f and 6292b62 passed in 5,403 s and 5,644 s (runs
-ci-d and ci-e).
+ci-d and ci-e). Run ci-f, a clean clone of 157ed46 with the memory port
+merged by row and HOME unset, passed in 4,945 s; its top stops at global
+routing as listed in ``signoff/pending``. Later commits that change code
+(3dff29e takes the tree back to 157ed46's, 5fbbdac changes checks that CI
+does not run) were run by ci-g (below).
 
 Sign-off runs
 -------------

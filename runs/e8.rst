@@ -846,8 +846,10 @@ port strip east of the east column. At the 63% rule's outline (spine
 8.23 um) rows 1 and 2 stand at 69.8% and 72.4% of the spine and 69.7% and
 73.5% of the port strip, so the count needs a spine of 8.95 um, a die of
 45,303 um2 and 61.94% starting utilization. Release 1.3's port fails the
-count even at the die limit (rows 1 and 2 at 90% and 100% of a 9.72 um
-spine), as its bad case must. With the memory pins spread over the block
+count even at the die limit, as its bad case must: with the committed
+11.2 um spine its rows 1 and 2 read 78% and 86% of the spine and 88% and
+112% of the port strip (CI run ci-f), and 90% and 100% of a 9.72 um spine
+when the fit widens from its least spine. With the memory pins spread over the block
 at 0.22 to 0.34 um, as before, the port strip of row 2 reads 74% to 77% at
 the die limit, so the fit only passes with the pins packed at the port
 registers' pitch (0.172 um), centred on the merge.
@@ -893,8 +895,11 @@ clone.
      - -343.4 ps
      - -642.0 ps, 4 edges over
 
-H-b is what is committed (99d4997), and CI reproduces it against the two
-rows of ``signoff/pending``. What we found:
+H-b is what is committed (99d4997), and CI reproduces it exactly against
+the two rows of ``signoff/pending`` (run ci-f, a clean clone of 157ed46
+with HOME unset, passed in 4,945 s: ``listed e8_route_overflow 4
+overflowing gcell edges``, ``listed e8_route_setup_wns_ss_ps_func -642.0
+ps``). What we found:
 
 - Clock trunks. On G2's global routes the tree's nets above the leaves
   ran up to three times their span on M2 to M5 around the engines
