@@ -790,7 +790,27 @@ clone of 964524b:
      - 38,817, 95,211, 7.02%
 
 So release 1.3's memory port does route in the derivative's top at the die
-limit. It was not signed off, because the port is being replaced; the
+limit.
+
+A sign-off run of F3 as a probe (``signoff run signoff/marlin_cas_e8.toml
+--only`` every check but the function checks and DRC, ``-j 4``, in F3's
+clone) ended SIGNOFF FAIL with 19 checks passed, among them slack (90 of 90:
+setup +52.6 ps, hold +9.6 ps), lvs, equiv, rtl, gatesim, clocks, sdc,
+crossings and power (56.5 mW). Three failed:
+
+- electrical: 67 pins over the slew limit at SS (0.378 ns against
+  0.32 ns), the worst on the read data broadcast into the engines
+  (``g_engine[1].u_engine/r_data[53]``), whose planned trees end in one
+  column buffer for four engines;
+- ir: VDD drops 6.63% (46.4 mV, limit 2.1%) at an engine clock tap buffer
+  at (140.5, 197.4) um, on the rows between engine 1's top edge and the
+  context band;
+- levels: the engine's GDS in that clone was not the one that its own run
+  judged.
+
+These are the first figures of the top's own electrical and IR checks; no
+layout of the merged port has reached them.
+ It was not signed off, because the port is being replaced; the
 figures stand here as the reference for the merge by row. The engine taps
 end 14.1 ps from their aim in the flow's clock report (tolerance 10 ps).
 
