@@ -106,7 +106,11 @@ On probe F3 (release 1.3's port, routed) every check across the two levels
 passed: flat timing at SS and FF in all modes (58 met), insertion delay
 305.7 ps (limit 380), SLVT 6.95%, 67.51% of the core, chains within 0.11%,
 scan shift of all 32 chains and BIST of all 17 macros on both netlists, and
-the routed netlists' equivalence; each bad case failed.
+the routed netlists' equivalence; each bad case failed. A sign-off probe of
+F3 passed 19 checks (slack +52.6 ps setup, +9.6 ps hold) and failed three:
+the read data broadcast's slew into the engines (0.378 ns against 0.32),
+the VDD drop beside an engine's top edge (6.63% against the top's 2.1%),
+and levels, as its engine GDS came from another run (`runs/e8.rst`).
 
 ## Release 1.3: metal revision 1
 
