@@ -20,8 +20,9 @@ routed 1.1 GHz layout (right).
 **Signed off: release 1.2 (the base with spare cells) at commit f552de6, and
 release 1.3.1 (metal revision 1 of that base, with its own checks as they
 now stand) at commit 1ea393a, for both grades; of the eight-engine
-derivative, only its engine partition (release 1.4, commit 78896b7). The
-derivative's top is not signed off.**
+derivative, only its engine partition (release 1.4, commit 78896b7, and
+run r15e on a52ae93 with the memory port merged by row in its bench's RTL).
+The derivative's top is not signed off.**
 
 | release | configuration | release run, from a clean checkout beside the lock | verdict |
 |---|---|---|---|
