@@ -508,7 +508,9 @@ ci-d and ci-e). Run ci-f, a clean clone of 157ed46 with the memory port
 merged by row and HOME unset, passed in 4,945 s; its top stops at global
 routing as listed in ``signoff/pending``. Later commits that change code
 (3dff29e takes the tree back to 157ed46's, 5fbbdac changes checks that CI
-does not run) were run by ci-g (below).
+does not run) were run by ci-g: a clean clone of b122914 with HOME unset passed in
+4,876 s and gave the same two listed misses. Later commits change records
+only.
 
 Sign-off runs
 -------------
