@@ -336,11 +336,11 @@ Different stripes can share an entry. The visible effects are:
   the same cycle and have the same timeout, both usually time out.
 
 The lock timeout (register ``LOCK_TIMEOUT``) counts core cycles from the
-first lock request of a transaction and stops once every lock is held. When
-it expires the engine finishes any outstanding lock request, releases every
-entry that it holds, and completes the request with ``LOCK_TIMEOUT``, even
-when that last response granted the final lock. A denied lock request is
-retried until then.
+cycle in which the engine first presents a lock request, and stops once
+every lock is held. When it expires the engine finishes any outstanding lock
+request, releases every entry that it holds, and completes the request with
+``LOCK_TIMEOUT``, even when that last response granted the final lock. A
+denied lock request is retried until then.
 
 Locks are released before the completion is queued. A completion on the
 stream therefore means that the request holds no lock, and that all its
@@ -363,16 +363,18 @@ Capacity and back-pressure
 - Back-pressure on any memory channel (``mem_awready``, ``mem_wready``,
   ``mem_arready`` low) stalls the engines that need it. Nothing is dropped.
 - The dispatcher gives the oldest waiting context to the lowest numbered
-  idle and enabled engine.
+  idle and enabled engine. A malformed request completes at the dispatcher
+  in its turn, without an engine.
 
 Throughput
 ----------
 
-With a memory that answers every read and write 16 cycles after its
-handshake, an uncontended four-target request occupies an engine for about
-100 core cycles, and eight engines complete one such request at least every
-13 cycles. The block is built with four engines, which completed one such
-request every 23.27 cycles in the throughput run of sign-off run s7.
+With a memory whose response is first sampled valid at the 16th rising
+``clk`` edge after the request handshake, an uncontended four-target request
+occupies an engine for about 100 core cycles, and eight engines complete one
+such request at least every 13 cycles. The block is built with four engines,
+which completed one such request every 23.27 cycles in the throughput run of
+sign-off run s7.
 
 APB registers
 -------------
@@ -408,8 +410,9 @@ a read-only register, sets ``apb_pslverr``, reads as 0 and changes nothing.
      - ``STATUS``
      - RO
      - 0
-     - 0 ready (lock banks cleared), 1 BIST running, 8 + ``NUM_ENGINES``-1 : 8
-       engine busy
+     - 0 ready (0 under ``rst_n`` and while the lock banks clear after it or
+       after a BIST run, 1 otherwise, also during a run), 1 BIST running,
+       8 + ``NUM_ENGINES``-1 : 8 engine busy
    * - 0x010
      - ``SNAPSHOT``
      - RW
@@ -454,15 +457,19 @@ a read-only register, sets ``apb_pslverr``, reads as 0 and changes nothing.
 
 The counters count in the core domain, 32 bits each, and wrap, but for
 ``CNT_LOCK_RETRY`` in release 1.3, which saturates (section Release 1.3,
-metal revision 1). They read as
-the values copied by the last completed ``SNAPSHOT`` request, so all of them
-are taken at one core cycle. A write to ``ENGINE_EN`` or ``LOCK_TIMEOUT``
-takes effect in the core within 16 core cycles after the APB transfer. A
-disabled engine finishes its current request. The core copy of both
-registers is reloaded from the APB side within 16 core cycles after
-``rst_n`` is released, so their values survive a core reset. Unused bits
-read as 0 and ignore writes. The status bits are synchronized to ``pclk``
-and lag the core by up to four ``pclk`` cycles.
+metal revision 1). They read as the values copied by the last completed
+``SNAPSHOT`` request, so all of them are taken at one core cycle. After
+``rst_n``, until the next ``SNAPSHOT`` completes, they read the last copy,
+or 0 when an odd number of ``SNAPSHOT`` requests was made since ``presetn``.
+In that case ``SNAPSHOT`` bit 0 can read 1 while ``rst_n`` is asserted. A
+write to ``ENGINE_EN`` or ``LOCK_TIMEOUT`` takes effect in the core within
+16 core cycles after the APB transfer. A request uses the ``LOCK_TIMEOUT``
+value in force when it sends its first lock request. A disabled engine
+finishes its current request. The core copy of both registers is reloaded
+from the APB side within 16 core cycles after ``rst_n`` is released, so
+their values survive a core reset. Unused bits read as 0 and ignore writes.
+The status bits are synchronized to ``pclk`` and lag the core by up to four
+``pclk`` cycles.
 
 Test access port
 ----------------
@@ -510,7 +517,7 @@ instruction register captures ``0b0001``. ``trst_n`` and five TCK cycles with
    * - 3
      - fail: the last finished run found a mismatch
    * - 11:4
-     - first failing address of the last run
+     - first failing address of the last run, 0 when fail is clear
    * - 15:12
      - 0
 
@@ -539,7 +546,10 @@ gets its own read and its own write, also when two targets share a beat.
 BIST entry and exit
 -------------------
 
-A BIST start is a request. From the cycle it reaches the core:
+A BIST start is a request. The start leaves the TAP at the second rising
+edge of ``tck`` after Update-DR, so ``tck`` must run two more cycles
+(Run-Test/Idle will do) before it is stopped. Otherwise the start waits in
+the TAP until ``tck`` runs again. From the cycle it reaches the core:
 
 1. Ingress keeps accepting flits up to and including the next flit with
    ``req_tlast``, then holds ``req_tready`` low. If no packet is open at the
@@ -622,8 +632,8 @@ edges and puts it in Test-Logic-Reset at once. It must be released while
      - keeps
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - every request, context, lock and completion, the counters, a BIST run
-       and its status
+     - every request, context, lock and completion, the counters in the core,
+       a BIST run and its status
      - APB registers, TAP state
    * - ``presetn``
      - 4 ``pclk`` cycles
@@ -632,7 +642,8 @@ edges and puts it in Test-Logic-Reset at once. It must be released while
      - everything in the core
    * - ``trst_n``
      - 2 ``tck`` cycles
-     - TAP controller, instruction and data registers
+     - TAP controller, instruction and data registers, and a start that has
+       not left the TAP
      - a BIST run in progress and its result
 
 ``rst_n`` also resets the stream partners and the fabric side of the memory
@@ -641,12 +652,13 @@ request issued before the reset. A request whose writes were in progress can
 leave memory partly written.
 
 After ``rst_n`` is released, ``req_tready`` stays low until all eight lock
-banks have cleared their 256 entries, about 260 core cycles. The first flit
-can be accepted in the cycle after ``req_tready`` rises. ``apb_pready``
-rises just after edge 4 of ``pclk`` after ``presetn`` is released, so a
-transfer started earlier is held with wait states until then. The
-TAP leaves Test-Logic-Reset on the first TCK rising edge with ``tap_tms``
-low after ``trst_n`` is released.
+banks have cleared their 256 entries. It rises just after edge 261, so
+exactly 261 rising ``clk`` edges sample it low. The first flit can be
+accepted in the cycle after ``req_tready`` rises. ``apb_pready`` rises just
+after edge 4 of ``pclk`` after ``presetn`` is released, so a transfer
+started earlier is held with wait states until then. The TAP leaves
+Test-Logic-Reset on the first TCK rising edge with ``tap_tms`` low after
+``trst_n`` is released.
 
 A reset of one domain alone never leaves a crossing between domains in a
 state that loses or repeats a later transfer: a copy of the APB
@@ -699,16 +711,16 @@ between them.
 16 core cycles after ``rst_n`` as before. The field stays 16 bits wide, and
 a written value acts as in release 1.2.
 
-The default of 1,024 cycles was sized with the testbench's memory, which
-answers 16 cycles after each handshake. A transaction holds its locks across
-one read and one write round trip, so an uncontended eight-target
-transaction holds them for about 78 + 2L cycles with a memory latency of L
-cycles (110 cycles at L = 16, estimate). A default of 1,024 cycles lets a
-waiter outlast nine such holders only while L is below 18 cycles. Beyond
-that, contention ends in ``LOCK_TIMEOUT`` completions that software must
-send again. With 4,096 cycles (3.72 us at 909 ps) the same holds up to
-about L = 188 cycles. Note that with the default a crosswise alias (section
-Locks) now takes up to 4,096 cycles to resolve.
+The default of 1,024 cycles was sized with the testbench's memory of section
+Throughput. A transaction holds its locks across one read and one write
+round trip, so an uncontended eight-target transaction holds them for about
+78 + 2L cycles with a memory latency of L cycles (110 cycles at L = 16,
+estimate). A default of 1,024 cycles lets a waiter outlast nine such holders
+only while L is below 18 cycles. Beyond that, contention ends in
+``LOCK_TIMEOUT`` completions that software must send again. With 4,096
+cycles (3.72 us at 909 ps) the same holds up to about L = 188 cycles. Note
+that with the default a crosswise alias (section Locks) now takes up to
+4,096 cycles to resolve.
 
 ``CNT_LOCK_RETRY``
 ~~~~~~~~~~~~~~~~~~

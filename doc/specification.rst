@@ -179,9 +179,10 @@ reads of the address pairs.
 Throughput
 ----------
 
-Throughput is measured with a testbench memory that answers every read and
-write 16 cycles after its handshake. An uncontended four-target transaction
-then spends the following cycles in an engine.
+Throughput is measured with a testbench memory whose response to every read
+and write is first sampled valid at the 16th rising ``clk`` edge after the
+request handshake. An uncontended four-target transaction then spends the
+following cycles in an engine.
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +281,10 @@ Sizes
        request share an entry with a chance of 6 / 2,048 = 0.3% for four
        targets and 28 / 2,048 = 1.4% for eight.
    * - lock clear
-     - about 260 cycles
-     - 256 entries, one a cycle through the single port, behind the reset
-       synchronizer
+     - 261 cycles of ``req_tready`` low after ``rst_n``
+     - 256 entries, one a cycle through the single port, behind the three
+       reset synchronizer stages and followed by two registers to
+       ``req_tready``
    * - default lock timeout
      - 1,024 cycles
      - an uncontended eight-target transaction holds its locks about 110
@@ -1156,6 +1158,50 @@ channels and the context port run at 4 / 11.89 = 34%.
 
 Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
+
+The partition's ports keep the protocols that they have in the base. Every
+valid that has a ready is a valid and ready handshake, and the ready may
+depend on the valid in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - protocol
+   * - reset
+     - ``rst_n`` is active low and synchronous to ``clk``.
+   * - dispatch
+     - ``start_valid`` is a one-cycle pulse to an idle engine, with
+       ``start_ctx`` and ``start_header`` in the same cycle.
+   * - context read
+     - ``ctx_rd_valid`` and ``ctx_rd_ready`` are a handshake.
+       ``ctx_rd_data_valid`` marks the data and has no ready. The data
+       come two cycles after the handshake cycle at the earliest, and one
+       cycle later for each ingress write that takes the context port.
+   * - locks
+     - ``lock_req_valid`` and ``lock_req_ready`` are a handshake.
+       ``lock_rsp_valid`` has no ready. An engine has one acquire
+       outstanding at a time, and its answer returns before the next
+       acquire. Releases go out back to back to different banks, so their
+       acknowledgements can return in another order, and the engine only
+       counts them.
+   * - memory read
+     - ``ar_valid`` and ``ar_ready`` are a handshake, and ``ar_addr`` carries
+       the full target address. ``r_valid`` has no ready, and the responses
+       return in request order.
+   * - memory write
+     - ``w_valid`` and ``w_ready`` are a handshake, and ``w_addr`` carries the
+       full target address. ``b_valid`` has no ready, and the responses
+       return in request order.
+   * - snapshot read
+     - ``snap_rd_valid`` and ``snap_rd_ready`` are a handshake.
+       ``snap_rd_data_valid`` marks the data and has no ready. The data
+       come two cycles after the handshake cycle.
+   * - completion
+     - ``cpl_valid`` and ``cpl_ready`` are a handshake.
+   * - configuration
+     - ``lock_timeout`` is taken when the engine sends its first lock
+       request. ``lock_retry`` is high for one cycle for each denied acquire.
 
 The budgets come from the routed flat layout of the 1.1 GHz grade with
 four engines, timed in the functional mode with the functional

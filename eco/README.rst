@@ -119,7 +119,7 @@ these cases, and ``eco1-counter-proof-base`` shows that it fails when the
 saturation is missing.
 
 The core copy of ``LOCK_TIMEOUT`` is reloaded from the APB side within 16
-core cycles after ``rst_n``, while ``req_tready`` stays low for about 260
+core cycles after ``rst_n``, while ``req_tready`` stays low for 261
 cycles. The core's own reset value therefore never shows at a port, and the
 bench sees only the reloaded value. After the full reset and after
 ``rst_n`` alone the register holds its own reset value, so these runs show
