@@ -19,6 +19,7 @@
     "rtl/sram_1p.sv",
     "rtl/sram_2p.sv",
     "rtl/sync_bit.sv",
+    "rtl/reset_flag_sync.sv",
     "rtl/tap.sv",
     "rtl/marlin_cas.sv"
   ],

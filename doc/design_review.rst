@@ -11,7 +11,10 @@ releases 1.2 and 1.3. Rows D1 to D5 are review findings on the plan for the
 eight-engine derivative, taken up in its specification (section
 Eight-engine derivative) and its flow before its layout. Rows D6 to D8 are
 findings on the plan to merge the derivative's memory requests by engine
-row, taken up in its fit and its memory port. The other fixes
+row, taken up in its fit and its memory port. Rows B1 and B2 are faults
+in the crossings between the TAP and the BIST sequencer, found after
+release 1.3 in every released configuration and mended in release 1.6. The
+other fixes
 are in the specification, the interface specification or the notes Metal
 revision 1. Each row names the run or check that covers it, and says so
 where that run has not been made yet.
@@ -348,3 +351,33 @@ where that run has not been made yet.
      - ``make e8-mem-equiv`` and its bad case for the merge as it stands;
        for the row registers, the runs record's attempt I-a. **Open** until
        the scoreboard is fixed
+   * - B1
+     - high
+     - A BIST start whose request is still in the TAP when ``rst_n`` is
+       asserted, or that is made while ``rst_n`` is low, reaches the
+       sequencer after the release and runs (macro 16: ``req_tready`` up
+       617 cycles after the release instead of 261, ``BIST_STATUS`` 0x0004).
+       The TAP did not see ``rst_n``, and the sequencer's guard covered only
+       a request already raised.
+     - A reset synchronizer on ``tck`` (``u_tap.u_core_reset_sync``) is
+       cleared at once by ``rst_n``. While it is low the TAP drops a held
+       start and takes none, also with ``tck`` stopped, and after the
+       release it ignores ``BIST_RUN`` until the flag rises.
+     - ``make bist-crossing-check``, bench ``bist_reset_tb`` (``rst_n`` at
+       every cycle from the Update-DR to the start's arrival at the core,
+       at several ``tck`` phases, during a long reset, with ``tck``
+       stopped, and Update-DR left at each of the first edges after the
+       release); its bad case on the unmended TAP fails
+   * - B2
+     - medium
+     - Done, fail and each address bit crossed to ``tck`` through synchronizers
+       of their own. With fail 200 ps behind done, 4 of 2,000 polls read
+       done 1, fail 0 and a mixed address for a failing macro.
+     - The TAP copies fail and the address as words one ``tck`` cycle after
+       the synchronized done rises, and shows done only with that copy,
+       never while a start is in flight or the core is in reset. Sign-off
+       lists the copy as a qualified crossing of its own.
+     - ``make bist-crossing-check``, bench ``tap_status_tb`` (skewed
+       fields swept over five ``tck`` periods, and the falling side at a
+       new start and at ``rst_n``); its bad case on the unmended TAP fails;
+       sign-off's ``crossings`` check

@@ -513,7 +513,9 @@ instruction register captures ``0b0001``. ``trst_n`` and five TCK cycles with
    * - 1
      - running
    * - 2
-     - done: the last March C- run finished
+     - done: the last March C- run finished, shown with its fail and
+       address; 0 from a start's Update-DR until the start has reached the
+       core, and while ``rst_n`` is asserted
    * - 3
      - fail: the last finished run found a mismatch
    * - 11:4
@@ -599,8 +601,11 @@ compare drain, 8 cycles of initialization and the 256-cycle lock bank clear.
      - 597
 
 ``BIST_STATUS`` keeps done, fail and the address until the next start or
-``rst_n``. ``trst_n`` does not stop a run. A start requested while BIST is
-running is ignored.
+``rst_n``. Done is set in the same word as that run's fail and address, so
+the first word that shows done carries the result. It is set at the third
+rising edge of ``tck`` after the result reaches the TAP, and it is cleared
+again from the Update-DR of the next start. ``trst_n`` does not stop a run.
+A start requested while BIST is running is ignored.
 
 Resets
 ------
@@ -643,7 +648,7 @@ edges and puts it in Test-Logic-Reset at once. It must be released while
    * - ``trst_n``
      - 2 ``tck`` cycles
      - TAP controller, instruction and data registers, and a start that has
-       not left the TAP
+       not left the TAP or left it less than two ``clk`` cycles earlier
      - a BIST run in progress and its result
 
 ``rst_n`` also resets the stream partners and the fabric side of the memory
@@ -653,7 +658,9 @@ leave memory partly written.
 
 After ``rst_n`` is released, ``req_tready`` stays low until all eight lock
 banks have cleared their 256 entries. It rises just after edge 261, so
-exactly 261 rising ``clk`` edges sample it low. The first flit can be
+exactly 261 rising ``clk`` edges sample it low. A BIST start that reaches
+the core during the clear runs at once, and ``req_tready`` then rises after
+the run. The first flit can be
 accepted in the cycle after ``req_tready`` rises. ``apb_pready`` rises just
 after edge 4 of ``pclk`` after ``presetn`` is released, so a transfer
 started earlier is held with wait states until then. The TAP leaves
@@ -663,8 +670,13 @@ Test-Logic-Reset on the first TCK rising edge with ``tap_tms`` low after
 A reset of one domain alone never leaves a crossing between domains in a
 state that loses or repeats a later transfer: a copy of the APB
 configuration or a counter snapshot that was in flight is repeated or
-abandoned, and the next one completes normally. A BIST start that was in
-flight when ``rst_n`` was asserted is abandoned.
+abandoned, and the next one completes normally. A BIST start that is in
+flight when ``rst_n`` is asserted, or is made while it is asserted, is
+abandoned, at any phase of ``tck`` and also when ``tck`` is stopped with the
+start still in the TAP. After the release the TAP ignores ``BIST_RUN`` for
+the first rising edges of ``tck``: a start whose Update-DR is left at the
+second rising edge after the release or earlier is ignored, one left at the
+fourth or later is taken, and one left at the third can go either way.
 
 Test modes
 ----------

@@ -330,7 +330,9 @@ from one ordinary flop after each synchronizer. The flop is timed to every
 reset pin like any other path, so all flops of a domain enter and leave reset
 at the same edge. The logic is in reset from the second rising edge after the
 reset is asserted. The TAP keeps asynchronous-reset flops and is off the scan
-chains. Minimum lengths and what each reset clears are given in the interface
+chains. It also follows ``rst_n`` through a flag synchronized to ``tck``,
+which ``rst_n`` clears at once, so that a BIST start waiting in the TAP is
+dropped with a core reset even while ``tck`` is stopped. Minimum lengths and what each reset clears are given in the interface
 specification, section Resets.
 
 .. list-table::

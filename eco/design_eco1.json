@@ -19,6 +19,7 @@
     "build/eco1/src/rtl/sram_1p.sv",
     "build/eco1/src/rtl/sram_2p.sv",
     "build/eco1/src/rtl/sync_bit.sv",
+    "build/eco1/src/rtl/reset_flag_sync.sv",
     "build/eco1/src/rtl/tap.sv",
     "build/eco1/src/rtl/marlin_cas.sv"
   ],

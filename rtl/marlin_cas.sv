@@ -115,6 +115,7 @@ module marlin_cas
   tap u_tap (
     .tck            (tck),
     .trst_n         (trst_n),
+    .rst_n          (rst_n),
     .tap_tms        (tap_tms),
     .tap_tdi        (tap_tdi),
     .tap_tdo        (tap_tdo),

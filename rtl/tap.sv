@@ -2,6 +2,7 @@
 module tap (
   input  logic                           tck,
   input  logic                           trst_n,
+  input  logic                           rst_n,
   input  logic                           tap_tms,
   input  logic                           tap_tdi,
   output logic                           tap_tdo,
@@ -52,12 +53,16 @@ module tap (
   logic               run_pending_q;
   logic               request_q;
   logic [MACRO_W-1:0] request_select_q;
+  logic               core_ready;
+  logic               launch;
+  logic               start_busy;
   logic               ack_sync;
   logic               waiting_sync;
   logic               running_sync;
   logic               done_sync;
-  logic               fail_sync;
-  logic [7:0]         address_sync;
+  logic               result_valid_q;
+  logic               result_fail_q;
+  logic [7:0]         result_address_q;
   logic [15:0]        status_word;
   logic               tdo_next;
   logic               tdo_q;
@@ -112,11 +117,19 @@ module tap (
     end
   end
 
+  // CORE RESET
+  // rst_n clears a start held here, also while tck is stopped, and hides
+  // the result until the core has left reset.
+  reset_flag_sync u_core_reset_sync (
+    .clk     (tck),
+    .rst_n_in(rst_n),
+    .ready   (core_ready)
+  );
+
   // STATUS CROSSING
-  // The status bits are quasi-static: the result fields change only when a
-  // run starts or ends, and they are read by polling long after that, so
-  // each bit is synchronized on its own. The synchronizers have no reset,
-  // because trst_n is asynchronous and they only follow the core.
+  // The handshake and state bits are synchronized one by one. The
+  // synchronizers have no reset, because trst_n is asynchronous and they
+  // only follow the core.
   sync_bit u_ack_sync (
     .clk  (tck),
     .rst_n(1'b1),
@@ -145,30 +158,35 @@ module tap (
     .q    (done_sync)
   );
 
-  sync_bit u_fail_sync (
-    .clk  (tck),
-    .rst_n(1'b1),
-    .d    (status_fail),
-    .q    (fail_sync)
-  );
+  // RESULT CROSSING
+  // Fail and the address must reach a reader together with done. The core
+  // holds them from its done edge until the next start or rst_n, so they
+  // are copied as words one tck cycle after the synchronized done rises,
+  // when every bit has been steady for a full cycle. The copy is shown as
+  // done and is cleared while a start is in flight or the core is in reset.
+  // It has no trst_n reset, because trst_n keeps the result.
+  assign start_busy = run_pending_q || request_q || ack_sync;
 
-  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_address_sync
-    sync_bit u_address_sync (
-      .clk  (tck),
-      .rst_n(1'b1),
-      .d    (status_address[bit_index]),
-      .q    (address_sync[bit_index])
-    );
+  always_ff @(posedge tck) begin
+    if (!core_ready || start_busy || !done_sync) begin
+      result_valid_q <= 1'b0;
+      result_fail_q <= 1'b0;
+      result_address_q <= '0;
+    end else if (!result_valid_q) begin
+      result_valid_q <= 1'b1;
+      result_fail_q <= status_fail;
+      result_address_q <= status_address;
+    end
   end
 
   // A start is shown as waiting from the update until the core reports it.
   assign status_word = {
     4'b0,
-    address_sync,
-    fail_sync,
-    done_sync,
+    result_address_q,
+    result_fail_q,
+    result_valid_q && core_ready,
     running_sync,
-    waiting_sync || run_pending_q || request_q || ack_sync
+    waiting_sync || start_busy
   };
 
   // DATA REGISTERS
@@ -204,19 +222,26 @@ module tap (
   // START HANDSHAKE
   // A start waits in run_pending_q until the previous handshake has ended.
   // The select copy is loaded with the request and held while it is high,
-  // so the core samples it without a synchronizer.
+  // so the core samples it without a synchronizer. While core_ready is low
+  // a start is dropped and none is taken, so that no start made before or
+  // during rst_n reaches the core after it.
+  assign launch = core_ready && run_pending_q && !request_q && !ack_sync;
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       run_pending_q <= 1'b0;
       request_q <= 1'b0;
+    end else if (!core_ready) begin
+      run_pending_q <= 1'b0;
+      request_q <= 1'b0;
     end else begin
-      if (run_pending_q && !request_q && !ack_sync) begin
+      if (launch) begin
         run_pending_q <= 1'b0;
       end else if (state_q == UPDATE_DR && ir_q == IR_BIST_RUN && dr_shift_q[0]) begin
         run_pending_q <= 1'b1;
       end
 
-      if (run_pending_q && !request_q && !ack_sync) begin
+      if (launch) begin
         request_q <= 1'b1;
       end else if (request_q && ack_sync) begin
         request_q <= 1'b0;
@@ -227,7 +252,7 @@ module tap (
   // Left without reset so that trst_n cannot change it under a request
   // that the core is sampling.
   always_ff @(posedge tck) begin
-    if (run_pending_q && !request_q && !ack_sync) begin
+    if (launch) begin
       request_select_q <= select_q;
     end
   end
