@@ -5,7 +5,8 @@ import sys
 
 # Endpoints of the clock crossings that the sign-off configuration lists
 CROSSING_ENDPOINTS = ["*_sync.meta_q*", "u_apb_regs.core_cfg_q*", "u_apb_regs.apb_bank_q*",
-                      "u_mbist.select_q*", "u_mbist.last_q*", "u_mbist.state_q*", "u_mbist.done_q*"]
+                      "u_mbist.select_q*", "u_mbist.last_q*", "u_mbist.state_q*", "u_mbist.done_q*",
+                      "u_tap.result_fail_q*", "u_tap.result_address_q*"]
 
 CLASSES = [
     ("macro inputs", "a macro's input pin"),

@@ -96,9 +96,22 @@ reason = "the TAP reset of IEEE 1149.1 clears the TAP flops directly; trst_n is 
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["*"]
-to = ["*_sync.meta_q*"]
-reason = "handshake requests and acknowledges and status bits, each through a two-flop synchronizer of the receiving clock"
+from = ["u_apb_regs.cfg_request_q", "u_apb_regs.snapshot_request_q", "u_tap.request_q"]
+to = ["u_apb_regs.u_cfg_request_sync.meta_q", "u_apb_regs.u_snapshot_request_sync.meta_q", "u_mbist.u_request_sync.meta_q"]
+reason = "requests of the configuration copy, the counter snapshot and the BIST start, each held until its acknowledge and taken through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_ack_q", "u_apb_regs.snapshot_ack_q", "u_mbist.ack_q"]
+to = ["u_apb_regs.u_cfg_ack_sync.meta_q", "u_apb_regs.u_snapshot_ack_sync.meta_q", "u_tap.u_ack_sync.meta_q"]
+reason = "acknowledges of those three handshakes, each held until the request falls or toggles again, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["banks_ready", "engine_busy_q*", "u_mbist.running_q", "u_mbist.waiting_q", "u_mbist.done_q"]
+to = ["u_apb_regs.u_ready_sync.meta_q", "u_apb_regs.g_busy_sync*.u_busy_sync.meta_q", "u_apb_regs.u_bist_sync.meta_q",
+      "u_tap.u_waiting_sync.meta_q", "u_tap.u_running_sync.meta_q", "u_tap.u_done_sync.meta_q"]
+reason = "single status bits, each read on its own, through a two-flop synchronizer; the synchronized BIST done also qualifies the result below"
 
 [[crossing]]
 scheme = "qualified"
@@ -117,6 +130,12 @@ scheme = "qualified"
 from = ["u_tap.request_select_q"]
 to = ["u_mbist.select_q", "u_mbist.last_q", "u_mbist.state_q", "u_mbist.done_q"]
 reason = "BIST select: the TAP holds the macro number with its start request, and the sequencer takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result_fail_q", "u_mbist.result_address_q"]
+to = ["u_tap.result_fail_q", "u_tap.result_address_q"]
+reason = "BIST result: the sequencer holds fail and the first failing address from its done edge until the next start or rst_n, and the TAP copies both as one word one tck cycle after the synchronized done rises, so every bit has been steady for a full tck cycle"
 
 # SCAN
 [[inserted]]
