@@ -93,4 +93,27 @@ bist-crossing-check-bad: $(RTL_FILES) $(BIST_CROSSING_MODELS) $(BIST_RESET_BENCH
 	fi; \
 	exit $$failed
 
-.PHONY: bist-crossing-check bist-crossing-check-bad
+# MUTANT OF THE START HANDSHAKE
+# Sign-off's mutant draw holds one change that its locked bench cannot see:
+# run_pending_q without its trst_n reset. bist_reset_tb must catch it in
+# case e, where a start held with tck stopped must not survive trst_n.
+BIST_CROSSING_MUTANT_DIR = $(BIST_CROSSING_DIR)/pending_without_trst
+BIST_CROSSING_MUTANT_PATCH = tests/cases/tap_pending_without_trst.patch
+BIST_CROSSING_MUTANT_RTL_FILES = $(patsubst rtl/%,$(BIST_CROSSING_MUTANT_DIR)/rtl/%,$(RTL_FILES))
+
+bist-crossing-mutant: $(RTL_FILES) $(BIST_CROSSING_MODELS) $(BIST_RESET_BENCH) $(BIST_CROSSING_MUTANT_PATCH)
+	@rm -rf $(BIST_CROSSING_MUTANT_DIR) && mkdir -p $(BIST_CROSSING_MUTANT_DIR)
+	@cp -R rtl $(BIST_CROSSING_MUTANT_DIR)/
+	@patch -d $(BIST_CROSSING_MUTANT_DIR) -p1 -F 0 -N -s --no-backup-if-mismatch -i $(CURDIR)/$(BIST_CROSSING_MUTANT_PATCH) \
+	  || { echo "bist-crossing-mutant: $(BIST_CROSSING_MUTANT_PATCH) does not apply to rtl/"; exit 1; }
+	@$(call bist_crossing_sim,bist_reset_tb,$(BIST_CROSSING_MUTANT_RTL_FILES) $(BIST_CROSSING_MODELS) $(BIST_RESET_BENCH),$(BIST_CROSSING_MUTANT_DIR)/bist_reset)
+	@run=$(BIST_CROSSING_MUTANT_DIR)/bist_reset; \
+	if ( $(call bist_crossing_passed,$$run) ); then \
+	  echo "bist-crossing-mutant: bist_reset_tb passed on the mutant"; exit 1; \
+	elif grep -q '^e .*FAIL (BIST ran after trst_n)' $$run/run.log && ! grep -q '^check failed' $$run/run.log; then \
+	  echo "bist-crossing-mutant: bist_reset_tb caught the mutant in case e, $$(grep -c '^e .*FAIL' $$run/run.log) trials"; \
+	else \
+	  echo "bist-crossing-mutant: bist_reset_tb failed for another reason, log $$run/run.log"; exit 1; \
+	fi
+
+.PHONY: bist-crossing-check bist-crossing-check-bad bist-crossing-mutant
