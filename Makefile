@@ -137,7 +137,7 @@ ifneq ($(DERIVATIVE),)
 else ifeq ($(REVISION),)
 OWN_CHECKS = layout-check layout-check-bad layout-targets layout-targets-bad layout-clock-report-bad \
   layout-spare-check layout-spare-check-bad scan-shift scan-shift-bad bist-sim bist-sim-bad xcheck xcheck-bad views-check views-check-bad \
-  assert-check assert-check-bad bist-crossing-check bist-crossing-check-bad
+  assert-check assert-check-bad bist-crossing-check bist-crossing-check-bad bist-crossing-mutant
 else
 # A revision keeps its base's floorplan, cells and chains, which the frozen
 # check holds it to; its own tests of the change stand in the patch's folder.
@@ -208,7 +208,7 @@ ci:
 	for revision in $(REVISIONS); do \
 	  $(MAKE) signoff-design GRADE= REVISION=$$revision && $(MAKE) signoff-design GRADE=1g2 REVISION=$$revision || exit 1; \
 	done
-	$(MAKE) xcheck xcheck-bad assert-check assert-check-bad bist-crossing-check bist-crossing-check-bad
+	$(MAKE) xcheck xcheck-bad assert-check assert-check-bad bist-crossing-check bist-crossing-check-bad bist-crossing-mutant
 	for revision in $(REVISIONS); do $(MAKE) $$revision-checks || exit 1; done
 	$(MAKE) -j2 ci-flow-1g1 ci-flow-1g2
 	$(MAKE) views-check views-check-bad GRADE=1g2

@@ -124,3 +124,37 @@ left ``signoff/pending``, since nothing fails under it.
 The bench is about 5 s on the RTL (sign-off's ``rtl_simulation_s`` 4.4 s),
 within the 40 s that the mutant and gate-level runs allow. The design is
 not changed to remove a mutant.
+
+Mutants after the BIST crossing mend
+====================================
+
+The TAP's new start logic moved one draw of sign-off's mutant check (run
+d16, ``make signoff-design`` on commit 56e0264, default seed). It caught 26
+of the 30 mutants drawn over all modules, at the bar of 26, and 19 of the
+20 in control logic (mutant 91 proved equivalent and replaced, 107 as
+before). Mutants 5 and 12 are those above, and mutant 29 is mutant 27
+above under a new number (engine 2 left out of lock bank 7's round-robin
+mask), so only the order of grants changes. Mutant 4 is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - sign-off's bench
+     - project's test
+   * - 4
+     - ``u_tap.run_pending_q`` loses its ``trst_n`` reset
+     - survived
+     - caught by ``bist_reset_tb``, case e: a start held in the TAP with
+       ``tck`` stopped survives ``trst_n`` and runs on macro 0 (2 of 6
+       trials fail, "BIST ran after trst_n"). The trials in which ``tck``
+       runs under ``trst_n`` lose the start anyway, because ``request_q``
+       keeps its reset
+
+Sign-off's mutant check runs only the design's bench, which is locked, so
+its count does not see ``bist_reset_tb``. ``make bist-crossing-mutant``
+takes that one reset out of a copy of the RTL
+(``tests/cases/tap_pending_without_trst.patch``) and passes only when
+case e catches it; CI runs it. The derivative's top draws the same mutant (its number 4),
+and its count there is 27 of 30 and 18 of 20 (run fn-e8c).
