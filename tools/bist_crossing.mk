@@ -35,7 +35,7 @@ endef
 
 bist-crossing-check: $(RTL_FILES) $(BIST_CROSSING_MODELS) $(BIST_RESET_BENCH) $(TAP_STATUS_BENCH)
 	@$(call bist_crossing_sim,bist_reset_tb,$(RTL_FILES) $(BIST_CROSSING_MODELS) $(BIST_RESET_BENCH),$(BIST_CROSSING_DIR)/check/bist_reset)
-	@$(call bist_crossing_sim,tap_status_tb,$(addprefix rtl/,$(TAP_STATUS_RTL)) $(TAP_STATUS_BENCH),$(BIST_CROSSING_DIR)/check/tap_status)
+	@$(call bist_crossing_sim,tap_status_tb,$(addprefix rtl/,$(TAP_STATUS_RTL)) $(wildcard model/cells/*.v) $(TAP_STATUS_BENCH),$(BIST_CROSSING_DIR)/check/tap_status)
 	@failed=0; \
 	for bench in bist_reset tap_status; do \
 	  if ( $(call bist_crossing_passed,$(BIST_CROSSING_DIR)/check/$$bench) ); then \
