@@ -167,12 +167,6 @@ if {$test_mode} {
   set_input_delay {*}$at_pclk -min 0 [get_ports presetn]
   set_input_delay {*}$at_tck -max $tap_budget [get_ports trst_n]
   set_input_delay {*}$at_tck -min 0 [get_ports trst_n]
-  # rst_n also clears the TAP's reset flag on tck, which is asynchronous to
-  # clk in every mode. The tester's input delay counts in that path, so it is
-  # bounded to one clk period of the test modes.
-  set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks tck]
-  # rst_n to tck is asynchronous: no hold check
-  set_false_path -hold -from [get_ports rst_n] -to [get_clocks tck]
 } else {
   # rst_n is asynchronous and enters through its reset synchronizer. The
   # bound of one core period keeps its skew across the synchronizer's flops.

@@ -682,8 +682,9 @@ Test modes
 ----------
 
 In ``scan_mode`` the reset synchronizers pass ``rst_n`` and ``presetn``
-straight through, clock gates are enabled by ``scan_en``, and ``scan_out``
-carries the 32 chain outputs. The chain definition is written by the flow.
+straight through, ``rst_n`` no longer reaches the TAP, clock gates are
+enabled by ``scan_en``, and ``scan_out`` carries the 32 chain outputs. The
+chain definition is written by the flow.
 
 Release 1.3, metal revision 1
 -----------------------------

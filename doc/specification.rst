@@ -332,7 +332,9 @@ at the same edge. The logic is in reset from the second rising edge after the
 reset is asserted. The TAP keeps asynchronous-reset flops and is off the scan
 chains. It also follows ``rst_n`` through a flag synchronized to ``tck``,
 which ``rst_n`` clears at once, so that a BIST start waiting in the TAP is
-dropped with a core reset even while ``tck`` is stopped. Minimum lengths and what each reset clears are given in the interface
+dropped with a core reset even while ``tck`` is stopped. In ``scan_mode``
+that clear is held off, since the tester times ``rst_n`` against ``clk``
+there and the TAP is idle. Minimum lengths and what each reset clears are given in the interface
 specification, section Resets.
 
 .. list-table::

@@ -23,33 +23,42 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Every port that switches meets a buffer. buffer_ports leaves out ports under
 # case analysis and the scan outputs, which scan_mode gates, so any port still
 # without one gets it here. Tied outputs never switch.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set name [$port getName]
-  if {$name in $clock_ports} {
-    continue
-  }
-  set unbuffered 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$port getIoType] eq "INPUT" && ![regexp {^BUF} [$master getName]]} {
-      set unbuffered 1
+proc buffer_bare_ports {} {
+  global clock_ports port_buffer
+  set block [ord::get_db_block]
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
     }
-    if {[$port getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|TIE)} [$master getName]]} {
-      set unbuffered 1
+    set name [$port getName]
+    if {$name in $clock_ports} {
+      continue
     }
-  }
-  if {$unbuffered} {
-    set stem [string map {[ _ ] {}} $name]_port
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name $stem -net_name $stem
-    puts "port buffer added on $name"
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$port getIoType] eq "INPUT" && ![regexp {^BUF} [$master getName]]} {
+        set unbuffered 1
+      }
+      if {[$port getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|TIE)} [$master getName]]} {
+        set unbuffered 1
+      }
+    }
+    if {$unbuffered} {
+      set stem [string map {[ _ ] {}} $name]_port
+      if {[$block findInst $stem] ne "NULL" || [$block findNet $stem] ne "NULL"} {
+        append stem _again
+      }
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer -buffer_name $stem -net_name $stem
+      puts "port buffer added on $name"
+    }
   }
 }
+
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+buffer_bare_ports
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
@@ -57,6 +66,10 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair may rebuild a cone of logic onto a port's own net, which takes
+# its buffer away, so the ports are checked again.
+buffer_bare_ports
 detailed_placement
 check_placement
 

@@ -116,6 +116,7 @@ module marlin_cas
     .tck            (tck),
     .trst_n         (trst_n),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .tap_tms        (tap_tms),
     .tap_tdi        (tap_tdi),
     .tap_tdo        (tap_tdo),

@@ -3,6 +3,7 @@ module tap (
   input  logic                           tck,
   input  logic                           trst_n,
   input  logic                           rst_n,
+  input  logic                           scan_mode,
   input  logic                           tap_tms,
   input  logic                           tap_tdi,
   output logic                           tap_tdo,
@@ -121,9 +122,10 @@ module tap (
   // rst_n clears a start held here, also while tck is stopped, and hides
   // the result until the core has left reset.
   reset_flag_sync u_core_reset_sync (
-    .clk     (tck),
-    .rst_n_in(rst_n),
-    .ready   (core_ready)
+    .clk      (tck),
+    .rst_n_in (rst_n),
+    .scan_mode(scan_mode),
+    .ready    (core_ready)
   );
 
   // STATUS CROSSING

@@ -89,6 +89,7 @@ module tap_status_tb;
     .trst_n         (trst_n),
 `ifndef TAP_WITHOUT_RST_N
     .rst_n          (rst_n),
+    .scan_mode      (1'b0),
 `endif
     .tap_tms        (tap_tms),
     .tap_tdi        (tap_tdi),
