@@ -1,14 +1,15 @@
 # BENCH
 # The same files and runs stand in the bench entry of design.json, which sign-off reads.
 BENCH_DIR = $(BUILD)/tb
-BENCH_TOP = marlin_cas_tb
+BENCH_TOP = marlin_cas_bist_reset_tb
 BENCH_FILES = model/ref/marlin_ref_pkg.sv tb/marlin_scoreboard_pkg.sv tb/marlin_stimulus_pkg.sv \
 	tb/marlin_req_driver.sv tb/marlin_rsp_monitor.sv tb/marlin_axi_memory.sv tb/marlin_apb_master.sv \
-	tb/marlin_tap_driver.sv tb/marlin_cas_tb.sv
+	tb/marlin_tap_driver.sv tb/marlin_cas_tb.sv tb/marlin_cas_bist_reset_tb.sv
 BENCH_RUNS = +test=workload,+seed=1 +test=throughput,+seed=2 +test=locks,+seed=3 +test=errors,+seed=4 \
 	+test=capacity,+seed=5 +test=apb,+seed=6 +test=bist,+seed=7 +test=resets,+seed=8 \
 	+test=crossings,+seed=9 +test=random,+seed=10 \
-	+test=bist_fault,+seed=11,+stuck_instance=g_bank[4].,+stuck_macro=fakeregfile_32x46,+stuck_address=19,+stuck_bit=13,+stuck_value=1
+	+test=bist_fault,+seed=11,+stuck_instance=g_bank[4].,+stuck_macro=fakeregfile_32x46,+stuck_address=19,+stuck_bit=13,+stuck_value=1 \
+	+test=bist,+seed=12,+bist_start_under_reset
 SIM_MODELS = $(wildcard model/macros/*.v) $(wildcard model/cells/*.v)
 CLK_PERIOD_NS = 0.909
 BENCH_SEED ?= 1
