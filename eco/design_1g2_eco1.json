@@ -59,7 +59,7 @@
     }
   ],
   "bench": {
-    "top": "marlin_cas_tb",
+    "top": "marlin_cas_bist_reset_tb",
     "files": [
       "model/ref/marlin_ref_pkg.sv",
       "build/eco1/src/tb/marlin_scoreboard_pkg.sv",
@@ -69,7 +69,8 @@
       "build/eco1/src/tb/marlin_axi_memory.sv",
       "build/eco1/src/tb/marlin_apb_master.sv",
       "build/eco1/src/tb/marlin_tap_driver.sv",
-      "build/eco1/src/tb/marlin_cas_tb.sv"
+      "build/eco1/src/tb/marlin_cas_tb.sv",
+      "build/eco1/src/tb/marlin_cas_bist_reset_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -85,7 +86,8 @@
       "+test=resets +seed=8",
       "+test=crossings +seed=9",
       "+test=random +seed=10",
-      "+test=bist_fault +seed=11 +stuck_instance=g_bank[4]. +stuck_macro=fakeregfile_32x46 +stuck_address=19 +stuck_bit=13 +stuck_value=1"
+      "+test=bist_fault +seed=11 +stuck_instance=g_bank[4]. +stuck_macro=fakeregfile_32x46 +stuck_address=19 +stuck_bit=13 +stuck_value=1",
+      "+test=bist +seed=12 +bist_start_under_reset"
     ]
   },
   "spec": "doc/specification.rst",
