@@ -3,38 +3,38 @@ marlin_cas,bench_engines,4
 marlin_cas,bench_txn_interval_cycles,23.27
 marlin_cas,bench_workload_end_ns,2798.4
 marlin_cas,bench_workload_start_ns,410.4
-marlin_cas,cell_area_um2,12295.8
+marlin_cas,cell_area_um2,12341.1
 marlin_cas,core_area_um2,26224.3
 marlin_cas,die_area_um2,32189.6
 marlin_cas,engine_txn_cycles,93.08
-marlin_cas,excepted_endpoints,1464
+marlin_cas,excepted_endpoints,1472
 marlin_cas,exceptions,23
-marlin_cas,hold_slack_ns,0.009344
+marlin_cas,hold_slack_ns,0.009527
 marlin_cas,max_delays_ns,0.909
 marlin_cas,period_ns,0.909
-marlin_cas,power_mw,70.275
-marlin_cas,setup_slack_ns,0.07316
-marlin_cas,synth_cells,68040
-marlin_cas,timed_endpoints,140175
-marlin_cas,wire_length_um,635737
+marlin_cas,power_mw,70.2437
+marlin_cas,setup_slack_ns,0.038621
+marlin_cas,synth_cells,67996
+marlin_cas,timed_endpoints,140151
+marlin_cas,wire_length_um,637287
 marlin_cas_1g2,bench_engines,4
 marlin_cas_1g2,bench_txn_interval_cycles,23.09
 marlin_cas_1g2,bench_workload_end_ns,2780.1
 marlin_cas_1g2,bench_workload_start_ns,382.8
-marlin_cas_1g2,cell_area_um2,12314.6
+marlin_cas_1g2,cell_area_um2,12313.5
 marlin_cas_1g2,core_area_um2,26224.3
 marlin_cas_1g2,die_area_um2,32189.6
 marlin_cas_1g2,engine_txn_cycles,92.36
-marlin_cas_1g2,excepted_endpoints,1464
+marlin_cas_1g2,excepted_endpoints,1472
 marlin_cas_1g2,exceptions,23
-marlin_cas_1g2,hold_slack_ns,0.005821
+marlin_cas_1g2,hold_slack_ns,0.009147
 marlin_cas_1g2,max_delays_ns,0.833
 marlin_cas_1g2,period_ns,0.833
-marlin_cas_1g2,power_mw,76.7117
-marlin_cas_1g2,setup_slack_ns,0.028966
-marlin_cas_1g2,synth_cells,68019
-marlin_cas_1g2,timed_endpoints,140183
-marlin_cas_1g2,wire_length_um,642729
+marlin_cas_1g2,power_mw,76.72
+marlin_cas_1g2,setup_slack_ns,0.029517
+marlin_cas_1g2,synth_cells,68053
+marlin_cas_1g2,timed_endpoints,140147
+marlin_cas_1g2,wire_length_um,639244
 marlin_cas_1g2_eco1,bench_engines,4
 marlin_cas_1g2_eco1,bench_txn_interval_cycles,23.09
 marlin_cas_1g2_eco1,bench_workload_end_ns,2780.1
