@@ -6,9 +6,9 @@ module marlin_cas_bist_reset_tb;
   localparam int QUIET_CYCLES = 1000;
   localparam int OFFSETS [4] = '{0, 2, 8, 16};     // clk cycles from the Update-DR's falling tck edge
 
-  // A run of the bench, or, with +bist_start_under_reset, BIST starts made just before and during rst_n
-  // through the bench's own TAP and reset tasks. The bench's run is then held back, and its clear check
-  // after each release judges whether a start survived.
+  // A run of the bench, or, with +bist_start_under_reset, BIST starts made just before and during rst_n,
+  // and one held over trst_n, through the bench's own TAP and reset tasks. The bench's run is then held
+  // back, and its clear check after each release judges whether a start survived.
   marlin_cas_tb bench ();
 
   task automatic quiet_after_clear(input string what);
@@ -60,6 +60,18 @@ module marlin_cas_bist_reset_tb;
     quiet_after_clear("start under rst_n");
   endtask
 
+  // The start is held in the TAP with tck stopped when trst_n comes, which must cancel it.
+  task automatic start_held_over_trst();
+    logic [31:0] captured;
+    bench.bist_select(MACRO);
+    bench.u_tap.data(32'h1, 1, captured);
+    force bench.tck = 1'b0;
+    bench.tap_reset(2);
+    release bench.tck;
+    bench.tap_reset_by_tms();
+    quiet_after_clear("start held over trst_n");
+  endtask
+
   initial begin
     if ($test$plusargs("bist_start_under_reset")) begin
       force bench.start_run = 1'b0;
@@ -68,6 +80,7 @@ module marlin_cas_bist_reset_tb;
       foreach (OFFSETS[index])
         start_before_reset(OFFSETS[index]);
       start_under_reset();
+      start_held_over_trst();
       bench.run_finished = 1'b1;
     end
   end
