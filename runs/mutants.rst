@@ -128,33 +128,47 @@ not changed to remove a mutant.
 Mutants after the BIST crossing mend
 ====================================
 
-The TAP's new start logic moved one draw of sign-off's mutant check (run
-d16, ``make signoff-design`` on commit 56e0264, default seed). It caught 26
-of the 30 mutants drawn over all modules, at the bar of 26, and 19 of the
-20 in control logic (mutant 91 proved equivalent and replaced, 107 as
-before). Mutants 5 and 12 are those above, and mutant 29 is mutant 27
-above under a new number (engine 2 left out of lock bank 7's round-robin
-mask), so only the order of grants changes. Mutant 4 is new.
+The TAP's new start logic moved sign-off's draw. On the locked bench alone
+(runs b3 and b4, default seed) the check caught 25 of the 30 mutants drawn
+over all modules, one under the bar of 26, and 19 of the 20 in control
+logic. Mutants 5 and 12 are those above, and mutant 29 is mutant 27 above
+under a new number (engine 2 left out of lock bank 7's round-robin mask).
+Mutants 4 and 18 are new, and both undo the mend in a way that no run of
+the locked bench can show, since none makes a BIST start near a reset.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - sign-off's bench
-     - project's test
+     - locked bench
+     - with the twelfth run
    * - 4
      - ``u_tap.run_pending_q`` loses its ``trst_n`` reset
      - survived
-     - caught by ``bist_reset_tb``, case e: a start held in the TAP with
-       ``tck`` stopped survives ``trst_n`` and runs on macro 0 (2 of 6
-       trials fail, "BIST ran after trst_n"). The trials in which ``tck``
-       runs under ``trst_n`` lose the start anyway, because ``request_q``
-       keeps its reset
+     - caught: a start held with ``tck`` stopped survives ``trst_n`` and
+       runs on macro 0
+   * - 18
+     - the reset flag's ``scan_mode`` input stuck at 1, so ``rst_n`` never
+       clears it
+     - survived
+     - caught: every start made before or under ``rst_n`` runs after the
+       release, and ``req_tready`` rises 611 to 624 cycles after it
+       (the bench allows 256 to 400)
 
-Sign-off's mutant check runs only the design's bench, which is locked, so
-its count does not see ``bist_reset_tb``. ``make bist-crossing-mutant``
-takes that one reset out of a copy of the RTL
-(``tests/cases/tap_pending_without_trst.patch``) and passes only when
-case e catches it; CI runs it. The derivative's top draws the same mutant (its number 4),
-and its count there is 27 of 30 and 18 of 20 (run fn-e8c).
+The bench's top is now ``marlin_cas_bist_reset_tb``, which holds the locked
+bench unchanged and adds a twelfth run (``+test=bist +seed=12
++bist_start_under_reset``). That run holds the locked bench's own run back
+and makes six BIST starts through the bench's TAP and reset tasks: with
+``rst_n`` falling 0, 2, 8 and 16 cycles after the Update-DR, one made under
+``rst_n``, and one held over ``trst_n`` with ``tck`` stopped. The locked
+bench's clear check after each release judges each start, and the top adds
+a 1,000-cycle watch on ``req_tready`` and a ``BIST_STATUS`` read. With it,
+run d18 (``signoff run --only bench,mutants`` on commit ec9038c) caught 27
+of 30 and 19 of 20; the survivors are 5, 12, 29 and 107, as before the
+mend. ``make bist-crossing-mutant`` also shows mutant 4 caught by
+``bist_reset_tb`` (``tests/cases/tap_pending_without_trst.patch``).
+
+The derivative's top keeps its own bench top, which holds the locked bench
+without the twelfth run. Its draw also holds mutant 4, and its count there
+is 27 of 30 and 18 of 20 (run fn-e8c).
