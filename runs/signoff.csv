@@ -73,17 +73,17 @@ marlin_cas_eco1,bench_engines,4
 marlin_cas_eco1,bench_txn_interval_cycles,23.27
 marlin_cas_eco1,bench_workload_end_ns,2798.4
 marlin_cas_eco1,bench_workload_start_ns,410.4
-marlin_cas_eco1,cell_area_um2,12295.8
+marlin_cas_eco1,cell_area_um2,12341.1
 marlin_cas_eco1,core_area_um2,26224.3
 marlin_cas_eco1,die_area_um2,32189.6
 marlin_cas_eco1,engine_txn_cycles,93.08
-marlin_cas_eco1,excepted_endpoints,1464
+marlin_cas_eco1,excepted_endpoints,1472
 marlin_cas_eco1,exceptions,23
-marlin_cas_eco1,hold_slack_ns,0.009304
+marlin_cas_eco1,hold_slack_ns,0.009527
 marlin_cas_eco1,max_delays_ns,0.909
 marlin_cas_eco1,period_ns,0.909
-marlin_cas_eco1,power_mw,70.279
-marlin_cas_eco1,setup_slack_ns,0.048514
-marlin_cas_eco1,synth_cells,67897
-marlin_cas_eco1,timed_endpoints,140175
-marlin_cas_eco1,wire_length_um,637517
+marlin_cas_eco1,power_mw,70.2479
+marlin_cas_eco1,setup_slack_ns,0.023405
+marlin_cas_eco1,synth_cells,68089
+marlin_cas_eco1,timed_endpoints,140151
+marlin_cas_eco1,wire_length_um,639487
