@@ -238,7 +238,7 @@ ci-flow:
 ci-revision:
 	$(MAKE) synth
 	$(MAKE) layout-final layout-clock-report
-	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending
+	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending --prefix $(REVISION)_$(if $(GRADE),$(GRADE)_)
 	$(MAKE) layout-targets layout-spare-check
 	$(MAKE) equivalence-revision
 	$(MAKE) scan-shift bist-sim
