@@ -39,20 +39,20 @@ marlin_cas_1g2_eco1,bench_engines,4
 marlin_cas_1g2_eco1,bench_txn_interval_cycles,23.09
 marlin_cas_1g2_eco1,bench_workload_end_ns,2780.1
 marlin_cas_1g2_eco1,bench_workload_start_ns,382.8
-marlin_cas_1g2_eco1,cell_area_um2,12314.6
+marlin_cas_1g2_eco1,cell_area_um2,12313.5
 marlin_cas_1g2_eco1,core_area_um2,26224.3
 marlin_cas_1g2_eco1,die_area_um2,32189.6
 marlin_cas_1g2_eco1,engine_txn_cycles,92.36
-marlin_cas_1g2_eco1,excepted_endpoints,1464
+marlin_cas_1g2_eco1,excepted_endpoints,1472
 marlin_cas_1g2_eco1,exceptions,23
-marlin_cas_1g2_eco1,hold_slack_ns,0.006148
+marlin_cas_1g2_eco1,hold_slack_ns,0.009147
 marlin_cas_1g2_eco1,max_delays_ns,0.833
 marlin_cas_1g2_eco1,period_ns,0.833
-marlin_cas_1g2_eco1,power_mw,76.7159
-marlin_cas_1g2_eco1,setup_slack_ns,0.028528
-marlin_cas_1g2_eco1,synth_cells,68067
-marlin_cas_1g2_eco1,timed_endpoints,140183
-marlin_cas_1g2_eco1,wire_length_um,644400
+marlin_cas_1g2_eco1,power_mw,76.725
+marlin_cas_1g2_eco1,setup_slack_ns,-0.053346
+marlin_cas_1g2_eco1,synth_cells,67745
+marlin_cas_1g2_eco1,timed_endpoints,140147
+marlin_cas_1g2_eco1,wire_length_um,641408
 marlin_cas_e8_engine,bench_engines,8
 marlin_cas_e8_engine,bench_txn_interval_cycles,11.89
 marlin_cas_e8_engine,bench_workload_end_ns,2786.5
