@@ -619,7 +619,8 @@ an inverter.
 
 All spares are LVT. LVT is the flavour of the flops and ties and of the
 faster part of the logic, while most of the logic is RVT (in the 1.1 GHz
-grade 23,500 of the 80,345 cells are LVT, 54,435 RVT and 2,410 SLVT). A
+grade of release 1.6, 21,522 of the 80,221 cells are LVT, 57,481 RVT and
+1,218 SLVT). A
 spare gate usually adds a detour to the path that it joins, so it takes
 LVT, the faster of the two flavours that do not count against the SLVT
 limit.
@@ -649,16 +650,16 @@ both figures.
      - 1.2 GHz grade
    * - clusters
      - 105
-     - 107
+     - 104
    * - clusters in dense squares
      - 50, in 13 squares
-     - 52, in 13 squares
+     - 48, in 12 squares
    * - cells
-     - 1,680 (2.1% of 80,345)
-     - 1,712 (2.1% of 79,955)
+     - 1,680 (2.1% of 80,221)
+     - 1,664 (2.1% of 80,562)
    * - spare flops on ``clk``, on ``pclk``
      - 103, 2
-     - 107, 0
+     - 103, 1
    * - farthest free point of the rows from a cluster centre (Manhattan)
      - 20.0 um
      - 20.0 um
@@ -684,18 +685,19 @@ After every stage (``spares``, ``stitch``, ``place``, ``cts``,
 ``global_route``, ``route``, ``final``) the flow writes
 ``spares_STAGE.json`` into the layout folder. It counts the spares by
 master, the gates that are still tied, open and kept, and the flops on a
-clock net. The 1.1 GHz grade reads 1,680 cells at every stage, 1,365 gates
-tied, open and kept, and 105 flops clocked, and the 1.2 GHz grade reads
-1,712, 1,391 and 107. These counts are reports and do not stop the flow.
+clock net. In release 1.6 the 1.1 GHz grade reads 1,680 cells at every
+stage, 1,365 gates tied, open and kept, and 105 flops clocked, and the
+1.2 GHz grade reads 1,664, 1,352 and 104. These counts are reports and do not stop the flow.
 The placement picture draws the spares in a colour of their own.
 
 Scan chains and test coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spare flops are stitched into the 32 chains with every other flop, and
-the chains stay balanced. The 1.1 GHz grade has 16,727 flops on its chains,
-522 to 523 a chain, at most 0.14% from the mean against the limit of 2%.
-The 1.2 GHz grade has 16,729, also 522 to 523 a chain (0.15%).
+the chains stay balanced. In release 1.6 the 1.1 GHz grade has 16,727
+flops on its chains, 522 to 523 a chain, at most 0.14% from the mean
+against the limit of 2%. The 1.2 GHz grade has 16,726, also 522 to 523 a
+chain (0.13%).
 
 The spares change test coverage in three ways.
 
@@ -706,8 +708,8 @@ The spares change test coverage in three ways.
 - The spare gates have their inputs tied and their outputs open, so none of
   their faults can be tested, by construction.
 
-We estimated the share from the final netlist of each grade by counting
-signal pins. A cluster's gates have 42 pins (two to four inputs and one
+We estimated the share from the final netlist of each grade of release
+1.2 by counting signal pins. A cluster's gates have 42 pins (two to four inputs and one
 output each).
 
 .. list-table::

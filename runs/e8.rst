@@ -1108,6 +1108,21 @@ their margins at both corners, and the tolerance can stand as a flow aim
 rather than a limit. These figures are of release 1.3's port and stand for
 the merged port only where the two share the layout.
 
+With release 1.6's TAP
+----------------------
+
+The mended TAP (runs record Release 1.6) is in the top's RTL too. Run
+fn-e8c ran ``make ci-derivative DERIVATIVE=e8`` in the working tree of
+6b62665 with the engine's bench list fixed (e712d20): the design checks of
+both levels pass (top mutants 27 of 30 and 18 of 20, the new survivor
+being the TAP's ``run_pending_q`` without its ``trst_n`` reset; engine 14
+of 14 bench items), the engine routes with no violation, and the top stops
+at the global-route gate as before, with attempt H-b's settings now at 7
+overflowing edges and -928.1 ps after repair (first routes -544.9 ps),
+against 4 edges and -642.0 ps on release 1.3's TAP. The top's netlist
+changed only in the TAP, and the placement moved with it. Both rows of
+``signoff/pending`` carry the new figures.
+
 Not run or open
 ---------------
 
