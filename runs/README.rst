@@ -427,7 +427,75 @@ and taps and 7,831 um2 of macros.
      - not kept
      - `Eight-engine derivative`_
 
+   * - k1
+     - 4
+     - the 1.1 GHz base with the mended TAP (56e0264 before its SDC lines); stopped at the global-route gate: ``shift`` and ``capture`` -3,834.9 ps on ``rst_n`` into the TAP's flag
+     - not kept
+     - +87.7 (func)
+     - -7,669.7 (shift)
+     - +2.4 at FF
+     - 0
+     - not run
+     - 20,180
+     - `Release 1.6`_
+   * - k2, k3
+     - 4
+     - both grades, 56e0264 with a 10 ns test-mode bound that sign-off's limit refuses; routed, GDS
+     - 80,518 and 80,561 cells
+     - +24.3 and +22.9
+     - 0
+     - +4.8 and +6.0 at FF
+     - 0
+     - 0
+     - not kept
+     - `Release 1.6`_
+   * - k4
+     - 4
+     - k2 with the port check repeated after repair (``req_tlast`` and ``presetn`` buffered again); routed
+     - not kept
+     - +31.1
+     - 0
+     - +4.2 at FF
+     - 0
+     - 0
+     - not kept
+     - `Release 1.6`_
+   * - l3
+     - 4
+     - release 1.6, 1.1 GHz base (6b62665, clean checkout): detailed routing, fill, GDS
+     - 79,901 placed, 80,221 cells routed (SLVT 1.52%)
+     - +31.5
+     - 0
+     - +9.7 at FF
+     - 0
+     - 0
+     - 20,247
+     - `Release 1.6`_
+   * - l4
+     - 4
+     - release 1.6, 1.2 GHz base, the same way
+     - 80,101 placed, 80,562 cells routed (SLVT 2.43%)
+     - +24.9
+     - 0
+     - +9.3 at FF
+     - 0
+     - 0
+     - 20,219
+     - `Release 1.6`_
+   * - m3, m4
+     - 4
+     - metal revision 1 made again on l3 and l4: 221 and 220 nets routed again
+     - the same cells as l3 and l4
+     - +8.7 and **-61.9**
+     - 0 and -153.3
+     - +8.5 and +8.6 at FF
+     - 0
+     - 0
+     - as l3 and l4
+     - `Release 1.6`_
+
 .. _Trial synthesis and the engine count: trial_synthesis.rst
+.. _Release 1.6: release_1_6.rst
 .. _Speed grades: grades.rst
 .. _Spare cells and metal revision 1: eco.rst
 .. _First route: first_route.rst
@@ -474,6 +542,27 @@ Function runs
        mutants 26 of 30 (bar 26), 17 of 20 in control logic (bar 14)
      - txn_interval_cycles 11.89, engines 8 (95.1 against 104);
        `Eight-engine derivative`_
+
+   * - d16
+     - sign-off lock, design, bench, coverage and mutants on 56e0264
+     - pass at the bar: mutants 26 of 30, 19 of 20; mutant 4 (the TAP's new
+       start flop without its ``trst_n`` reset) new among the survivors
+     - `Mutants of the first bench`_
+   * - d17, d18
+     - the same with the twelfth run (ef8d33d, ec9038c)
+     - pass; bench 17 of 17 items; mutants 27 of 30, 19 of 20 (d18)
+     - survivors 5, 12, 29 and 107; `Mutants of the first bench`_
+   * - d19
+     - ``make signoff-design REVISION=eco1`` with the twelfth run (318a998)
+     - pass; bench 17 of 17 items; mutants 27 of 30, 19 of 20
+     - the revision's patched bench in the new top; `Mutants of the first bench`_
+   * - fn-e8c
+     - both levels of the derivative on 6b62665's RTL: design checks, the
+       function checks, the engine through detailed routing, the top
+       through global routing
+     - pass; top mutants 27 of 30, 18 of 20; engine 14 of 14 bench items;
+       the top's two listed misses at 7 edges and -928.1 ps
+     - `Eight-engine derivative`_
 
 .. _Mutants of the first bench: mutants.rst
 
@@ -710,5 +799,41 @@ Sign-off runs
        engine through detailed routing (0 violations), the top's routing as
        far as it goes (34,362 violations, listed); pass in 1,510 s
      - `Eight-engine derivative`_
+
+   * - x1, x2
+     - k2, k3
+     - ``--record``, stopped when the RTL changed: x1 failed electrical on
+       ``req_tlast``'s port buffer; every other check read passed
+     - `Release 1.6`_
+   * - b3, b4
+     - l3, l4
+     - ``--record``: SIGNOFF FAIL, 27 passed each; mutants 25 of 30 on the
+       locked bench alone; figures recorded
+     - `Release 1.6`_
+   * - v3
+     - m3
+     - ``--record``: SIGNOFF FAIL, 28 passed (frozen among them); mutants on
+       the locked bench alone; figures recorded
+     - `Release 1.6`_
+   * - v4
+     - m4
+     - ``--record``: SIGNOFF FAIL; slack -53.3 ps at SS on the retry
+       counter's bits 27 to 31, and mutants on the locked bench alone;
+       figures recorded
+     - `Release 1.6`_
+   * - s19, s20
+     - l3, m3
+     - release 1.6, 1.1 GHz, bf2043e (``make signoff SIGNOFF_FLAGS=--release``
+       in the checkout of b3 and v3): **SIGNOFF PASS**, 29 and 30 passed
+       (lock, record and, for s20, frozen among them); mutants 27 of 30
+       each; every own check passes, bad cases fail
+     - `Release 1.6`_
+   * - s21
+     - l4
+     - release 1.6, 1.2 GHz base, 58b216a (``make signoff-level GRADE=1g2
+       SIGNOFF_FLAGS=--release`` in the checkout of b4): **SIGNOFF PASS**,
+       29 passed (lock and record among them); mutants 27 of 30; own checks
+       pass, bad cases fail
+     - `Release 1.6`_
 
 .. _First whole sign-off run: whole_signoff_1.rst

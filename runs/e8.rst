@@ -809,8 +809,8 @@ crossings and power (56.5 mW). Three failed:
   judged.
 
 These are the first figures of the top's own electrical and IR checks; no
-layout of the merged port has reached them.
- It was not signed off, because the port is being replaced; the
+layout of the merged port has reached them. Probe F3 was not signed off,
+because the port is being replaced; the
 figures stand here as the reference for the merge by row. The engine taps
 end 14.1 ps from their aim in the flow's clock report (tolerance 10 ps).
 

@@ -15,38 +15,68 @@ ports and an IEEE 1149.1 TAP. It is one flat block in ASAP7 with
 
 Placement of the 1.1 GHz grade (left) and the 1.2 GHz grade (middle), cells
 coloured by unit, spare cells in their own colour and macros named; the
-routed 1.1 GHz layout (right).
+routed 1.1 GHz layout (right); all of release 1.6 (layouts l3 and l4).
 
-**Signed off: release 1.2 (the base with spare cells) at commit f552de6, and
-release 1.3.1 (metal revision 1 of that base, with its own checks as they
-now stand) at commit 1ea393a, for both grades; of the eight-engine
-derivative, only its engine partition (release 1.4, commit 78896b7, and
-run r15e on a52ae93 with the memory port merged by row in its bench's RTL).
-The derivative's top is not signed off.**
+**Signed off: release 1.6 (the BIST crossings mended, both grades laid out
+again) for the 1.1 GHz grade, base and metal revision 1, at commit bf2043e,
+and for the 1.2 GHz base at commit 58b216a. The 1.2 GHz grade's metal
+revision on its new base misses setup by 53 ps and is not signed off.
+Releases 1.2 and 1.3.1 (commits f552de6 and 1ea393a) were signed off
+before the mend and carry both faults. Of the eight-engine derivative,
+only its engine partition is signed off (release 1.4 and run r15e); its
+top is not.**
 
-| release | configuration | release run, from a clean checkout beside the lock | verdict |
+| release | configuration | release run | verdict |
 |---|---|---|---|
-| 1.2 | `signoff/marlin_cas.toml` (1.1 GHz) | s13: `make signoff-level SIGNOFF_FLAGS=--release` on f552de6: synthesis, layout, views, the whole `signoff run --release`, own checks | **SIGNOFF PASS**, 29 passed (lock and record among them); own checks pass, bad cases fail |
-| 1.2 | `signoff/marlin_cas_1g2.toml` (1.2 GHz) | s14: the same with `GRADE=1g2` | **SIGNOFF PASS**, 29 passed; own checks pass, bad cases fail |
-| 1.3.1 | `signoff/marlin_cas_eco1.toml` (1.1 GHz) | s17: `make signoff-level REVISION=eco1 SIGNOFF_FLAGS=--release` on 1ea393a: the base rebuilt, the patched RTL synthesized, the revision stage, views, `signoff run --release` with `frozen` against the rebuilt base, own checks | **SIGNOFF PASS**, 30 passed (frozen, lock and record among them); every own check passes, bad cases fail |
-| 1.3.1 | `signoff/marlin_cas_1g2_eco1.toml` (1.2 GHz) | s18: the same with `GRADE=1g2` | **SIGNOFF PASS**, 30 passed; every own check passes, bad cases fail |
+| 1.6 | `signoff/marlin_cas.toml` (1.1 GHz) | s19: `make signoff SIGNOFF_FLAGS=--release` on bf2043e, in the clean checkout of 6b62665 that built l3 and recorded b3, brought forward to bf2043e (no input of the layout changed; synthesis gave the same netlist byte for byte) | **SIGNOFF PASS**, 29 passed (lock and record among them); setup +38.6 ps, hold +9.5 ps, mutants 27 of 30; own checks pass, bad cases fail |
+| 1.6 | `signoff/marlin_cas_eco1.toml` (1.1 GHz) | s20: the revision in the same `make signoff` | **SIGNOFF PASS**, 30 passed (frozen, lock and record among them); setup +23.4 ps, hold +9.5 ps, mutants 27 of 30; every own check passes, bad cases fail |
+| 1.6 | `signoff/marlin_cas_1g2.toml` (1.2 GHz) | s21: `make signoff-level GRADE=1g2 SIGNOFF_FLAGS=--release` on 58b216a, the same way (l4, b4) | **SIGNOFF PASS**, 29 passed (lock and record among them); setup +29.5 ps, hold +9.1 ps, mutants 27 of 30; own checks pass, bad cases fail |
+| 1.6 | `signoff/marlin_cas_1g2_eco1.toml` (1.2 GHz) | none: its record run v4 failed `slack` at -53.3 ps on the retry counter's upper bits (two rows in `signoff/pending`) | **not signed off** |
+| 1.2 | `signoff/marlin_cas.toml`, `signoff/marlin_cas_1g2.toml` | s13, s14 on f552de6 | **SIGNOFF PASS**, 29 passed each |
+| 1.3.1 | `signoff/marlin_cas_eco1.toml`, `signoff/marlin_cas_1g2_eco1.toml` | s17, s18 on 1ea393a | **SIGNOFF PASS**, 30 passed each |
 | 1.4 | `signoff/marlin_cas_e8_engine.toml` (derivative's engine) | r14e: `make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release` on 78896b7 | **SIGNOFF PASS**, 27 passed (lock and record among them); own checks pass, bad cases fail |
 | 1.4 | `signoff/marlin_cas_e8.toml` (derivative's top) | none: the top does not route (release 1.4 listed 34,362 router violations of attempt E) | **not signed off** |
-| (1.5) | `signoff/marlin_cas_e8_engine.toml` (derivative's engine, with the memory port merged by row in its bench's RTL) | r15e: `make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release` on a52ae93 | **SIGNOFF PASS**, 27 passed; own checks pass, bad cases fail; release 1.5 waits for the top |
-| (1.5) | `signoff/marlin_cas_e8.toml` (derivative's top) | none: global routing of the merged port overflows 4 edges and misses setup by 642 ps (attempt H-b, two rows in `signoff/pending`) | **not signed off** |
+| (1.5) | `signoff/marlin_cas_e8_engine.toml` (derivative's engine, with the memory port merged by row in its bench's RTL) | r15e on a52ae93 | **SIGNOFF PASS**, 27 passed; release 1.5 waits for the top |
+| (1.5) | `signoff/marlin_cas_e8.toml` (derivative's top) | none: global routing of the merged port overflows and misses setup (two rows in `signoff/pending`) | **not signed off** |
 
-Release 1.3.1 is release 1.3's layout and function. Release 1.3 (commit
-0200dfd, runs s15 and s16) also ended SIGNOFF PASS, but three of the
-revision's own checks failed there on their own wiring: the control-output
-check and the assertion check ran release 1.2's benches on the patched RTL,
-and the revised bench's failing case ran on the patched RTL instead of the
-frozen one. Commit 17acd37 fixed the wiring (`eco/eco.mk`, `eco/tb.patch`),
-and 1ea393a adds the derivative's locked limits, which the lock check
-needs. s17 and s18 ran every check on those sources, and their figures equal
-those recorded by runs v1 and v2 (`--record`). For the base and its revision nothing stands in
-`signoff/pending`; its two rows belong to the derivative's top (`e8_route_overflow`,
-`e8_route_setup_wns_ss_ps_func`). What remains open is not a sign-off miss and is listed under "Open". The runs are recorded in
-`runs/eco.rst`.
+The release runs of 1.6 ran in the checkouts that made the layouts,
+because sign-off compares a release's figures with `runs/signoff.csv` and
+refuses to write that record in the release run itself: each checkout
+built its layout from an empty build folder, recorded it (b3, v3, b4),
+and after the record was committed ran `make signoff` again, which found
+every stage up to date. The runs are in `runs/release_1_6.rst`.
+
+## Release 1.6: the BIST crossings mended
+
+Release 1.6 mends two faults in the crossings between the TAP and the BIST
+sequencer, which every earlier release carries (design review, rows B1
+and B2), and lays out both grades again from the mended RTL with metal
+revision 1 made again on each new base.
+
+- A BIST start held in the TAP when `rst_n` is asserted, or made while it
+  is low, is dropped, also with `tck` stopped. A flag on `tck` that
+  `rst_n` clears at once (`u_tap.u_core_reset_sync`, held off in
+  `scan_mode`) tells the TAP. Before, such a start ran after the release.
+- `BIST_STATUS` shows done only together with that run's fail and address,
+  which the TAP copies as words one `tck` cycle after the synchronized done
+  rises. Before, each bit had its own synchronizer, and a poll could read
+  done with fail clear.
+
+`make bist-crossing-check` runs two benches that show both faults on the
+unmended RTL (`make bist-crossing-check-bad`: 134 starts that ran after
+being abandoned, 30 incoherent polls) and pass on the mended one, and
+`make bist-crossing-mutant` shows the start-handshake mutant that the locked
+bench cannot see caught. The sign-off bench gains a twelfth run in a new
+top that holds the locked bench unchanged (`tb/marlin_cas_bist_reset_tb.sv`),
+which makes BIST starts just before and under `rst_n` and over `trst_n`;
+with it sign-off catches 27 of 30 mutants (25 without it). The crossing
+entries of every sign-off configuration now name their synchronized
+signals, and the BIST result is a qualified crossing of its own.
+
+Revision 1's patches and stage are still needed on the new bases and stay
+in the build and in CI; no earlier script or patch left them. The ports,
+pins, registers, `VERSION` and `IDCODE` are those of releases 1.2 and 1.3,
+so no register tells release 1.6 from them.
 
 ## Eight-engine derivative (in progress, not signed off)
 
@@ -66,9 +96,9 @@ layout attempt H-b (left and middle), and the routed engine partition
 | level | state | run |
 |---|---|---|
 | `marlin_cas_e8_engine` | **SIGNOFF PASS**, 27 passed, with `--release` from a clean checkout of a52ae93, the commit that adds the memory port's row stages to its bench's RTL (`make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release`); own checks pass, bad cases fail. Release 1.4's run r14e on 78896b7 also passed. Figures of e1 (`--record`): setup +17.4 ps, hold +13.9 ps, IR 0.22% (share 0.3%), 5.03 mW (estimate), 79.3 x 36.2 um at 69% start | r15e, r14e, e1 |
-| `marlin_cas_e8` | **not routed**: with the memory port merged by row, global routing overflows 4 edges and misses setup by 642 ps at SS after repair (attempt H-b: spine 11.2 um, die 45,922 um² at 61.09% start); listed in `signoff/pending`; no sign-off run | attempt H-b |
+| `marlin_cas_e8` | **not routed**: with the memory port merged by row, global routing overflows 7 edges and misses setup by 928 ps at SS after repair on release 1.6's RTL (attempt H-b's settings: spine 11.2 um, die 45,922 um² at 61.09% start; 4 edges and 642 ps before the TAP change); listed in `signoff/pending`; no sign-off run | ci-e8c, attempt H-b |
 | bench on eight engines | every run passes; 11.89 cycles a transaction, 95.1 engine cycles (goal 104) | `make e8-bench` |
-| sign-off lock, design, bench, coverage, mutants of the top | pass; mutants 28 of 30 (bar 26), control 17 of 20 (bar 14); lines 99.83%, branches 99.67% | `make signoff-design DERIVATIVE=e8 LEVEL=top` on 99d4997 |
+| sign-off lock, design, bench, coverage, mutants of the top | pass; mutants 27 of 30 (bar 26), control 18 of 20 (bar 14) | fn-e8c: `make signoff-design DERIVATIVE=e8 LEVEL=top` on 6b62665's RTL |
 | memory port merged by row against release 1.3's | equivalent register by register; the bad case (swapped grants) fails | `make e8-mem-equiv e8-mem-equiv-bad` |
 
 Up to attempt F the memory port merged all eight engines' requests in one
@@ -124,7 +154,8 @@ bench changes are patches in `eco/` that make applies to a copy
 routed base (`flow/eco.mk`, `REVISION=eco1`): the patch's 99 gates take 111
 spare cells within 24 um of their logic, connected with metal and vias
 alone, and only the 218 (220) nets whose pins changed are routed again while
-every other wire stays. Sign-off's `frozen` check finds no cell added,
+every other wire stays. On release 1.6's bases the same stage reroutes 221
+(220) nets. Sign-off's `frozen` check finds no cell added,
 removed, resized or moved, and only M1 to M7 and their vias changed.
 
 - The patched bench checks the new values in its existing runs and fails
@@ -172,57 +203,67 @@ limits (`die_area_um2` at most 32,190):
 
 ## Targets
 
-Each figure names its run: b1 and b2 are the sign-off records of the
-1.1 GHz and 1.2 GHz bases (release 1.2), v1 and v2 those of their revisions
-(release 1.3); the release runs s13 to s16 compared them. l1, l2, m1 and m2
-are the flow's own reports of the same layouts.
+Each figure names its run: b3 and b4 are the sign-off records of release
+1.6's 1.1 GHz and 1.2 GHz bases, v3 and v4 those of their revisions; the
+release runs s19 to s21 compared them. l3, l4, m3 and m4 are the flow's own
+reports of the same layouts, and d18 is the function check with the
+twelfth bench run.
 
-| target | limit | 1.1 GHz base (b1) | 1.1 GHz revision (v1) | 1.2 GHz base (b2) | 1.2 GHz revision (v2) | state |
+| target | limit | 1.1 GHz base (b3) | 1.1 GHz revision (v3) | 1.2 GHz base (b4) | 1.2 GHz revision (v4) | state |
 |---|---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 909 ps and 833 ps, WNS >= 0 | +73.2 ps | +48.5 ps | +29.0 ps | +28.5 ps | met |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | +9.3 ps | +9.3 ps | +5.8 ps | +6.1 ps | met |
-| `clk` insertion delay at SS, every mode | <= 380 ps | 208 ps, skew 17.3 ps; own report 244.8 ps (l1) | 208 ps, 17.3 ps; own 250.6 ps (m1) | 214 ps, 23.0 ps; own 247.9 ps (l2) | 214 ps, 23.0 ps; own 254.3 ps (m2) | met |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 909 ps and 833 ps, WNS >= 0 | +38.6 ps | +23.4 ps | +29.5 ps | **-53.3 ps** on the retry counter's bits 27 to 31 | met but for the 1.2 GHz revision |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | +9.5 ps | +9.5 ps | +9.1 ps | +9.1 ps | met |
+| `clk` insertion delay at SS, every mode | <= 380 ps | 210 ps, skew 25.6 ps; own report 240.0 ps (l3) | 210 ps, 25.6 ps; own 246.4 ps (m3) | 207 ps, 17.6 ps; own 243.3 ps (l4) | own 249.7 ps (m4) | met |
 | slew, capacitance, port buffers | sign-off electrical | pass | pass | pass | pass | met |
-| static IR drop at 1.25 times the workload's power | <= 2.4% per rail | VSS 1.63%, VDD 1.18% | the same | VSS 1.79%, VDD 1.21% | the same | met; estimates |
-| router violations, overflow | 0 | 0, 0 (l1) | 0 on the rerouted nets (m1) | 0, 0 (l2) | 0 (m2) | met |
-| DRC beyond the stock rules | 0 | 0 | 0 | 0 | 0 | met; windows read: `runs/eco.rst` |
+| static IR drop at 1.25 times the workload's power | <= 2.4% per rail | VSS 1.63%, VDD 1.10% | the same | VSS 1.79%, VDD 1.20% | the same | met; estimates |
+| router violations, overflow | 0 | 0, 0 (l3) | 0 on the 221 rerouted nets (m3) | 0, 0 (l4) | 0 on the 220 rerouted nets (m4) | met |
+| DRC beyond the stock rules | 0 | 0 | 0 | 0 | 0 | met; 68 of 336 windows read in each run |
 | throughput, cycles between completions x engines | <= 104 | 23.27 x 4 = 93.1 | the same | 23.09 x 4 = 92.4 | the same | met |
 | lock acquire, request to grant | <= 7 cycles | assertion `acquire_latency` in every bench run | the same | the same | the same | met |
 | insertion into the sorted array | one address a cycle | assertion `insertion_rate` in every bench run | the same | the same | the same | met |
-| placed instances | about 85,000 | 80,345 cells, 1,680 of them spares | the same cells | 79,955, 1,712 spares | the same cells | `NUM_ENGINES` = 4 |
-| metal-only change | no cell added, removed, resized or moved; only M1 to M7 and their vias | | frozen 11 of 11; 0, 0, 0, 0; 218 nets rerouted | | frozen 11 of 11; 0, 0, 0, 0; 220 nets rerouted | met |
-| outline, pins | as the plan; the same in every grade and revision | 94 of 94 floorplan and scan items (l1) | LEF equal to the base's pin for pin | 94 of 94 (l2); LEF equal to the 1.1 GHz grade's | LEF equal to the base's | met |
-| scan | 32 chains within 2% of the mean | 522 to 523 flops (0.14%), 2 lockup latches; every chain shifts on the routed netlist | the same chains; every chain shifts | 522 to 523 (0.15%); every chain shifts | the same | met (`make scan-shift`) |
+| placed instances | about 85,000 | 80,221 cells, 1,680 of them spares | the same cells | 80,562, 1,664 spares | the same cells | `NUM_ENGINES` = 4 |
+| metal-only change | no cell added, removed, resized or moved; only M1 to M7 and their vias | | frozen 11 of 11 | | frozen 11 of 11 | met |
+| outline, pins | as the plan; the same in every grade and revision | 94 of 94 floorplan and scan items (l3) | LEF equal to the base's pin for pin | 94 of 94 (l4); LEF equal to the 1.1 GHz grade's | LEF equal to the base's | met |
+| scan | 32 chains within 2% of the mean | 522 to 523 flops (0.14%), 2 lockup latches; every chain shifts on the routed netlist | the same chains; every chain shifts | 522 to 523 (0.13%); every chain shifts | the same | met (`make scan-shift`) |
 | memory BIST | March C- on all 17 macros through the TAP | 17 of 17 on the routed netlist | 17 of 17 | 17 of 17 | 17 of 17 | met (`make bist-sim`) |
-| Vt mix | SLVT <= 32% of cells | 3.00% (l1) | the same | 1.78% (l2) | the same | met |
-| equivalence with the RTL | proved | equiv 6 of 6; the checker EQUIVALENT on the routed netlist | equiv 6 of 6 against the patched RTL's synthesis, itself proved EQUIVALENT to the patched RTL | equiv 6 of 6 | the same as v1 | met |
-| testbench under sign-off | all runs pass, RTL and both netlists | 11 of 11; gatesim 22 of 22 | 11 of 11 of the patched bench; 22 of 22 | 11 of 11 at 0.833 ns; 22 of 22 | 11 of 11; 22 of 22 | met |
-| coverage | 90% of lines and branches | 99.83%, 99.83% | 99.83%, 99.67% | 99.83%, 99.83% | 99.83%, 99.67% | met |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30; 19 of 20 | 27 of 30; 20 of 20 | 27 of 30; 19 of 20 | 27 of 30; 20 of 20 | met |
+| BIST start and status crossings | interface specification, sections Resets and BIST entry and exit | 263 trials and 12,800 polls pass; the unmended RTL fails both benches | the same RTL of the TAP | the same | the same | met (`make bist-crossing-check`) |
+| Vt mix | SLVT <= 32% of cells | 1.52% (l3) | the same | 2.43% (l4) | the same | met |
+| equivalence with the RTL | proved | equiv 6 of 6 | equiv 6 of 6 against the patched RTL's synthesis, itself proved EQUIVALENT to the patched RTL | equiv 6 of 6 | the same as v3 | met |
+| testbench under sign-off | all runs pass, RTL and both netlists | 12 of 12 with the twelfth run; gatesim 24 of 24 (s19) | 12 of 12 of the patched bench; 24 of 24 (s20) | 12 of 12 at 0.833 ns; 24 of 24 (s21) | 11 of 11; 22 of 22 (v4) | met |
+| coverage | 90% of lines and branches | 99.84%, 99.84% | 99.84%, 99.67% | 99.84%, 99.84% | 99.84%, 99.67% | met |
+| mutants | 26 of 30, and 14 of 20 in control | 27 of 30; 19 of 20 (s19) | 27 of 30; 19 of 20 (s20) | 27 of 30; 19 of 20 (s21) | 27 of 30 (d19, the same RTL and bench) | met with the twelfth run; 25 of 30 on the locked bench alone (b3, b4, v3, v4) |
 
-Power at TT on the workload: 70.3 mW, 38.1 mW of it in the macros (b1 and
-v1); 76.7 mW, 41.6 mW in the macros (b2 and v2). These figures, the IR drop
-and every path through a macro rest on the kit's abstract SRAM views and
-are estimates.
+Power at TT on the workload: 70.2 mW, 38.1 mW of it in the macros (b3 and
+v3); 76.7 mW, 41.6 mW in the macros (b4). These figures, the IR drop and
+every path through a macro rest on the kit's abstract SRAM views and are
+estimates.
 
 ## Open
 
-None of the items for the released configurations is a sign-off miss;
-each is written down with its reason. The derivative's are listed after
-them.
+The one sign-off miss of the released grades is the 1.2 GHz grade's
+metal revision on its new base. The other items are written down with
+their reasons, and the derivative's are listed after them.
 
-- DRC windows: every run found 0 violations, but not every window was
-  read. Seeds were taken in turn beside the release and derivative runs,
-  up to four at a time; `runs/drc_windows_r12.txt` lists each layout's
-  runs, the windows read, and the windows never read, which are open.
-  The bases have 230 of their 336 windows read (b1 and b2 with seeds 1 to
-  9, 15 and 18), and the later seeds added 1 to 12 new windows each: the
-  draw favours windows with cells, and the 106 never read lie mostly on
-  the SRAM macros, whose kit views have no layout (61% of their area under
-  macros, against 8% for the windows read). The revisions have 238 and 239
-  read, and of the windows that hold wires of their changed nets 17 of 17
-  and 24 of 26 (5,2 and 5,3 not drawn yet). Markers in the rules that stock blocks break too
-  (67,247 in b1, 70,062 in b2) are counted by sign-off and not judged.
+- The 1.2 GHz revision misses setup by 53.3 ps (v4) on the retry
+  counter's bits 27 to 31 (`signoff/pending`, keys `eco1_1g2_...`). The
+  revision's OR at each D input took AO22 spares of a cluster 9 um away
+  once the two beside those flops were used, where that cluster's NOR2
+  and INV could make the OR in place; a mapping that prices each choice by
+  gate and wire delay is the next attempt. It was not tried, because it
+  would change the 1.1 GHz revision that s20 signed off.
+- DRC windows: every run found 0 violations, and each sign-off run's
+  default draw read 68 of the 336 windows. Release 1.6's layouts have had
+  no further seeds; `runs/drc_windows_r12.txt` lists the windows read on
+  release 1.2's and 1.3's layouts, whose 106 never read lie mostly on the
+  SRAM macros, which have no layout in the kit. Markers in the rules that
+  stock blocks break too (69,026 in b3, 69,582 in b4) are counted by
+  sign-off and not judged.
+- No register tells release 1.6 from 1.2 and 1.3: the locked bench holds
+  `VERSION` and `IDCODE` to their values, so a tester cannot learn whether
+  a block drops a BIST start under `rst_n`.
+- A start that left the TAP less than about two `clk` cycles before
+  `trst_n` can still be lost, since `trst_n` clears the request before the
+  core samples it; the interface specification says so.
 - The Liberty views carry sign-off's derate in their checks but not in
   their delay arcs, and leave out the clock-crossing `set_max_delay`
   bounds; the integration notes give the derate that the chip applies and
@@ -230,7 +271,7 @@ them.
 - The SRAMs are the kit's abstract models (no layout, typical timing only,
   the power that the requirements assume), so paths through them, power
   and IR drop are estimates.
-- Mutants 5, 12, 27 and 107 survive; `runs/mutants.rst` gives the case
+- Mutants 5, 12, 29 and 107 survive; `runs/mutants.rst` gives the case
   tried for each and why the ports cannot show it. In the revision, the
   saturating branch of `CNT_LOCK_RETRY` is not reached by the bench (the
   one branch of the patch left uncovered), and a mutant there would
@@ -239,8 +280,8 @@ them.
   against the patched RTL; the revision is proved in two steps instead
   (`make equivalence-revision`, `runs/eco.rst`).
 - The spare gates' faults are untestable by construction (about 1.3% of the
-  cell pins, a pin count and not a fault simulation; the project has no
-  ATPG run).
+  cell pins on release 1.2's layouts, a pin count and not a fault
+  simulation; the project has no ATPG run).
 - Hold buffers on input ports and on the capture-mode paths from `pclk` to
   `clk` are not fixed at their cause: the first needs a minimum input delay
   agreed with the chip, the second a `pclk` tree balanced to the `clk` tree.
@@ -248,7 +289,8 @@ them.
 Derivative `marlin_cas_e8`:
 
 - The top does not route (`signoff/pending`: `e8_route_overflow` and
-  `e8_route_setup_wns_ss_ps_func`, 4 edges and -642.0 ps in attempt H-b).
+  `e8_route_setup_wns_ss_ps_func`, 7 edges and -928.1 ps with release
+  1.6's TAP, run ci-e8c; 4 edges and -642.0 ps in attempt H-b before it).
   Up to attempt F the cause was the spine's demand; with the memory port
   merged by row it is the one-cycle loop from the row stages through the
   arbiter and back (`runs/e8.rst`, "Memory requests merged by row"). So the
@@ -270,9 +312,16 @@ Derivative `marlin_cas_e8`:
 - The engine clock taps at the top's clock tree stage end 6 to 13 ps off
   their aim against a 10 ps tolerance (attempts G to H-b), which only the
   flat timing can judge.
-- Two of the derivative's mutants survive (a crossbar backlog bit and a
-  stripe-fold bit, 28 of 30 caught); neither shows at any port, and `e8/`
-  gives the reasons. The control draw keeps three survivors.
+- Three of the derivative's mutants survive (a crossbar backlog bit, a
+  stripe-fold bit and the TAP's `run_pending_q` without its `trst_n` reset;
+  27 of 30 caught, run fn-e8c). The first two show at no port (`e8/`); the
+  third is caught by `make bist-crossing-mutant` on the base's RTL, and the
+  derivative's bench top does not hold the twelfth run. The control draw
+  keeps two survivors.
+- The engine partition's bench runs the top's RTL, which now holds the
+  mended TAP. Its design, bench, coverage and mutant checks pass on it
+  (run fn-e8c), but its release run r15e predates the mend and was not
+  repeated.
 - DRC of the derivative's levels: the engine's die has 32 windows, and
   its default draw read all of them with 0 violations (e1); the top has no
   layout to check.
@@ -286,7 +335,9 @@ command, which CI runs, is
 
 It runs sign-off's lock, design, bench, coverage and mutant checks for
 each grade's configuration and each revision's, the four-state control
-check, the latency assertion check and the revision's own tests (the
+check, the latency assertion check, the BIST crossing benches (on the RTL,
+on the unmended copy and on the start-handshake mutant), the revision's own
+tests (the
 patched bench on both RTLs, the unit proof of the retry counter), and then
 the flow of both grades side by side: synthesis, the layout through
 detailed routing with the spare count after every stage, the floorplan and
