@@ -367,7 +367,9 @@ where that run has not been made yet.
        every cycle from the Update-DR to the start's arrival at the core,
        at several ``tck`` phases, during a long reset, with ``tck``
        stopped, and Update-DR left at each of the first edges after the
-       release); its bad case on the unmended TAP fails
+       release); its bad case on the unmended TAP fails; the sign-off
+       bench's twelfth run (starts before and under ``rst_n`` and over
+       ``trst_n``), in runs s19 to s21
    * - B2
      - medium
      - Done, fail and each address bit crossed to ``tck`` through synchronizers
