@@ -369,7 +369,8 @@ model` (the Murphi models of the lock protocol), `make bench`, `make synth`,
 `make routed-db`, `make views`, `make layout-picture`, `make
 layout-placement-picture`, `make layout-spare-check`, `make
 layout-hold-report`, `make layout-worst-paths`, `make drc-windows`, `make
-integration-tables`, `make grade-table`, `make eco1-checks`. `build/` is
+integration-tables`, `make grade-table`, `make eco1-checks`, `make
+bist-crossing-check` (with `-bad` and `bist-crossing-mutant`). `build/` is
 the work folder. With `DERIVATIVE=e8`, `make signoff` builds
 and signs off the engine and then the top, and `LEVEL=engine` or
 `LEVEL=top` selects a level for the other targets; `make e8-checks`,
