@@ -150,6 +150,7 @@ XCHECK_BENCH = $(E8_SRC)/tb/control_x_tb.sv
 XCHECK_DIR = $(E8_DIR)/xcheck
 XCHECK_BAD_SOURCE = $(E8_SRC)/rtl/mem_port.sv
 BENCH_FILES = $(E8_BENCH_FILES)
+BENCH_TOP = marlin_cas_tb
 ASSERT_DIR = $(E8_DIR)/asserts
 ASSERT_BAD_acquire_SOURCE = $(E8_SRC)/rtl/lock_bank.sv
 ASSERT_BAD_insertion_SOURCE = $(E8_SRC)/rtl/engine.sv
