@@ -598,8 +598,19 @@ merged by row and HOME unset, passed in 4,945 s; its top stops at global
 routing as listed in ``signoff/pending``. Later commits that change code
 (3dff29e takes the tree back to 157ed46's, 5fbbdac changes checks that CI
 does not run) were run by ci-g: a clean clone of b122914 with HOME unset passed in
-4,876 s and gave the same two listed misses. Later commits change records
-only.
+4,876 s and gave the same two listed misses.
+
+Run ci-h, a clean clone of 6fb6a7b (release 1.6 with its records) with
+HOME unset, ran ``bash .ci/run`` for 3,672 s. Every step passed up to the
+derivative's function checks: the design checks of all four released
+configurations with the twelfth bench run (mutants 27 of 30), the BIST
+crossing benches with their bad cases, both grades' flows through
+detailed routing, both revisions with the 1.2 GHz one's two listed misses,
+and the derivative's design checks. The derivative top's assertion check
+then stopped, because it took the base's new bench top, which its bench
+files do not hold; d48efaf gives the derivative its own top again. In the
+same clone on d48efaf, ``make e8-checks DERIVATIVE=e8 LEVEL=top`` then
+passed, and the derivative's two level flows passed: the engine routed with no violation, and the top stopped at the global-route gate with its two listed misses, 7 edges and -928.1 ps, as in fn-e8c.
 
 Sign-off runs
 -------------
