@@ -240,6 +240,7 @@ ci-revision:
 	$(MAKE) layout-final layout-clock-report
 	python3 flow/route_gate.py --layout $(LAYOUT_DIR) --pending signoff/pending --prefix $(REVISION)_$(if $(GRADE),$(GRADE)_)
 	$(MAKE) layout-targets layout-spare-check
+	$(if $(GRADE),$(MAKE) eco-map-bad)
 	$(MAKE) equivalence-revision
 	$(MAKE) scan-shift bist-sim
 	$(MAKE) layout-gds views views-check

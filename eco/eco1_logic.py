@@ -6,7 +6,11 @@
 # the logic sees it, behind its buffers; "pin:INST/PIN" is the net on a pin;
 # "lo" and "hi" are the cluster's own ties. Functions: inv, buf, nand2, nor2,
 # xor2, xnor2, aoi21, oai21 (A1, A2, B), ao22 (A1, A2, B1, B2), and and2 and
-# or2, which take an AO22 with its other inputs tied.
+# or2, which take an AO22 with its other inputs tied. A rewire gives a gate's
+# output to a register's D pin, or to an input pin of a base cell ("cell"),
+# whose present signal it names ("carries").
+
+import sys
 
 APB_RESET = "pin:u_apb_reset.u_bypass/Y"
 CORE_RESET = "pin:u_core_reset.u_bypass/Y"
@@ -14,6 +18,20 @@ COUNTER = "u_apb_regs.counter_q[6]"
 INCREMENT = "u_apb_regs.retry_count_q"
 COUNTER_WIDTH = 32
 LOAD_GROUP = 8
+
+# In the 1.2 GHz base the carry into bit 31 is one AND2 of the carry into
+# bit 30 and bit 30 itself, and bits 30 and 31 each take the exclusive OR of
+# their bit and their carry. Those two sums leave too little setup slack for
+# an OR after them, so for that base the saturation holds the carry at 0
+# instead: bit 30's input to the AND2 becomes bit 30 and not saturate (a
+# NOR2 of the inverted bit and saturate). While saturating, bits 3 to 31 are
+# all ones, so the two sums are ones, and the registers keep their D nets.
+# The AND2 is named as the base's synthesis named it; the map confirms that
+# its pin carries bit 30 through an inverter before it connects the pin, and
+# the revision's equivalence check proves the result.
+CARRY_HOLD = {
+    "1g2": {"bits": (30, 31), "pin": "_115064_/B", "bit": 30},
+}
 
 
 def gate(gates, name, function, *inputs):
@@ -52,7 +70,7 @@ def lock_timeout(gates, rewires):
         rewires.append({"register": f"{register}[12]", "input": set_bit})
 
 
-def retry_saturation(gates, rewires):
+def retry_saturation(gates, rewires, grade):
     # CNT_LOCK_RETRY saturates: a carry out of the 32-bit add sets every bit.
     # The carry is the carry of the low three bits into bit 3, with bits 3
     # to 31 all ones. Register states come inverted from QN.
@@ -88,25 +106,32 @@ def retry_saturation(gates, rewires):
     reset = gate(gates, "retry_reset", "and2", CORE_RESET, "qn:u_mbist.reinit_q")
     overflow = gate(gates, "retry_overflow", "and2", ones, carry3)
     saturate = gate(gates, "retry_saturate", "and2", overflow, reset)
+    hold = CARRY_HOLD.get(grade)
     for bit in range(COUNTER_WIDTH):
         if bit % LOAD_GROUP == 0:
             fanout = gate(gates, f"retry_saturate_buf{bit // LOAD_GROUP}", "buf", saturate)
+        if hold and bit in hold["bits"]:
+            continue
         value = gate(gates, f"retry_bit{bit}", "or2", f"d:{COUNTER}[{bit}]", fanout)
         rewires.append({"register": f"{COUNTER}[{bit}]", "input": value})
+    if hold:
+        held = gate(gates, "retry_carry_hold", "nor2", f"qn:{COUNTER}[{hold['bit']}]", fanout)
+        rewires.append({"cell": hold["pin"], "input": held, "carries": f"qn:{COUNTER}[{hold['bit']}]"})
 
 
-def patch():
+def patch(grade=""):
     gates = []
     rewires = []
     version(gates, rewires)
     lock_timeout(gates, rewires)
-    retry_saturation(gates, rewires)
+    retry_saturation(gates, rewires, grade)
     return gates, rewires
 
 
 if __name__ == "__main__":
-    gates, rewires = patch()
+    gates, rewires = patch(sys.argv[1] if len(sys.argv) > 1 else "")
     functions = {}
     for entry in gates:
         functions[entry["function"]] = functions.get(entry["function"], 0) + 1
-    print(len(gates), "gates", functions, len(rewires), "registers rewired")
+    registers = sum(1 for rewire in rewires if "register" in rewire)
+    print(len(gates), "gates", functions, registers, "registers and", len(rewires) - registers, "cell pins rewired")

@@ -81,7 +81,7 @@ source $eco_dir/edits.tcl
 
 set rewired [open $eco_dir/rewired.txt w]
 foreach line [split [exec grep {^eco_rewire} $eco_dir/edits.tcl] \n] {
-  puts $rewired [lindex $line 1]
+  puts $rewired [lrange $line 1 2]
 }
 close $rewired
 

@@ -87,22 +87,30 @@ puts $figures [format {{"modes": {%s}, "parasitics": "extracted", "cells": %d, "
 close $figures
 
 # CHANGED PATHS
-# Slack into each rewired register at SS and FF, in the functional mode
+# Slack into each rewired register, and through each rewired cell pin, at
+# SS and FF in the functional mode
 proc pin_slack {pin kind scene} {
-  set ends [find_timing_paths -to $pin -path_delay $kind -scenes $scene]
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    set ends [find_timing_paths -to $pin -path_delay $kind -scenes $scene]
+  } else {
+    set ends [find_timing_paths -through $pin -path_delay $kind -scenes $scene]
+  }
   if {[llength $ends] == 0} {
-    error "no $kind path ends at [get_full_name $pin]"
+    error "no $kind path meets [get_full_name $pin]"
   }
   return [get_property [lindex $ends 0] slack]
 }
 set rewired [open $eco_dir/rewired.txt]
 set rows {}
-while {[gets $rewired flop] >= 0} {
-  set pin [get_pins -of_objects [get_cells $flop] -filter "lib_pin_name == D"]
+while {[gets $rewired line] >= 0} {
+  lassign $line inst pin_name
+  set pin [get_pins -of_objects [get_cells $inst] -filter "lib_pin_name == $pin_name"]
   if {[llength $pin] != 1} {
-    error "register $flop has no single D pin"
+    error "instance $inst has no single pin $pin_name"
   }
-  lappend rows [format {{"register": "%s", "setup_ss_ps": %.1f, "hold_ff_ps": %.1f}} [string map {\\ {}} $flop] \
+  set kind [expr {$pin_name eq "D" ? "register" : "cell_pin"}]
+  set name [string map {\\ {}} [expr {$pin_name eq "D" ? $inst : "$inst/$pin_name"}]]
+  lappend rows [format {{"%s": "%s", "setup_ss_ps": %.1f, "hold_ff_ps": %.1f}} $kind $name \
     [pin_slack $pin max func_ss] [pin_slack $pin min func_ff]]
 }
 close $rewired
