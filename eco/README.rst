@@ -124,3 +124,51 @@ cycles. The core's own reset value therefore never shows at a port, and the
 bench sees only the reloaded value. After the full reset and after
 ``rst_n`` alone the register holds its own reset value, so these runs show
 4096, but they cannot tell the core's reset value from the reloaded one.
+
+Layout stage
+------------
+
+``flow/eco.mk`` makes the revision's layout from its grade's routed base.
+The patch (``eco/eco1_logic.py``) is written as gates of the spare cells'
+functions. The stage reads the base (``flow/eco_query.tcl``): the nets
+that carry each signal that the patch names, each net's worst setup slack
+in the functional mode at the slow corner on the base's extracted
+parasitics, the places of the cells that each net drives, and every spare
+gate still tied and open. ``flow/eco_map.py`` then gives each gate a spare
+cell, or two where a function is built from another cell and an inverter:
+
+- Each gate sits at the mean place of what it joins; a gate that drives a
+  register is priced by its detour (driver to spare to flop, less driver
+  to flop), any other gate by its distance from that place.
+- A register whose D pin, or a net whose paths, have less than 80 ps of
+  setup slack are critical. The gates on them choose first, the least
+  slack first and, at equal slack, the gate with the fewest ways to be
+  built. A gate that reads a critical net is also priced by the wire that
+  it adds to that net, from the nearest pin already on it, at twice the
+  weight of a detour.
+- Then the gates that drive registers or cell pins choose, the farthest
+  from a free spare first, then the rest; no spare may stand more than
+  40 um from its logic.
+
+The stage connects the spares on the base, routes only the nets whose pins
+changed with every other wire held, splices those routes into the base's
+DEF, and extracts and times the result. ``spares_used.json``,
+``changed_nets.txt`` and ``changed_paths.json`` in the revision's layout
+folder give every spare used, every net routed again and the slack of each
+changed path.
+
+On the 1.1 GHz base no register or net of the patch has less than 80 ps,
+and every register of the counter takes an OR after its add. On the
+1.2 GHz base the adds of bits 30 and 31 have 29.6 and 24.9 ps, less than an
+OR costs. There the carry into bit 31 is one AND2 (``_115064_`` in that
+base's netlist) of the carry into bit 30 and bit 30, and both bits take the
+exclusive OR of their bit and that carry. While the counter saturates,
+bits 3 to 31 are all ones, so holding that carry at 0 makes both sums
+ones: for that grade the patch replaces bit 30 at the AND2's input with
+bit 30 and not saturate (a NOR2 of the inverted bit and the saturation
+net), and both registers keep their D nets. The map connects the pin only
+if the base shows it driven by an inverter of bit 30's QN net;
+``make eco-map-bad GRADE=1g2 REVISION=eco1`` names the AND2's other pin
+and the map must stop. The revision's equivalence check
+(``make equivalence-revision``) proves the routed netlist against the
+patched RTL, the carry hold included.

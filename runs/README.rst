@@ -493,6 +493,20 @@ and taps and 7,831 um2 of macros.
      - 0
      - as l3 and l4
      - `Release 1.6`_
+   * - m5
+     - 4
+     - metal revision 1 made a second time on l4 (215841c): the map reads
+       the base's slack, and the carry into bit 31 is held at 0 while
+       saturating; 110 spares, 217 nets routed again. At 215841c the stage
+       on l3 gives m3 again, byte for byte
+     - the same cells as l4
+     - +3.4
+     - 0
+     - +8.6 at FF
+     - 0
+     - 0
+     - as l4
+     - `Release 1.6`_
 
 .. _Trial synthesis and the engine count: trial_synthesis.rst
 .. _Release 1.6: release_1_6.rst
@@ -831,6 +845,15 @@ Sign-off runs
      - ``--record``: SIGNOFF FAIL; slack -53.3 ps at SS on the retry
        counter's bits 27 to 31, and mutants on the locked bench alone;
        figures recorded
+     - `Release 1.6`_
+   * - v5
+     - m5
+     - ``make signoff-level GRADE=1g2 REVISION=eco1 SIGNOFF_FLAGS=--record``
+       at 215841c, in the checkout of b4 and v4: **SIGNOFF PASS**, 29
+       passed (frozen 11 of 11 against l4, lock among them; record not
+       applicable in a recording run); setup +10.0 ps at SS on
+       ``counter_q[6][31]``, hold +9.1 ps, 76.7 mW, mutants 27 of 30 and
+       19 of 20; figures recorded
      - `Release 1.6`_
    * - s19, s20
      - l3, m3

@@ -219,9 +219,10 @@ The 1.2 GHz revision on its new base
 
 The revision puts an OR at the D input of each bit of the retry counter,
 and the counter's add is the base's worst path in both grades. On l4 the
-add has +29.5 ps, and the revision stage (m4) leaves -61.9 ps in the flow's
-extraction and -53.3 ps in sign-off on bits 27 to 31, which stand at the
-die's south edge near (77, 7) um. The path report of v4:
+add has +29.5 ps in sign-off, and the first revision stage on it (m4) left
+-61.9 ps in the flow's extraction and -53.3 ps in sign-off (v4) on bits 27
+to 31, which stand at the die's south edge near (77, 7) um. The path
+report of v4:
 
 .. code-block:: text
 
@@ -230,18 +231,78 @@ die's south edge near (77, 7) um. The path report of v4:
    u_apb_regs.counter_q[6][30]$_SDFF_PP0_/D                    1.0599
    slack (VIOLATED)                                           -0.0533
 
-The AO22 that makes the OR stands at (86.7, 6.8) um, 9 um east of its
-flop, because the two AO22s of the cluster beside those flops (spare_003,
-at 76.7 um) went to bits that chose first. That cluster's NOR2 and INV
-could make the OR in place. The mapping prices a choice by the detour of
-its wire alone, so a mapping that prices gate and wire delay together is
-the next attempt. It was not made here, since it would also change the
-1.1 GHz revision that s20 signs off. The miss stands in
-``signoff/pending`` under the revision's own keys (``eco1_1g2_...``), which
-CI's revision gate now uses.
+Where the 92 ps went
+~~~~~~~~~~~~~~~~~~~~
 
-On release 1.2's base (m2) the same stage left +21.0 ps, so the miss
-comes from where l4's placement put those flops, not from the change.
+Timing l4 and m4 on their own extractions (functional mode, SS, the flow's
+timer) and comparing the path from ``counter_q[6][0]`` to bit 31 stage by
+stage gave the cost of the revision, not only the OR's:
+
+- The carry gates of the patch read bits 0 to 2 and the increment's bits 0
+  to 2, whose QN nets start the add. ``retry_carry1`` stood 17 um from bit
+  0's flop, and its wire took that QN net from 1.8 to 5.7 fF: 22.7 ps at
+  the flop and 6.6 ps more at the next cell, from the slower slew.
+- The OR (NOR2 and INV, or AO22) and its wire: 36.8 ps at bit 31, 42 ps at
+  bit 30, with detours of up to 19 um where the clusters beside the flops
+  had been taken by bits with slack to spare.
+- The add's last cell drove the wire to the OR: 7.6 ps.
+
+On l4 the adds of bits 30 and 31 have 29.6 and 24.9 ps in the flow's
+extraction, and bits 28 and 29 79 and 75 ps. An OR in place with no other
+load would still cost about 35 ps, so no choice of spares alone could
+close bits 30 and 31 at 833 ps.
+
+The second revision stage (m5, 215841c)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes (``eco/README.rst``, "Layout stage"):
+
+- The map reads the base's slack. Registers and nets under 80 ps are
+  critical: their gates choose first, and a gate that reads a critical net
+  is priced by the wire it adds to it. The carry gates now stand 3 to 5 um
+  from their flops, the two gates on bit 1 in one cluster, and bits 28 and
+  29 take the AO22s beside their flops.
+- On the 1.2 GHz base the saturation holds the carry into bit 31 at 0 (a
+  NOR2 on the AND2 ``_115064_``'s bit-30 input), so bits 30 and 31 keep
+  their D nets and no gate is added after their adds.
+
+The 1.1 GHz base has no register or net of the patch under 80 ps, and at
+215841c its revision stage writes the same ``final.def`` and ``final.v``
+byte for byte as m3, which s20 signed off (sha256 71baead2... and
+2863bcc7...).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (1.2 GHz revision)
+     - m4
+     - m5
+   * - gates, spare cells, registers and cell pins rewired
+     - 99, 112, 37 and 0
+     - 98, 110, 35 and 1
+   * - distance of a spare from its logic, largest and mean
+     - 28.7 um, 8.9 um
+     - 23.4 um, 8.6 um
+   * - gates on critical nets
+     - (no such rule)
+     - 8
+   * - setup at SS, flow's extraction
+     - -61.9 ps
+     - +3.4 ps
+   * - worst changed register, setup at SS (flow)
+     - -62.0 ps, ``counter_q[6][30]``
+     - +10.8 ps, ``counter_q[6][27]``
+   * - hold at FF (flow)
+     - +8.6 ps
+     - +8.6 ps
+   * - nets routed again, router violations
+     - 220, 0
+     - 217, 0
+
+The worst path of m5 is still the add into bit 31, from bit 0: the patch's
+tap beside bit 0's flop adds 1.3 fF to its QN net (about 10 ps), and the
+add's cells run about 0.4 ps slower each than on l4, from the coupling of
+the patch's new wires over the add (13 ps over 20 cells).
 
 Not run or open
 ---------------

@@ -48,11 +48,11 @@ marlin_cas_1g2_eco1,exceptions,23
 marlin_cas_1g2_eco1,hold_slack_ns,0.009147
 marlin_cas_1g2_eco1,max_delays_ns,0.833
 marlin_cas_1g2_eco1,period_ns,0.833
-marlin_cas_1g2_eco1,power_mw,76.725
-marlin_cas_1g2_eco1,setup_slack_ns,-0.053346
+marlin_cas_1g2_eco1,power_mw,76.7247
+marlin_cas_1g2_eco1,setup_slack_ns,0.009965
 marlin_cas_1g2_eco1,synth_cells,67745
 marlin_cas_1g2_eco1,timed_endpoints,140147
-marlin_cas_1g2_eco1,wire_length_um,641408
+marlin_cas_1g2_eco1,wire_length_um,641357
 marlin_cas_e8_engine,bench_engines,8
 marlin_cas_e8_engine,bench_txn_interval_cycles,11.89
 marlin_cas_e8_engine,bench_workload_end_ns,2786.5
