@@ -141,8 +141,11 @@ OWN_CHECKS = layout-check layout-check-bad layout-targets layout-targets-bad lay
 else
 # A revision keeps its base's floorplan, cells and chains, which the frozen
 # check holds it to; its own tests of the change stand in the patch's folder.
+# The 1.2 GHz grade's patch connects a base cell's pin, and the map's check
+# of that pin has its bad case.
 OWN_CHECKS = layout-targets layout-targets-bad layout-spare-check scan-shift scan-shift-bad bist-sim bist-sim-bad \
-  views-check views-check-bad xcheck assert-check equivalence-synth bist-crossing-check $(REVISION)-checks
+  views-check views-check-bad xcheck assert-check equivalence-synth bist-crossing-check $(REVISION)-checks \
+  $(if $(GRADE),eco-map-bad)
 endif
 
 # make signoff signs off the base and then every revision of the grade; with
