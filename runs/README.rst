@@ -869,5 +869,22 @@ Sign-off runs
        29 passed (lock and record among them); mutants 27 of 30; own checks
        pass, bad cases fail
      - `Release 1.6`_
+   * - s22
+     - m5
+     - release 1.6, 1.2 GHz revision, 9cf472a (``make signoff-level
+       GRADE=1g2 REVISION=eco1 SIGNOFF_FLAGS=--release`` in the checkout of
+       b4, v4 and v5): **SIGNOFF PASS**, 30 passed (frozen, lock and record
+       20 of 20 among them); setup +10.0 ps, hold +9.1 ps, mutants 27 of 30
+       and 19 of 20; every own check passes, bad cases fail, the map's
+       (``eco-map-bad``) among them
+     - `Release 1.6`_
+   * - r16e
+     - n2
+     - the derivative's engine partition at 215841c (release 1.6's RTL in
+       its bench), from a clean checkout with HOME unset: ``make
+       signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release``:
+       **SIGNOFF PASS**, 27 passed, record 18 of 18; own checks pass, bad
+       cases fail
+     - `Release 1.6`_
 
 .. _First whole sign-off run: whole_signoff_1.rst

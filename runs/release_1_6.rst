@@ -304,15 +304,59 @@ tap beside bit 0's flop adds 1.3 fF to its QN net (about 10 ps), and the
 add's cells run about 0.4 ps slower each than on l4, from the coupling of
 the patch's new wires over the add (13 ps over 20 cells).
 
+Sign-off of m5
+~~~~~~~~~~~~~~
+
+The checkout that built l4 and ran b4, v4 and s21 was brought
+forward to 215841c; the base's stages were up to date, and the revision
+stage ran again (1 min 23 s at eight threads, the same edits as the
+four-thread trial).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command, commit
+     - verdict
+   * - v5
+     - ``make signoff-level GRADE=1g2 REVISION=eco1 SIGNOFF_FLAGS=--record``,
+       215841c
+     - **SIGNOFF PASS marlin_cas_1g2_eco1: 29 passed**; not applicable:
+       antenna, rebuilt, levels, faults, record. Setup +10.0 ps at SS on
+       ``counter_q[6][31]``, hold +9.1 ps, 76.7 mW, frozen 11 of 11 against
+       l4, mutants 27 of 30 and 19 of 20. Own checks pass, bad cases fail
+   * - s22
+     - ``make signoff-level GRADE=1g2 REVISION=eco1 SIGNOFF_FLAGS=--release``,
+       9cf472a (v5's record committed, the map's bad case among the own
+       checks)
+     - **SIGNOFF PASS marlin_cas_1g2_eco1: 30 passed**; record 20 of 20.
+       Every own check passes and every bad case fails; ``eco-map-bad``:
+       "pin _115064_/A is driven by _115040_ (NOR2x1_ASAP7_75t_R) ... not
+       by an inverter of qn:u_apb_regs.counter_q[6][30]"
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        90 of 90 items passed      (setup +10.0 ps SS, hold +9.1 ps FF)
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed        (27 of 30, 19 of 20)
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS marlin_cas_1g2_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The engine partition of the derivative, whose bench holds release 1.6's
+RTL, was signed off again from a clean checkout of 215841c with HOME
+unset (r16e, ``make signoff-level DERIVATIVE=e8 LEVEL=engine
+SIGNOFF_FLAGS=--release``): SIGNOFF PASS, 27 passed, record 18 of 18; its
+own checks pass and their bad cases fail.
+
 Not run or open
 ---------------
 
-- No release run of the 1.2 GHz revision, which misses setup (above).
 - The derivative's top keeps its two listed misses: with the TAP change
   its global routes overflow 7 edges and miss by 928.1 ps (run fn-e8c;
-  attempt H-b's 4 edges and 642.0 ps before it). The engine partition's
-  design checks pass on the new RTL; its release run r15e was not
-  repeated.
+  attempt H-b's 4 edges and 642.0 ps before it). The engine partition is
+  signed off again on the new RTL (r16e).
 - DRC: each sign-off run read its default 68 of 336 windows; no further
   seeds were drawn on release 1.6's layouts.
 - Found while the benches were written, and written into the interface

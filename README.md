@@ -18,33 +18,39 @@ coloured by unit, spare cells in their own colour and macros named; the
 routed 1.1 GHz layout (right); all of release 1.6 (layouts l3 and l4).
 
 **Signed off: release 1.6 (the BIST crossings mended, both grades laid out
-again) for the 1.1 GHz grade, base and metal revision 1, at commit bf2043e,
-and for the 1.2 GHz base at commit 58b216a. The 1.2 GHz grade's metal
-revision on its new base misses setup by 53 ps and is not signed off.
-Releases 1.2 and 1.3.1 (commits f552de6 and 1ea393a) were signed off
-before the mend and carry both faults. Of the eight-engine derivative,
-only its engine partition is signed off (release 1.4 and run r15e); its
-top is not.**
+again, metal revision 1 made again on each) in all four configurations:
+the 1.1 GHz base and revision at commit bf2043e, the 1.2 GHz base at
+58b216a, and the 1.2 GHz revision at 9cf472a. Releases 1.2 and 1.3.1
+(commits f552de6 and 1ea393a) were signed off before the mend and carry
+both faults. Of the eight-engine derivative, only its engine partition is
+signed off (release 1.4, and run r16e on release 1.6's RTL); its top is
+not.**
 
 | release | configuration | release run | verdict |
 |---|---|---|---|
 | 1.6 | `signoff/marlin_cas.toml` (1.1 GHz) | s19: `make signoff SIGNOFF_FLAGS=--release` on bf2043e, in the clean checkout of 6b62665 that built l3 and recorded b3, brought forward to bf2043e (no input of the layout changed; synthesis gave the same netlist byte for byte) | **SIGNOFF PASS**, 29 passed (lock and record among them); setup +38.6 ps, hold +9.5 ps, mutants 27 of 30; own checks pass, bad cases fail |
 | 1.6 | `signoff/marlin_cas_eco1.toml` (1.1 GHz) | s20: the revision in the same `make signoff` | **SIGNOFF PASS**, 30 passed (frozen, lock and record among them); setup +23.4 ps, hold +9.5 ps, mutants 27 of 30; every own check passes, bad cases fail |
 | 1.6 | `signoff/marlin_cas_1g2.toml` (1.2 GHz) | s21: `make signoff-level GRADE=1g2 SIGNOFF_FLAGS=--release` on 58b216a, the same way (l4, b4) | **SIGNOFF PASS**, 29 passed (lock and record among them); setup +29.5 ps, hold +9.1 ps, mutants 27 of 30; own checks pass, bad cases fail |
-| 1.6 | `signoff/marlin_cas_1g2_eco1.toml` (1.2 GHz) | none: its record run v4 failed `slack` at -53.3 ps on the retry counter's upper bits (two rows in `signoff/pending`) | **not signed off** |
+| 1.6 | `signoff/marlin_cas_1g2_eco1.toml` (1.2 GHz) | s22: `make signoff-level GRADE=1g2 REVISION=eco1 SIGNOFF_FLAGS=--release` on 9cf472a, in the checkout of l4, after the revision's second stage (m5, 215841c) and its record v5 | **SIGNOFF PASS**, 30 passed (frozen, lock and record among them); setup +10.0 ps, hold +9.1 ps, mutants 27 of 30; every own check passes, bad cases fail |
 | 1.2 | `signoff/marlin_cas.toml`, `signoff/marlin_cas_1g2.toml` | s13, s14 on f552de6 | **SIGNOFF PASS**, 29 passed each |
 | 1.3.1 | `signoff/marlin_cas_eco1.toml`, `signoff/marlin_cas_1g2_eco1.toml` | s17, s18 on 1ea393a | **SIGNOFF PASS**, 30 passed each |
 | 1.4 | `signoff/marlin_cas_e8_engine.toml` (derivative's engine) | r14e: `make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release` on 78896b7 | **SIGNOFF PASS**, 27 passed (lock and record among them); own checks pass, bad cases fail |
 | 1.4 | `signoff/marlin_cas_e8.toml` (derivative's top) | none: the top does not route (release 1.4 listed 34,362 router violations of attempt E) | **not signed off** |
 | (1.5) | `signoff/marlin_cas_e8_engine.toml` (derivative's engine, with the memory port merged by row in its bench's RTL) | r15e on a52ae93 | **SIGNOFF PASS**, 27 passed; release 1.5 waits for the top |
+| (1.6) | `signoff/marlin_cas_e8_engine.toml` (derivative's engine, release 1.6's RTL in its bench) | r16e: `make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release` from a clean checkout of 215841c, HOME unset | **SIGNOFF PASS**, 27 passed (lock and record 18 of 18 among them); own checks pass, bad cases fail |
 | (1.5) | `signoff/marlin_cas_e8.toml` (derivative's top) | none: global routing of the merged port overflows and misses setup (two rows in `signoff/pending`) | **not signed off** |
 
 The release runs of 1.6 ran in the checkouts that made the layouts,
 because sign-off compares a release's figures with `runs/signoff.csv` and
 refuses to write that record in the release run itself: each checkout
-built its layout from an empty build folder, recorded it (b3, v3, b4),
+built its layout from an empty build folder, recorded it (b3, v3, b4, v5),
 and after the record was committed ran `make signoff` again, which found
-every stage up to date. The runs are in `runs/release_1_6.rst`.
+every stage up to date. The 1.2 GHz revision's first stage (m4, record
+v4) missed setup by 53.3 ps; its second stage (m5) reads the base's slack
+when it chooses spares and holds the counter's top carry instead of
+adding an OR after bits 30 and 31 (`eco/README.rst`, "Layout stage"). At
+9cf472a the stage on the 1.1 GHz base writes the layout that s20 signed
+off byte for byte. The runs are in `runs/release_1_6.rst`.
 
 ## Release 1.6: the BIST crossings mended
 
@@ -95,7 +101,7 @@ layout attempt H-b (left and middle), and the routed engine partition
 
 | level | state | run |
 |---|---|---|
-| `marlin_cas_e8_engine` | **SIGNOFF PASS**, 27 passed, with `--release` from a clean checkout of a52ae93, the commit that adds the memory port's row stages to its bench's RTL (`make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release`); own checks pass, bad cases fail. Release 1.4's run r14e on 78896b7 also passed. Figures of e1 (`--record`): setup +17.4 ps, hold +13.9 ps, IR 0.22% (share 0.3%), 5.03 mW (estimate), 79.3 x 36.2 um at 69% start | r15e, r14e, e1 |
+| `marlin_cas_e8_engine` | **SIGNOFF PASS**, 27 passed, with `--release` from a clean checkout of 215841c, HOME unset, with release 1.6's RTL in its bench (`make signoff-level DERIVATIVE=e8 LEVEL=engine SIGNOFF_FLAGS=--release`); record 18 of 18; own checks pass, bad cases fail. r15e (a52ae93) and release 1.4's r14e (78896b7) also passed. Figures of e1 (`--record`): setup +17.4 ps, hold +13.9 ps, IR 0.22% (share 0.3%), 5.03 mW (estimate), 79.3 x 36.2 um at 69% start | r16e, r15e, r14e, e1 |
 | `marlin_cas_e8` | **not routed**: with the memory port merged by row, global routing overflows 7 edges and misses setup by 928 ps at SS after repair on release 1.6's RTL (attempt H-b's settings: spine 11.2 um, die 45,922 um² at 61.09% start; 4 edges and 642 ps before the TAP change); listed in `signoff/pending`; no sign-off run | ci-e8c, attempt H-b |
 | bench on eight engines | every run passes; 11.89 cycles a transaction, 95.1 engine cycles (goal 104) | `make e8-bench` |
 | sign-off lock, design, bench, coverage, mutants of the top | pass; mutants 27 of 30 (bar 26), control 18 of 20 (bar 14) | fn-e8c: `make signoff-design DERIVATIVE=e8 LEVEL=top` on 6b62665's RTL |
@@ -151,12 +157,15 @@ Release 1.3 changes three registers (interface specification, section
 0xFFFF_FFFF. The base's RTL, bench and scripts are unchanged. The RTL and
 bench changes are patches in `eco/` that make applies to a copy
 (`make eco1-sources`), and the layout is a stage on each grade's rebuilt
-routed base (`flow/eco.mk`, `REVISION=eco1`): the patch's 99 gates take 111
-spare cells within 24 um of their logic, connected with metal and vias
-alone, and only the 218 (220) nets whose pins changed are routed again while
-every other wire stays. On release 1.6's bases the same stage reroutes 221
-(220) nets. Sign-off's `frozen` check finds no cell added,
-removed, resized or moved, and only M1 to M7 and their vias changed.
+routed base (`flow/eco.mk`, `REVISION=eco1`): the patch's gates take
+spare cells connected with metal and vias alone, and only the nets whose
+pins changed are routed again while every other wire stays. On release
+1.6's bases the 1.1 GHz revision's 99 gates take 112 spares and reroute
+221 nets (m3), and the 1.2 GHz revision's 98 gates take 110 spares and
+reroute 217 nets (m5), with the carry into the counter's bit 31 held
+while saturating in place of an OR after bits 30 and 31. Sign-off's
+`frozen` check finds no cell added, removed, resized or moved, and only M1
+to M7 and their vias changed.
 
 - The patched bench checks the new values in its existing runs and fails
   every run on release 1.2's RTL (`make eco1-bench eco1-bench-base`).
@@ -204,19 +213,19 @@ limits (`die_area_um2` at most 32,190):
 ## Targets
 
 Each figure names its run: b3 and b4 are the sign-off records of release
-1.6's 1.1 GHz and 1.2 GHz bases, v3 and v4 those of their revisions; the
-release runs s19 to s21 compared them. l3, l4, m3 and m4 are the flow's own
+1.6's 1.1 GHz and 1.2 GHz bases, v3 and v5 those of their revisions; the
+release runs s19 to s22 compared them. l3, l4, m3 and m5 are the flow's own
 reports of the same layouts, and d18 is the function check with the
 twelfth bench run.
 
-| target | limit | 1.1 GHz base (b3) | 1.1 GHz revision (v3) | 1.2 GHz base (b4) | 1.2 GHz revision (v4) | state |
+| target | limit | 1.1 GHz base (b3) | 1.1 GHz revision (v3) | 1.2 GHz base (b4) | 1.2 GHz revision (v5) | state |
 |---|---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 3% uncertainty | 909 ps and 833 ps, WNS >= 0 | +38.6 ps | +23.4 ps | +29.5 ps | **-53.3 ps** on the retry counter's bits 27 to 31 | met but for the 1.2 GHz revision |
+| core clock, setup at SS with 5% OCV and 3% uncertainty | 909 ps and 833 ps, WNS >= 0 | +38.6 ps | +23.4 ps | +29.5 ps | +10.0 ps (-53.3 ps in v4, the first stage) | met |
 | hold at FF, 8 ps uncertainty | WNS >= 0 | +9.5 ps | +9.5 ps | +9.1 ps | +9.1 ps | met |
-| `clk` insertion delay at SS, every mode | <= 380 ps | 210 ps, skew 25.6 ps; own report 240.0 ps (l3) | 210 ps, 25.6 ps; own 246.4 ps (m3) | 207 ps, 17.6 ps; own 243.3 ps (l4) | own 249.7 ps (m4) | met |
+| `clk` insertion delay at SS, every mode | <= 380 ps | 210 ps, skew 25.6 ps; own report 240.0 ps (l3) | 210 ps, 25.6 ps; own 246.4 ps (m3) | 207 ps, 17.6 ps; own 243.3 ps (l4) | own 249.7 ps (m5) | met |
 | slew, capacitance, port buffers | sign-off electrical | pass | pass | pass | pass | met |
 | static IR drop at 1.25 times the workload's power | <= 2.4% per rail | VSS 1.63%, VDD 1.10% | the same | VSS 1.79%, VDD 1.20% | the same | met; estimates |
-| router violations, overflow | 0 | 0, 0 (l3) | 0 on the 221 rerouted nets (m3) | 0, 0 (l4) | 0 on the 220 rerouted nets (m4) | met |
+| router violations, overflow | 0 | 0, 0 (l3) | 0 on the 221 rerouted nets (m3) | 0, 0 (l4) | 0 on the 217 rerouted nets (m5) | met |
 | DRC beyond the stock rules | 0 | 0 | 0 | 0 | 0 | met; 68 of 336 windows read in each run |
 | throughput, cycles between completions x engines | <= 104 | 23.27 x 4 = 93.1 | the same | 23.09 x 4 = 92.4 | the same | met |
 | lock acquire, request to grant | <= 7 cycles | assertion `acquire_latency` in every bench run | the same | the same | the same | met |
@@ -229,9 +238,9 @@ twelfth bench run.
 | BIST start and status crossings | interface specification, sections Resets and BIST entry and exit | 263 trials and 12,800 polls pass; the unmended RTL fails both benches | the same RTL of the TAP | the same | the same | met (`make bist-crossing-check`) |
 | Vt mix | SLVT <= 32% of cells | 1.52% (l3) | the same | 2.43% (l4) | the same | met |
 | equivalence with the RTL | proved | equiv 6 of 6 | equiv 6 of 6 against the patched RTL's synthesis, itself proved EQUIVALENT to the patched RTL | equiv 6 of 6 | the same as v3 | met |
-| testbench under sign-off | all runs pass, RTL and both netlists | 12 of 12 with the twelfth run; gatesim 24 of 24 (s19) | 12 of 12 of the patched bench; 24 of 24 (s20) | 12 of 12 at 0.833 ns; 24 of 24 (s21) | 11 of 11; 22 of 22 (v4) | met |
+| testbench under sign-off | all runs pass, RTL and both netlists | 12 of 12 with the twelfth run; gatesim 24 of 24 (s19) | 12 of 12 of the patched bench; 24 of 24 (s20) | 12 of 12 at 0.833 ns; 24 of 24 (s21) | 12 of 12 of the patched bench; 24 of 24 (s22) | met |
 | coverage | 90% of lines and branches | 99.84%, 99.84% | 99.84%, 99.67% | 99.84%, 99.84% | 99.84%, 99.67% | met |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30; 19 of 20 (s19) | 27 of 30; 19 of 20 (s20) | 27 of 30; 19 of 20 (s21) | 27 of 30 (d19, the same RTL and bench) | met with the twelfth run; 25 of 30 on the locked bench alone (b3, b4, v3, v4) |
+| mutants | 26 of 30, and 14 of 20 in control | 27 of 30; 19 of 20 (s19) | 27 of 30; 19 of 20 (s20) | 27 of 30; 19 of 20 (s21) | 27 of 30; 19 of 20 (s22) | met with the twelfth run; 25 of 30 on the locked bench alone (b3, b4, v3, v4) |
 
 Power at TT on the workload: 70.2 mW, 38.1 mW of it in the macros (b3 and
 v3); 76.7 mW, 41.6 mW in the macros (b4). These figures, the IR drop and
@@ -240,17 +249,16 @@ estimates.
 
 ## Open
 
-The one sign-off miss of the released grades is the 1.2 GHz grade's
-metal revision on its new base. The other items are written down with
-their reasons, and the derivative's are listed after them.
+The released grades have no sign-off miss. The items below are written
+down with their reasons, and the derivative's are listed after them.
 
-- The 1.2 GHz revision misses setup by 53.3 ps (v4) on the retry
-  counter's bits 27 to 31 (`signoff/pending`, keys `eco1_1g2_...`). The
-  revision's OR at each D input took AO22 spares of a cluster 9 um away
-  once the two beside those flops were used, where that cluster's NOR2
-  and INV could make the OR in place; a mapping that prices each choice by
-  gate and wire delay is the next attempt. It was not tried, because it
-  would change the 1.1 GHz revision that s20 signed off.
+- The 1.2 GHz revision's setup margin is +10.0 ps (s22), on the add into
+  the retry counter's bit 31; the patch's carry gates still load the QN
+  nets that start that add, and its new wires couple onto the add's cells
+  (`runs/release_1_6.rst`). The carry hold names a cell of the 1.2 GHz
+  base's netlist (`_115064_`), so it holds for that base alone; the map
+  checks the pin before it connects it, and the equivalence check proves
+  the result.
 - DRC windows: every run found 0 violations, and each sign-off run's
   default draw read 68 of the 336 windows. Release 1.6's layouts have had
   no further seeds; `runs/drc_windows_r12.txt` lists the windows read on
