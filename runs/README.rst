@@ -626,6 +626,15 @@ files do not hold; d48efaf gives the derivative its own top again. In the
 same clone on d48efaf, ``make e8-checks DERIVATIVE=e8 LEVEL=top`` then
 passed, and the derivative's two level flows passed: the engine routed with no violation, and the top stopped at the global-route gate with its two listed misses, 7 edges and -928.1 ps, as in fn-e8c.
 
+Run ci-i, a clean clone of 9cf472a (the 1.2 GHz revision's second stage
+and its map check) with HOME unset, ran ``.ci/run`` and passed in 5,089 s,
+within the 180 minutes, beside the release run s22 and DRC seed runs. It
+built both grades and both revisions from an empty build folder: the
+revisions' final DEFs are m3's and m5's byte for byte (sha256 71baead2...
+and 627b7f8b...), the 1.2 GHz revision's gate read +3.4 ps and no listed
+miss, ``eco-map-bad`` stopped the map as it must, and the derivative's top
+stopped at its global-route gate with its two listed misses.
+
 Sign-off runs
 -------------
 
