@@ -887,6 +887,12 @@ Sign-off runs
        and 19 of 20; every own check passes, bad cases fail, the map's
        (``eco-map-bad``) among them
      - `Release 1.6`_
+   * - DRC runs of release 1.6's revisions
+     - m3, m5
+     - ``--only drc`` with seeds 1 to 11 (m3) and 1 to 13 (m5), 0
+       violations each; with s20 and s22, 226 and 232 of 336 windows read,
+       31 of 39 and 23 of 25 windows with changed nets
+     - `Release 1.6`_
    * - r16e
      - n2
      - the derivative's engine partition at 215841c (release 1.6's RTL in

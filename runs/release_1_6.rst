@@ -350,6 +350,37 @@ unset (r16e, ``make signoff-level DERIVATIVE=e8 LEVEL=engine
 SIGNOFF_FLAGS=--release``): SIGNOFF PASS, 27 passed, record 18 of 18; its
 own checks pass and their bad cases fail.
 
+DRC windows of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each DRC run reads 68 of the 336 windows of about 10 um, and a metal
+revision can change only the windows that hold wires of its changed nets
+(``make layout-changed-windows``). After the release runs, seeded ``--only
+drc`` runs were taken in order from seed 1, up to six at a time, while time
+allowed. Every run passed with 0 violations. ``runs/drc_windows_r16.txt``
+lists each run's windows and those never read (``make drc-windows`` with
+``DRC_RUNS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - runs
+     - windows read of 336
+     - windows with changed nets read
+   * - m3 (1.1 GHz revision)
+     - s20, seeds 1 to 11
+     - 226
+     - 31 of 39; not read: 6,0 5,1 6,1 5,2 6,2 3,3 4,3 5,3
+   * - m5 (1.2 GHz revision)
+     - s22, seeds 1 to 13
+     - 232
+     - 23 of 25; not read: 6,0 5,3
+
+The last seeds added 1 to 3 windows each. The changed-net windows never
+read (column, row of 10 um) lie between x = 30 and 70 um and y = 0 and
+40 um.
+
 Not run or open
 ---------------
 
@@ -357,8 +388,9 @@ Not run or open
   its global routes overflow 7 edges and miss by 928.1 ps (run fn-e8c;
   attempt H-b's 4 edges and 642.0 ps before it). The engine partition is
   signed off again on the new RTL (r16e).
-- DRC: each sign-off run read its default 68 of 336 windows; no further
-  seeds were drawn on release 1.6's layouts.
+- DRC: the bases l3 and l4 had their sign-off runs' default draws alone
+  (68 of 336 windows each). On the revisions, 8 of the 39 windows with
+  changed nets of m3 and 2 of the 25 of m5 were never drawn (below).
 - Found while the benches were written, and written into the interface
   specification rather than changed: a start that left the TAP less than
   about two ``clk`` cycles before ``trst_n`` can be lost, and a start that
