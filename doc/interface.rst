@@ -509,7 +509,9 @@ instruction register captures ``0b0001``. ``trst_n`` and five TCK cycles with
    * - bits
      - field
    * - 0
-     - waiting: a start was requested and BIST has not begun
+     - waiting: a start was requested and BIST has not begun. A capture
+       while ``rst_n`` is asserted, or at one of the first three rising
+       edges of ``tck`` after its release, can also read 1.
    * - 1
      - running
    * - 2
@@ -648,7 +650,8 @@ edges and puts it in Test-Logic-Reset at once. It must be released while
    * - ``trst_n``
      - 2 ``tck`` cycles
      - TAP controller, instruction and data registers, and a start that has
-       not left the TAP or left it less than two ``clk`` cycles earlier
+       not left the TAP; one that left it less than two ``clk`` cycles
+       earlier may run or not
      - a BIST run in progress and its result
 
 ``rst_n`` also resets the stream partners and the fabric side of the memory

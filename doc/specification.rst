@@ -1182,8 +1182,9 @@ depend on the valid in the same cycle.
    * - context read
      - ``ctx_rd_valid`` and ``ctx_rd_ready`` are a handshake.
        ``ctx_rd_data_valid`` marks the data and has no ready. The data
-       come two cycles after the handshake cycle at the earliest, and one
-       cycle later for each ingress write that takes the context port.
+       are first sampled valid at the third rising ``clk`` edge after the
+       handshake at the earliest, and one edge later for each ingress write
+       that takes the context port.
    * - locks
      - ``lock_req_valid`` and ``lock_req_ready`` are a handshake.
        ``lock_rsp_valid`` has no ready. An engine has one acquire
@@ -1202,7 +1203,8 @@ depend on the valid in the same cycle.
    * - snapshot read
      - ``snap_rd_valid`` and ``snap_rd_ready`` are a handshake.
        ``snap_rd_data_valid`` marks the data and has no ready. The data
-       come two cycles after the handshake cycle.
+       are first sampled valid at the third rising ``clk`` edge after the
+       handshake.
    * - completion
      - ``cpl_valid`` and ``cpl_ready`` are a handshake.
    * - configuration

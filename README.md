@@ -273,9 +273,9 @@ down with their reasons, and the derivative's are listed after them.
 - No register tells release 1.6 from 1.2 and 1.3: the locked bench holds
   `VERSION` and `IDCODE` to their values, so a tester cannot learn whether
   a block drops a BIST start under `rst_n`.
-- A start that left the TAP less than about two `clk` cycles before
-  `trst_n` can still be lost, since `trst_n` clears the request before the
-  core samples it; the interface specification says so.
+- A start that left the TAP less than two `clk` cycles before `trst_n`
+  may run or be lost, as the core's request synchronizer has or has not
+  taken it; the interface specification says so.
 - The Liberty views carry sign-off's derate in their checks but not in
   their delay arcs, and leave out the clock-crossing `set_max_delay`
   bounds; the integration notes give the derate that the chip applies and
@@ -307,8 +307,8 @@ Derivative `marlin_cas_e8`:
   merged by row it is the one-cycle loop from the row stages through the
   arbiter and back (`runs/e8.rst`, "Memory requests merged by row"). So the
   top has no detailed route, final database, GDS, views, IR figure or
-  sign-off run, and release 1.5 is not made. The engine's release run at
-  a52ae93 (r15e) passes.
+  sign-off run, and release 1.5 is not made. The engine's release run on
+  release 1.6's RTL (r16e, 215841c) passes.
 - The outline misses the 63% rule: the fit's count needs 61.94% (spine
   8.95 um), and the layout keeps 61.09% (spine 11.2 um).
 - The memory pins are centred on the merge as the plan asks, but packed
@@ -330,10 +330,8 @@ Derivative `marlin_cas_e8`:
   third is caught by `make bist-crossing-mutant` on the base's RTL, and the
   derivative's bench top does not hold the twelfth run. The control draw
   keeps two survivors.
-- The engine partition's bench runs the top's RTL, which now holds the
-  mended TAP. Its design, bench, coverage and mutant checks pass on it
-  (run fn-e8c), but its release run r15e predates the mend and was not
-  repeated.
+- The engine partition's bench runs the top's RTL. Its release run on
+  release 1.6's RTL is r16e (SIGNOFF PASS, 27 passed).
 - DRC of the derivative's levels: the engine's die has 32 windows, and
   its default draw read all of them with 0 violations (e1); the top has no
   layout to check.
