@@ -263,8 +263,9 @@ module mbist (
   end
 
   // STATUS
-  // Every status bit is a flop, and the result fields change only when a
-  // run starts or ends, so the test clock side can synchronize them bit by bit.
+  // done_q qualifies the result fields, which hold from its rising edge
+  // until the next start or rst_n. The TAP copies them as words one tck
+  // cycle after its synchronized done rises.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting_q <= 1'b0;
