@@ -635,6 +635,16 @@ and 627b7f8b...), the 1.2 GHz revision's gate read +3.4 ps and no listed
 miss, ``eco-map-bad`` stopped the map as it must, and the derivative's top
 stopped at its global-route gate with its two listed misses.
 
+Run ci-j, a clean clone of 6437a45 (the documents of issue 33 and the
+sequencer's STATUS comment) with HOME unset, ran ``.ci/run`` and passed in
+4,074 s. Every synthesized netlist came out as before the comment change,
+and so did every layout: the bases' final DEFs are s19's and s21's layouts
+(sha256 bf2bf483... and 019eeaa2...), and the revisions' are m3's and m5's
+(71baead2... and 627b7f8b...). The flow gates read as at the release
+(1.1 GHz +31.5 ps, 1.2 GHz +24.9 ps, revisions +8.7 and +3.4 ps, 0
+overflow, 0 router violations), and the derivative's top stopped at its
+two listed misses, 7 edges and -928.1 ps.
+
 Sign-off runs
 -------------
 
