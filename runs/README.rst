@@ -903,6 +903,11 @@ Sign-off runs
        violations each; with s20 and s22, 226 and 232 of 336 windows read,
        31 of 39 and 23 of 25 windows with changed nets
      - `Release 1.6`_
+   * - DRC runs of release 1.6's bases
+     - l3, l4
+     - ``--only drc`` with seeds 1 to 11 on each, 0 violations each; with
+       s19 and s21, 226 and 228 of 336 windows read
+     - `Release 1.6`_
    * - r16e
      - n2
      - the derivative's engine partition at 215841c (release 1.6's RTL in

@@ -350,16 +350,19 @@ unset (r16e, ``make signoff-level DERIVATIVE=e8 LEVEL=engine
 SIGNOFF_FLAGS=--release``): SIGNOFF PASS, 27 passed, record 18 of 18; its
 own checks pass and their bad cases fail.
 
-DRC windows of the revisions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+DRC windows of the revisions and the bases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each DRC run reads 68 of the 336 windows of about 10 um, and a metal
 revision can change only the windows that hold wires of its changed nets
 (``make layout-changed-windows``). After the release runs, seeded ``--only
 drc`` runs were taken in order from seed 1, up to six at a time, while time
-allowed. Every run passed with 0 violations. ``runs/drc_windows_r16.txt``
-lists each run's windows and those never read (``make drc-windows`` with
-``DRC_RUNS``).
+allowed. Later, seeds 1 to 11 ran on each base's released layout, three
+at a time with four threads, about 10 minutes each, from the release
+builds (GDS sha256 as in s19's and s21's reports). Every run passed with 0
+violations. ``runs/drc_windows_r16.txt`` (revisions) and
+``runs/drc_windows_r16_bases.txt`` (bases) list each run's windows and
+those never read (``make drc-windows`` with ``DRC_RUNS``).
 
 .. list-table::
    :header-rows: 1
@@ -376,10 +379,21 @@ lists each run's windows and those never read (``make drc-windows`` with
      - s22, seeds 1 to 13
      - 232
      - 23 of 25; not read: 6,0 5,3
+   * - l3 (1.1 GHz base)
+     - s19, seeds 1 to 11
+     - 226
+     - not applicable
+   * - l4 (1.2 GHz base)
+     - s21, seeds 1 to 11
+     - 228
+     - not applicable
 
-The last seeds added 1 to 3 windows each. The changed-net windows never
-read (column, row of 10 um) lie between x = 30 and 70 um and y = 0 and
-40 um.
+The last seeds added 1 to 3 windows each, so more seeds in turn would add
+little. The changed-net windows never read (column, row of 10 um) lie
+between x = 30 and 70 um and y = 0 and 40 um. On the bases, the windows
+never read are the rows of SRAM macros at the bottom (rows 0 to 3) and
+top (rows 17 to 20) and a few along the right edge, which hold few wires
+and are seldom drawn.
 
 Not run or open
 ---------------
@@ -388,12 +402,12 @@ Not run or open
   its global routes overflow 7 edges and miss by 928.1 ps (run fn-e8c;
   attempt H-b's 4 edges and 642.0 ps before it). The engine partition is
   signed off again on the new RTL (r16e).
-- DRC: the bases l3 and l4 had their sign-off runs' default draws alone
-  (68 of 336 windows each). On the revisions, 8 of the 39 windows with
+- DRC: 110 windows of l3 and 108 of l4 were never drawn, most of them
+  over the SRAM macros. On the revisions, 8 of the 39 windows with
   changed nets of m3 and 2 of the 25 of m5 were never drawn (below).
 - Found while the benches were written, and written into the interface
   specification rather than changed: a start that left the TAP less than
-  about two ``clk`` cycles before ``trst_n`` can be lost, and a start that
+  two ``clk`` cycles before ``trst_n`` may run or be lost, and a start that
   reaches the core during the lock clear after ``rst_n`` runs at once, so
   ``req_tready`` first rises after the run and not at edge 261.
 - The breakdown in the interface specification of the 264 cycles after a

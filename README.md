@@ -226,7 +226,7 @@ twelfth bench run.
 | slew, capacitance, port buffers | sign-off electrical | pass | pass | pass | pass | met |
 | static IR drop at 1.25 times the workload's power | <= 2.4% per rail | VSS 1.63%, VDD 1.10% | the same | VSS 1.79%, VDD 1.20% | the same | met; estimates |
 | router violations, overflow | 0 | 0, 0 (l3) | 0 on the 221 rerouted nets (m3) | 0, 0 (l4) | 0 on the 217 rerouted nets (m5) | met |
-| DRC beyond the stock rules | 0 | 0 | 0; 226 of 336 windows and 31 of the 39 with changed nets read in 12 runs | 0 | 0; 232 of 336 and 23 of 25 with changed nets in 14 runs | met; 68 of 336 windows read in each run (`runs/drc_windows_r16.txt`) |
+| DRC beyond the stock rules | 0 | 0; 226 of 336 windows read in 12 runs | 0; 226 of 336 windows and 31 of the 39 with changed nets read in 12 runs | 0; 228 of 336 in 12 runs | 0; 232 of 336 and 23 of 25 with changed nets in 14 runs | met; 68 of 336 windows read in each run (`runs/drc_windows_r16.txt`, `runs/drc_windows_r16_bases.txt`) |
 | throughput, cycles between completions x engines | <= 104 | 23.27 x 4 = 93.1 | the same | 23.09 x 4 = 92.4 | the same | met |
 | lock acquire, request to grant | <= 7 cycles | assertion `acquire_latency` in every bench run | the same | the same | the same | met |
 | insertion into the sorted array | one address a cycle | assertion `insertion_rate` in every bench run | the same | the same | the same | met |
@@ -264,7 +264,9 @@ down with their reasons, and the derivative's are listed after them.
   seeded `--only drc` runs (seeds 1 to 11 on m3, 1 to 13 on m5) read 226
   and 232 windows; of the windows that hold wires of the changed nets, 8 of
   39 (m3) and 2 of 25 (m5) were never drawn (`runs/drc_windows_r16.txt`).
-  The bases l3 and l4 had their default draws alone. `runs/drc_windows_r12.txt`
+  On the bases l3 and l4, seeds 1 to 11 each read 226 and 228 windows with
+  their release runs' draws (`runs/drc_windows_r16_bases.txt`); the 110 and
+  108 never drawn lie mostly over the SRAM macros. `runs/drc_windows_r12.txt`
   lists the windows read on release 1.2's and 1.3's layouts, whose 106
   never read lie mostly on the SRAM macros, which have no layout in the
   kit. Markers in the rules that
